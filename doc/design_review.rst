@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, each working concrete cases through it. A second
+review of the plan added DR12 to DR16. Each row gives the failing case, its
+severity, the fix taken and the test or run that covers it. The bench runs are
+described in Verification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - Lanes that insert and drop on their own thresholds drift apart. With 3
+       cycles of skew and a receive side 0.5% slow, one lane inserts long
+       before another and the common release pairs block *n* of one lane with
+       block *n* - 1 of the next, unflagged.
+     - high
+     - One insert or drop decision for all used lanes, applied to the same
+       numbered FILL block. Lanes request, the top commands.
+     - Murphi cycle model; bench runs ``workload``, ``adjust`` and ``skew``,
+       which check that blocks released together share a stream position
+   * - DR2
+     - Inserting whenever a buffer runs empty puts a FILL block between any
+       two blocks, for instance inside a run of data blocks.
+     - high
+     - Insert and drop only at FILL blocks, decided ahead from the fill. The
+       stream rules bound the gap between FILL blocks and the latency budget
+       carries the drift.
+     - bench check that every inserted block is a copy of a FILL block and
+       every dropped block is a FILL block
+   * - DR3
+     - One pull serves four ``tx_readyN``. A lane whose ready stops for 20
+       cycles either loses blocks or starves the others mid-block.
+     - high
+     - Transmit queue per lane, pulls timed from the lanes' requests, a
+       stated phase difference of 3 cycles absorbed, and a link error beyond
+       it with FILL on all lanes and a retraining request.
+     - bench run ``txready``
+   * - DR4
+     - A toggle handshake on the register port repeats the last write after
+       an odd number of accesses and a core reset, and a register reset alone
+       makes the core perform an access that was never made.
+     - high
+     - Four-phase level handshake, idle 0 on both sides, each reset
+       synchronized into the other domain, the fate of an access in flight
+       stated for each reset.
+     - bench run ``resets``
+   * - DR5
+     - The plan's latency table reached 27 of 28 cycles at a scrambler width
+       of 32, and slot waits of up to 9 cycles gave 29.
+     - medium
+     - Descramble and scramble overlap the gearboxes, so one cycle of each is
+       on the path at any width. Budget 14 + 9 + 3 cycles and no block held
+       in reserve.
+     - bench run ``workload``, figure ``latency_cycles``
+   * - DR6
+     - A snoop that claimed 0xF0000 to 0xF02FF answered the training writes of
+       a second retimer further down, whose segment then never trained.
+     - medium
+     - Claim only this repeater's field and, next to the source, the common
+       fields. Pass every other request and act on downstream training writes.
+     - Murphi AUX model; bench run ``aux``
+   * - DR7
+     - On a two-lane link the unused lanes never deliver, so the release never
+       fires, or they insert FILL every slot.
+     - medium
+     - Used-lane mask from ``LANE_COUNT``, registered into the release flags.
+       Unused lanes are never pulled or adjusted and send FILL blocks.
+     - bench run ``lanes``
+   * - DR8
+     - With every lane's block bus at the central channel, 1,152 nets cross
+       into the east column over 97 um, about 124% of the horizontal capacity.
+     - high
+     - The east lanes' buses enter the top column from their own east edges.
+       Only the west lanes' buses cross over the east lanes on M6. Fallback: two
+       66-bit beats a block.
+     - the top's first global route, recorded in the run records
+   * - DR9
+     - Eight deskew macros put 3.9 W/mm2 into the column above the keep-out,
+       and at a 50 um feed pitch the top's drop reaches about 3.2%.
+     - high
+     - M9 feed points at most 25 um apart for each rail, set from an IR run of
+       that column.
+     - sign-off ``ir`` at the top; IR run record
+   * - DR10
+     - The lane scan ports had no width, and over 1,000 lane flops need more
+       than three chains of 300 before the lane's pins freeze.
+     - medium
+     - ``scan_in[7:0]`` and ``scan_out[7:0]`` on each lane, declared in the RTL
+       and confirmed at the first synthesis.
+     - scan shift simulation; the floorplan and scan check (chain length,
+       boundary)
+   * - DR11
+     - At a 290 by 145 um die the top's rows are 35% used, and the die cannot
+       shrink below about 283 um because the lane array must clear the
+       keep-out.
+     - medium
+     - The die follows from the lane array and the keep-out. The
+       specification states which rows the 54% applies to at each level.
+     - the floorplan check of utilization per level; die area at RTL freeze
+   * - DR12
+     - With a two-block transmit queue kept full, a block waits two slots
+       before its gearbox load and its latency reaches 31 cycles.
+     - high
+     - Each lane requests blocks from its transmit slot, counting blocks
+       queued, in flight and requested, so a block arrives about three
+       cycles before it is needed. The queue wait is in the latency table.
+     - bench run ``workload``, figure ``latency_cycles``
+   * - DR13
+     - After one lane loses lock for 20 blocks its elastic buffer is emptier
+       than the others', and common pulls, inserts and drops keep the
+       difference for good, until a buffer overflows.
+     - high
+     - Every resync flushes all used elastic buffers together and opens each
+       at its next ALIGN block, so the buffers restart level. Opposing
+       requests resolve to insert, which holds the lane that receives last at
+       the mark.
+     - Murphi cycle model; bench run ``lock``
+   * - DR14
+     - A registered ``tx_ready`` changes the output one cycle late, so a PHY
+       that takes a word whenever ready is high takes one word twice.
+     - high
+     - ``tx_ready`` enables the transmit output register directly and the
+       interface states that a word is taken in each cycle with ready high.
+     - bench check of every transmit word against the expected bit stream
+       under irregular ready patterns
+   * - DR15
+     - A bit error in a FILL block leaves one lane's FILL count one behind, so
+       a later drop removes different blocks on different lanes while all
+       lanes stay locked.
+     - high
+     - Every release checks that the used lanes' ALIGN blocks leave together.
+       A mismatch counts an alignment error, cancels the pending adjustment
+       and starts a resync.
+     - bench run ``fillerror``
+   * - DR16
+     - A core reset just after the core acknowledges a read clears the read
+       data under an acknowledge that the register clock has already
+       captured, and a short core reset lets the core run the same request a
+       second time.
+     - high
+     - The read data holding register is not reset, and the core reset is
+       stretched to 64 cycles, longer than the four ``reg_clk`` cycles in
+       which a completed request is withdrawn.
+     - bench run ``resets``
