@@ -160,7 +160,9 @@ The first payload byte (payload bits 7 to 0) of a control block is its type.
      - yes
 
 A control block whose whole payload is ``128'h5555...5555`` is TPS1 and is
-never scrambled. Receivers recognize ALIGN and FILL by the type byte alone.
+never scrambled. ALIGN, TPS1 and TPS2 are recognized by their whole payload
+before descrambling, so a scrambled block is never taken for one of them. FILL
+is recognized by its type byte after descrambling.
 
 Receive words carry the line bits in order. Bit 0 of a word follows bit 19 of
 the word before it. A block may start at any bit of a word and spans six or
@@ -307,8 +309,8 @@ that leaves after a resync is an ALIGN block on every used lane. The blocks
 received on a lane from the start of a resync up to its first ALIGN block are
 discarded.
 
-A link error is set when, while the link is aligned, the transmit request of
-one used lane waits more than 3 cycles for the other used lanes. This happens
+A link error is set when, while the link is aligned, the transmit slot of one
+used lane comes more than 3 cycles after that of the first used lane. This happens
 when one lane's ``tx_readyN`` falls behind the others by more than the phase
 difference that the transmit queue absorbs. A link error makes every used lane transmit FILL blocks, clears
 ``INTERLANE_ALIGN_DONE`` and sets ``LINK_STATUS_UPDATED`` in the repeater's DPCD
@@ -321,8 +323,8 @@ Rate adaptation
 ---------------
 
 Each lane buffers 64 blocks between reception and transmission. The fill of a
-lane is the number of blocks stored in its buffer, plus one if its receive side
-holds at least 40 bits of the next block. The core holds the fill of the lane
+lane is the number of blocks stored in its buffer or on their way into it,
+plus one if its receive gearbox holds at least 80 bits of the next block. The core holds the fill of the lane
 that receives last at ``EB_MARKS.HIGH`` by inserting and dropping FILL blocks.
 
 * When any used lane's fill is below ``HIGH``, the core inserts a FILL block.
@@ -332,8 +334,8 @@ Each adjustment applies to the next FILL block that the core can still reach
 on every used lane, and one adjustment is outstanding at a time. ``eb_low`` of a
 lane is high while that lane's stored block count is below
 ``EB_MARKS.LOW``; it has no other effect. With ``HIGH`` at 1, the smallest
-useful value, a block spends between about a quarter and one and a quarter
-block times in the buffer.
+useful value, a block waits between about one half and one and a half block
+times from its last receive word to its read.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -659,7 +661,7 @@ transmit output register directly.
      - the lane's fill is below or above ``eb_high_mark``
    * - ``tx_request``
      - out
-     - the transmit side wants one more block
+     - one transmit slot of the lane
    * - ``tx_block`` [131:0], ``tx_block_valid``
      - in
      - a released block for transmission, unscrambled
@@ -739,9 +741,11 @@ An insert or drop stays pending in the lane until the FILL block of that number
 reaches the read side, where it is applied, or until an ALIGN block reaches the
 read side first, which cancels it. An insert returns the FILL block on this
 pull and leaves it at the head for the next. A drop returns the block after
-the FILL block and removes both. If that block has not been written yet, the
-lane returns the FILL block and cancels the drop. A new command replaces a
-pending one.
+the FILL block and removes both. If that block has not been written yet, or
+the drop would leave the lane's fill below one, the lane returns the FILL block
+and cancels the drop. Another lane may have applied it, and the alignment check
+at the next ALIGN block then starts a resync. A new command replaces a pending
+one.
 
 A flush empties the buffer, cancels a pending command, clears
 ``eb_overflow`` and ``eb_underflow``, and closes the buffer to writes until the
@@ -751,10 +755,18 @@ receive side keeps its lock.
 Transmit requests
 ~~~~~~~~~~~~~~~~~
 
-The lane raises ``tx_request`` for one cycle each time it wants one more
-block, early enough that a block pulled at once arrives at least 3 cycles
-before its gearbox needs it. The top pulls once every used lane has an
-unanswered request, and answers each with one ``tx_block_valid``. A request
-that waits more than 3 cycles is a link error. A flush cancels the unanswered
-requests on both sides. When the gearbox needs a block and none has arrived,
-it sends a FILL block instead.
+``tx_request`` marks the lane's transmit slots. The lane raises it for one
+cycle once for every block that its gearbox loads, a fixed number of bits
+ahead of the load after next, so that a block pulled in answer arrives at
+least 3 cycles before that load even when the lane's ``tx_ready`` is 3 cycles
+ahead of the latest lane. The requests of one slot on the used lanes form a
+round. The top groups them into rounds, starting after a cycle with no request
+once it has entered the aligned state, and pulls once when every used lane has
+requested in the round. A round that a used lane has not joined within 3
+cycles of its first request is a link error.
+
+The lane keeps arriving blocks in a two-block queue and loads the oldest at
+each gearbox load. When the queue is empty at a load, the gearbox sends a FILL
+block. Because a pull answers a whole round, a block arrives on every used
+lane after the same load and before the next, so every lane sends it in the
+same slot.

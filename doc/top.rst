@@ -1,0 +1,309 @@
+Top level
+=========
+
+``lttpr`` places the four lanes (``u_lane0`` to ``u_lane3``) and the units
+that tie them into one link. ``deskew`` holds the pulled blocks until every
+used lane has one and releases them together. ``link_control`` runs the resync
+state machine, pulls the lanes and decides insert and drop. ``aux_snoop``
+parses AUX requests and answers those addressed to the repeater.
+``repeater_regs`` holds the registers and DPCD bytes, and ``reg_port`` carries
+register accesses from ``reg_clk``. ``train_upstream`` builds the DPCD status
+bytes and ``train_downstream`` drives ``tx_pattern`` and ``eq_presetN``.
+
+Every signal between the top and a lane passes a register on each side of the
+channel. The receive words, ``tx_ready`` and the transmit words connect the
+ports to the lanes directly. The lanes get no parameter override.
+
+
+Lane boundary
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - signals
+     - top register
+   * - from the lanes
+     - ``eb_block``, ``eb_valid``
+     - deskew input register (clock gated by ``eb_valid``)
+   * - from the lanes
+     - requests, lock, level, flags, counters
+     - status input register in ``lttpr``
+   * - to the lanes
+     - ``tx_block``, ``tx_block_valid``
+     - deskew output register
+   * - to the lanes
+     - ``eb_read``, ``eb_adjust``, ``eb_adjust_seq``
+     - ``link_control`` output register, one copy per lane
+   * - to the lanes
+     - ``tx_pattern``
+     - ``train_downstream`` output register
+   * - to the lanes
+     - ``lane_seed``, marks, ``lane_enable``, ``rst_n``
+     - setting register in ``lttpr``
+
+A block pulled in cycle 0 (``eb_read`` at the lane port in cycle 1) is at the
+lane's ``eb_block`` in cycle 4 and in the deskew input register in cycle 5. It
+is written in the edge after that, read one edge later and released into the
+output register, so ``tx_block_valid`` rises in cycle 8 at the earliest. A
+request that reaches the top input register in cycle 1 leads to a pull in
+cycle 2, and its block is at the lane port ten cycles after the lane raised
+``tx_request``.
+
+
+Resync state machine
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - action
+     - leaves for
+   * - ``WAIT_LOCK``
+     - no pulls
+     - ``FLUSH`` once every used lane holds lock
+   * - ``FLUSH``
+     - ``eb_adjust`` = ``2'b11`` to the used lanes for one cycle, deskew
+       buffers, request counters and any adjustment cleared
+     - ``WAIT_START`` in the next cycle
+   * - ``WAIT_START``
+     - no pulls
+     - ``RUN`` after 8 cycles, once every used lane reports at least
+       2 stored blocks
+   * - ``RUN``
+     - pulls, releases and adjustments
+     -
+
+Every resync event of the Interface document's Link state section returns the
+machine to ``WAIT_LOCK`` from any state. Loss of lock of a used lane does the
+same outside ``WAIT_LOCK``. An overflow or ran-empty flag of a used lane counts
+in ``RUN`` and in ``WAIT_START`` after its 8 cycles, because the flags and
+levels from before the flush take that long to clear through the lane. The
+resync counter of ``LINK_ERRORS`` counts flushes, so the first alignment after
+reset counts as one. Any register-port write of ``LINK_CONTROL`` writes
+``LANE_COUNT`` and therefore starts a resync.
+
+The lanes' transmit queues are empty when ``RUN`` starts, so the first pulls
+follow each other about one cycle per block faster than blocks arrive. The lane
+that receives last therefore starts with 2 stored blocks rather than 1, which
+keeps its first pulls from finding it empty. Blocks from pulls made before a
+resync arrive outside ``RUN`` and are not written.
+
+``aligned`` (``LINK_STATUS`` bit 4 and ``INTERLANE_ALIGN_DONE``) is set in
+``RUN`` without a link error. ``LINK_STATUS`` bit 6 is set in every other
+state.
+
+
+Pulls and link error
+--------------------
+
+Each used lane has a counter of unanswered requests that saturates at 3. The top
+pulls every used lane when every used counter is at least 1, and decrements
+them all. Pulls are at least six cycles apart. The counters are cleared in
+``FLUSH`` and held clear for the first 4 cycles of ``WAIT_START``, because
+requests that a lane raised before it saw the flush arrive that late.
+
+In ``RUN``, a cycle in which a used lane's counter differs from lane 0's counts
+as a cycle of waiting. The fourth such cycle in a row sets the link error, so a
+request may wait 3 cycles for the other lanes. The error makes
+``train_downstream`` send ``tx_pattern`` = 3 to every lane until
+``CLEAR_ERROR`` or a nonzero write of this repeater's
+``TRAINING_PATTERN_SET``, and it is reported as ``LINK_STATUS_UPDATED`` in the
+DPCD field. Pulls go on while the error is set.
+
+
+Deskew buffers and release
+--------------------------
+
+Each lane has a 64-entry buffer with its payload (block bits 131 to 4) in two
+macros (``u_ram_loN`` for bits 67 to 4, ``u_ram_hiN`` for bits 131 to 68) and a
+2-bit type per entry in flops. The type is taken from the input register. A
+data header gives data, and a control header gives ALIGN or FILL by its type
+byte and other control otherwise. The header is rebuilt from the type on
+release.
+
+The macro output always holds the head entry once it has been read, and
+``loaded`` marks that state. An entry is read at the earliest one edge after
+its write, so no read meets a write to the same entry. The release condition is
+the AND of ``run`` and one registered ready flag per lane, which is ``loaded``
+with lookahead or 1 for an unused lane. A release captures the macro output and
+the rebuilt header into the output register, advances the read pointer and,
+in the same cycle, presents the next address (a registered pointer plus one) to
+the macro pins. The path from the ready flags to the macro pins is therefore an
+AND, one gate per lane and a mux.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - address at the macro pins
+     - read enable
+   * - yes
+     - read pointer plus one
+     - at least 2 entries written
+   * - no
+     - read pointer
+     - head written but not yet loaded
+
+In ``RUN`` every used lane delivers its block in the same cycle, so the deskew
+buffers hold at most a few entries. The clock gates of the input register, the
+type flops and the output register open on ``eb_valid``, on a write and on a
+release.
+
+
+Alignment check
+---------------
+
+The released block types are registered with the output register. In the
+cycle after a release, if some used lanes released an ALIGN block and others
+did not, an alignment error is counted and a resync follows. The check sees
+one block after the release, so one or two more releases can leave before the
+resync stops them.
+
+
+Adjustment decision
+-------------------
+
+``link_control`` decides in ``RUN`` when no command is outstanding, two pulls
+have been made since the last one ended, no pulled block is still on its way to
+the deskew buffers, no ALIGN block waits in them and no pull is made in the same
+cycle. It inserts when any used lane raises ``eb_insert_request``. It drops when
+every used lane raises ``eb_drop_request`` and has held at least 3 stored blocks
+for more than 8 cycles. A lane cancels a drop when it holds too few blocks, and
+a cancel on one lane and an application on another would split the lanes. The
+3-block condition keeps every lane on the applying side.
+
+The command names FILL block ``seq``, which is the FILL count of the current
+frame as the lanes' read side counts it plus the FILL blocks waiting in lane 0's
+deskew buffer. The frame count is kept from the released blocks of lane 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event on lane 0
+     - frame FILL count
+     - outstanding command
+   * - ALIGN released
+     - set to 0
+     - ended
+   * - FILL released
+     - plus 1, unless it is an inserted copy
+     - ended when it is FILL ``seq``, and an insert marks the next FILL as
+       its copy
+   * - ``eb_adjust_count`` changes while a drop is expected
+     - plus 1, for the dropped FILL block
+     - ended
+
+A drop that is applied removes a FILL block that the top never sees, and only
+the lane's counter shows it. The top watches lane 0's counter from the drop
+command until two pulls after the command ends, so a change that arrives after
+the next FILL release is still counted.
+
+
+AUX parser
+----------
+
+The request bytes pass an input register, and the parser works from it.
+``aux_in_ready`` falls in the cycle after the byte with ``aux_in_end`` is taken
+and rises again in the cycle after the last answer byte is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - action
+   * - ``RECEIVE``
+     - bytes 0 to 3 give command, address and length, and later bytes are data
+       bytes
+   * - ``SETTLE``
+     - the address compare and the data byte stage finish
+   * - ``DECIDE``
+     - the answer is chosen and the reply registers are loaded
+   * - ``COMMIT``
+     - write bytes are committed to ``repeater_regs`` for one cycle
+   * - ``REPLY``
+     - answer bytes are offered, one for each cycle with ``aux_out_ready``
+
+A byte with ``aux_in_start`` starts a request, and bytes outside a request are
+ignored. Every byte with ``aux_in_end`` gets one answer, and a request of fewer
+than 4 bytes is passed. The 20-bit address is compared in two registered
+stages. The first subtracts the field bases, which are themselves registered
+from ``REPEATER``, and the second checks the ranges. Data bytes wait one stage
+for the compare and are then staged by address into the writable bytes
+(``TRAINING_PATTERN_SET`` and the four lane sets of this repeater,
+``PHY_REPEATER_MODE``, and the downstream pattern and lane sets).
+
+For a claimed request, ``AUX_DEFER`` takes precedence over a malformed request,
+so a malformed request during defer gets ``8'h20``. A claimed write that is
+acknowledged commits its staged bytes in ``COMMIT``, and the ACK is offered in
+the next cycle, when the registers already hold them. A native write that
+covers a downstream training address commits those bytes in the same cycle,
+whether it is claimed or not. Counted from the cycle in which the last request
+byte is taken, the written registers hold the new bytes from cycle 5, the first
+answer byte is offered in cycle 5 and ``eq_presetN`` follows in cycle 6.
+
+
+Register port
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - register
+     - set
+     - cleared
+   * - ``reg_clk``
+     - ``pending``
+     - access taken (``reg_req`` while idle and not in the ``reg_ack`` cycle)
+     - acknowledge seen
+   * - ``reg_clk``
+     - ``request``
+     - ``pending`` and the synchronized acknowledge low
+     - acknowledge seen
+   * - ``core_clk``
+     - ``acknowledge``
+     - synchronized request high, access executed in the same cycle
+     - synchronized request low
+
+The access is taken on ``reg_clk`` together with its direction, word address and
+write data, which stay in holding registers until the next access. The core
+side samples them only while the synchronized request is high, by which time
+they have been steady for at least one ``reg_clk`` cycle. ``repeater_regs``
+decodes the held address into a registered one-hot select, and the access reads
+and writes in the single cycle in which the acknowledge rises. The read data is
+captured on ``core_clk`` and then into ``reg_rdata`` on ``reg_clk`` when the
+acknowledge is seen. Neither read data register is reset. An access takes six
+``reg_clk`` cycles from ``reg_req`` to ``reg_ack`` when the port is idle, and
+longer while the core is in reset or the previous acknowledge is still high.
+
+A new request is raised only after the acknowledge of the previous one has been
+seen low, which also holds after a ``reg_clk`` reset. When an AUX write and a
+register-port write reach the same byte in one cycle, both are applied in that
+order, so the register-port value remains. Both writes act on
+``TRAINING_PATTERN_SET``.
+
+
+Resets
+------
+
+``core_rst_n`` passes a ``reset_sync`` that stretches the core reset to 64
+cycles. The top's own logic uses it directly, and a register stage carries it to
+each lane's ``rst_n`` one cycle later. ``reg_rst_n`` passes its own
+``reset_sync``. Each synchronized reset passes a ``sync_2ff`` into the other
+domain. The core side executes no access while the ``reg_clk`` logic is in
+reset, and the ``reg_clk`` side takes no acknowledge while the core is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect on the register port
+   * - core reset
+     - the acknowledge falls, and a request still high is executed once after
+       the reset ends, on the reset registers
+   * - ``reg_clk`` reset
+     - the request falls and the port is idle when the reset ends, and an
+       access that the core had already executed stays executed

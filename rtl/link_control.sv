@@ -1,0 +1,434 @@
+module link_control (
+  input  logic            clk,
+  input  logic            rst_n,
+
+  input  logic [2:0]      lane_count,
+  input  logic            lane_count_written,
+  input  logic            resync_requested,
+  input  logic            clear_error_requested,
+  input  logic            pattern_written_zero,
+  input  logic            pattern_written_nonzero,
+
+  input  logic [3:0]      lock,
+  input  logic [3:0][6:0] level,
+  input  logic [3:0]      overflow,
+  input  logic [3:0]      underflow,
+  input  logic [3:0]      insert_request,
+  input  logic [3:0]      drop_request,
+  input  logic [3:0]      tx_request,
+  input  logic [15:0]     adjust_count,
+
+  input  logic            arrived,
+  input  logic [1:0]      arrived_type,
+  input  logic            released,
+  input  logic [1:0]      released_type,
+  input  logic            alignment_error,
+
+  output logic [3:0]      used,
+  output logic            run,
+  output logic            flush,
+  output logic [3:0]      eb_read,
+  output logic [3:0][1:0] eb_adjust,
+  output logic [3:0][3:0] eb_adjust_seq,
+
+  output logic            link_error,
+  output logic            aligned,
+  output logic            resyncing,
+  output logic [15:0]     alignment_errors,
+  output logic [15:0]     resyncs
+);
+
+  localparam logic [1:0] TYPE_FILL = 2'd1;
+  localparam logic [1:0] TYPE_ALIGN = 2'd2;
+
+  localparam logic [1:0] COMMAND_NONE = 2'b00;
+  localparam logic [1:0] COMMAND_INSERT = 2'b01;
+  localparam logic [1:0] COMMAND_DROP = 2'b10;
+  localparam logic [1:0] COMMAND_FLUSH = 2'b11;
+
+  // The lanes' transmit queues are empty when RUN starts, so the first pulls
+  // come about one cycle per block faster than blocks arrive. The lane that
+  // receives last starts with this many stored blocks to ride that out.
+  localparam logic [6:0] START_LEVEL = 7'd2;
+
+  // stored blocks that every used lane holds before a drop is sent
+  localparam logic [6:0] DEEP_LEVEL = 7'd3;
+
+  // cycles after a flush before lane status is trusted again
+  localparam logic [3:0] SETTLE_CYCLES = 4'd8;
+
+  // requests that the lanes raised before they saw the flush still arrive
+  // for a few cycles after it, so the counters stay clear that long
+  localparam logic [3:0] REQUEST_QUIET_CYCLES = 4'd4;
+
+  typedef enum logic [1:0] {
+    WAIT_LOCK,
+    FLUSH,
+    WAIT_START,
+    RUN
+  } state_t;
+
+  state_t state;
+  logic [3:0] settle;
+  logic settled;
+
+  logic all_locked;
+  logic all_started;
+  logic buffer_fault;
+  logic resync_event;
+
+  logic [3:0][1:0] pending;
+  logic [3:0] has_request;
+  logic all_requested;
+  logic requests_differ;
+  logic [1:0] wait_count;
+  logic [2:0] pull_gap;
+  logic pull;
+
+  logic [3:0] unarrived;
+  logic [4:0] held_fills;
+  logic [4:0] held_aligns;
+  logic [3:0] frame_fills;
+  logic skip_copy;
+  logic outstanding;
+  logic [1:0] outstanding_command;
+  logic [3:0] outstanding_seq;
+  logic [1:0] pulls_since_done;
+  logic drop_listen;
+  logic [15:0] adjust_count_previous;
+  logic adjust_applied;
+  logic drop_applied;
+
+  logic [3:0][3:0] deep_age;
+  logic [3:0] deep;
+  logic any_insert;
+  logic all_drop;
+  logic decide;
+  logic [1:0] decision;
+  logic [3:0] decision_seq;
+  logic released_fill;
+  logic released_align;
+  logic [3:0] fill_number;
+  logic done;
+
+  // used lanes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      used <= 4'b1111;
+    end else begin
+      case (lane_count)
+        3'd1: used <= 4'b0001;
+        3'd2: used <= 4'b0011;
+        default: used <= 4'b1111;
+      endcase
+    end
+  end
+
+  assign all_locked = &(lock | ~used);
+
+  always_comb begin
+    all_started = 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      if (used[n] && level[n] < START_LEVEL) begin
+        all_started = 1'b0;
+      end
+    end
+  end
+
+  assign buffer_fault = (|((overflow | underflow) & used)) && (state == RUN || (state == WAIT_START && settled));
+
+  assign resync_event = lane_count_written
+                     || resync_requested
+                     || clear_error_requested
+                     || pattern_written_zero
+                     || alignment_error
+                     || buffer_fault
+                     || (state != WAIT_LOCK && !all_locked);
+
+  // resync state
+  assign settled = settle == SETTLE_CYCLES;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= WAIT_LOCK;
+      settle <= '0;
+    end else if (resync_event) begin
+      state <= WAIT_LOCK;
+      settle <= '0;
+    end else begin
+      if (!settled) begin
+        settle <= settle + 4'd1;
+      end
+      case (state)
+        WAIT_LOCK: begin
+          if (all_locked) begin
+            state <= FLUSH;
+          end
+        end
+        FLUSH: begin
+          state <= WAIT_START;
+          settle <= '0;
+        end
+        WAIT_START: begin
+          if (settled && all_started) begin
+            state <= RUN;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  assign flush = state == FLUSH;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run <= 1'b0;
+    end else begin
+      run <= !resync_event && (state == RUN || (state == WAIT_START && settled && all_started));
+    end
+  end
+
+  // transmit requests and pulls
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      has_request[n] = pending[n] != 2'd0;
+    end
+  end
+
+  assign all_requested = &(has_request | ~used);
+  assign pull = run && all_requested && pull_gap == 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush || (state == WAIT_START && settle < REQUEST_QUIET_CYCLES)) begin
+      pending <= '0;
+    end else begin
+      for (int n = 0; n < 4; n++) begin
+        if (tx_request[n] && !(pull && used[n])) begin
+          if (pending[n] != 2'd3) begin
+            pending[n] <= pending[n] + 2'd1;
+          end
+        end else if (!tx_request[n] && pull && used[n]) begin
+          pending[n] <= pending[n] - 2'd1;
+        end
+      end
+    end
+  end
+
+  // pulls stay at least six cycles apart
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pull_gap <= '0;
+    end else if (pull) begin
+      pull_gap <= 3'd5;
+    end else if (pull_gap != 3'd0) begin
+      pull_gap <= pull_gap - 3'd1;
+    end
+  end
+
+  // link error
+  always_comb begin
+    requests_differ = 1'b0;
+    for (int n = 1; n < 4; n++) begin
+      if (used[n] && pending[n] != pending[0]) begin
+        requests_differ = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_count <= '0;
+      link_error <= 1'b0;
+    end else begin
+      if (requests_differ && state == RUN) begin
+        if (wait_count != 2'd3) begin
+          wait_count <= wait_count + 2'd1;
+        end
+      end else begin
+        wait_count <= '0;
+      end
+      if (clear_error_requested || pattern_written_nonzero) begin
+        link_error <= 1'b0;
+      end else if (requests_differ && state == RUN && wait_count == 2'd3) begin
+        link_error <= 1'b1;
+      end
+    end
+  end
+
+  // blocks between pull and release, counted on lane 0
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      unarrived <= '0;
+      held_fills <= '0;
+      held_aligns <= '0;
+    end else begin
+      unarrived <= unarrived + {3'd0, pull} - {3'd0, arrived};
+      held_fills <= held_fills + {4'd0, arrived && arrived_type == TYPE_FILL}
+                               - {4'd0, released_fill};
+      held_aligns <= held_aligns + {4'd0, arrived && arrived_type == TYPE_ALIGN}
+                                 - {4'd0, released_align};
+    end
+  end
+
+  // adjustment applied in the lanes, seen on lane 0's counter
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      adjust_count_previous <= '0;
+      adjust_applied <= 1'b0;
+    end else begin
+      adjust_count_previous <= adjust_count;
+      adjust_applied <= adjust_count != adjust_count_previous;
+    end
+  end
+
+  // A lane cancels a drop when the block after the FILL block is not yet
+  // stored or the drop would leave it nearly empty, and lanes that receive
+  // later cancel where others apply it. A drop is therefore only sent while
+  // every used lane has held DEEP_LEVEL stored blocks for longer than a block
+  // time.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      deep_age <= '0;
+    end else begin
+      for (int n = 0; n < 4; n++) begin
+        if (level[n] < DEEP_LEVEL) begin
+          deep_age[n] <= '0;
+        end else if (deep_age[n] != 4'd15) begin
+          deep_age[n] <= deep_age[n] + 4'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      deep[n] = deep_age[n] > 4'd8;
+    end
+  end
+
+  // adjustment decision
+  assign any_insert = |(insert_request & used);
+  assign all_drop = &((drop_request & deep) | ~used);
+
+  // a decision waits until every pulled block has reached the deskew buffers
+  // and no ALIGN block is among them, so the FILL count is exact
+  assign decide = run
+               && !outstanding
+               && pulls_since_done == 2'd2
+               && unarrived == 4'd0
+               && held_aligns == 5'd0
+               && !pull
+               && (any_insert || all_drop);
+
+  assign decision = any_insert ? COMMAND_INSERT : COMMAND_DROP;
+  assign decision_seq = frame_fills + held_fills[3:0];
+
+  assign released_fill = released && released_type == TYPE_FILL;
+  assign released_align = released && released_type == TYPE_ALIGN;
+  assign drop_applied = drop_listen && adjust_applied && !released_align;
+  assign fill_number = frame_fills + {3'd0, drop_applied};
+
+  always_comb begin
+    done = 1'b0;
+    if (outstanding) begin
+      if (released_align) begin
+        done = 1'b1;
+      end
+      if (released_fill && !skip_copy && fill_number == outstanding_seq) begin
+        done = 1'b1;
+      end
+      if (drop_applied) begin
+        done = 1'b1;
+      end
+    end
+  end
+
+  // fill numbering as the lanes' read side counts it: an inserted copy counts
+  // once, and a dropped FILL block counts although it never leaves
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      frame_fills <= '0;
+      skip_copy <= 1'b0;
+    end else if (released_align) begin
+      frame_fills <= '0;
+      skip_copy <= 1'b0;
+    end else begin
+      if (released_fill && !skip_copy) begin
+        frame_fills <= fill_number + 4'd1;
+      end else begin
+        frame_fills <= fill_number;
+      end
+      if (released) begin
+        skip_copy <= done && outstanding_command == COMMAND_INSERT && released_fill;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      outstanding <= 1'b0;
+      outstanding_command <= COMMAND_NONE;
+      outstanding_seq <= '0;
+      pulls_since_done <= '0;
+      drop_listen <= 1'b0;
+    end else begin
+      if (decide) begin
+        outstanding <= 1'b1;
+        outstanding_command <= decision;
+        outstanding_seq <= decision_seq;
+        pulls_since_done <= '0;
+      end else if (done) begin
+        outstanding <= 1'b0;
+      end else if (!outstanding && pull && pulls_since_done != 2'd2) begin
+        pulls_since_done <= pulls_since_done + 2'd1;
+      end
+      if (decide) begin
+        drop_listen <= decision == COMMAND_DROP;
+      end else if (drop_applied || released_align || (pull && pulls_since_done == 2'd1)) begin
+        drop_listen <= 1'b0;
+      end
+    end
+  end
+
+  // lane commands
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eb_read <= '0;
+      eb_adjust <= '0;
+      eb_adjust_seq <= '0;
+    end else begin
+      for (int n = 0; n < 4; n++) begin
+        eb_read[n] <= pull && used[n];
+        if (flush) begin
+          eb_adjust[n] <= used[n] ? COMMAND_FLUSH : COMMAND_NONE;
+        end else begin
+          eb_adjust[n] <= (decide && used[n]) ? decision : COMMAND_NONE;
+        end
+        if (decide) begin
+          eb_adjust_seq[n] <= decision_seq;
+        end
+      end
+    end
+  end
+
+  // status
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alignment_errors <= '0;
+      resyncs <= '0;
+    end else begin
+      if (alignment_error && alignment_errors != 16'hFFFF) begin
+        alignment_errors <= alignment_errors + 16'd1;
+      end
+      if (flush && resyncs != 16'hFFFF) begin
+        resyncs <= resyncs + 16'd1;
+      end
+    end
+  end
+
+  assign aligned = state == RUN && !link_error;
+  assign resyncing = state != RUN;
+
+endmodule
