@@ -196,8 +196,8 @@ The core relies on the upstream transmitter following these rules on every lane.
 * Block positions are common to all lanes. The *k*-th block of every lane
   belongs to the same position of the stream, and a control block stands at
   the same position on every lane.
-* An ALIGN block is sent at least once in every 256 blocks. The blocks from an
-  ALIGN block up to the next are a frame.
+* ALIGN blocks are sent at least 40 and at most 256 blocks apart. The blocks
+  from an ALIGN block up to the next are a frame.
 * A FILL block is sent at least once in every 16 blocks, so no more than 15
   other blocks stand between two FILL blocks or between an ALIGN block and the
   first FILL block after it.
@@ -302,9 +302,14 @@ these events occurs:
 * ``TRAINING_PATTERN_SET`` of this repeater is written with 0,
 * ``LINK_CONTROL.RESYNC`` or ``LINK_CONTROL.CLEAR_ERROR`` is written with 1,
 * the ALIGN blocks of the used lanes do not leave together,
+* the used lanes' ``eb_adjust_count`` differ once an adjustment has been
+  applied or cancelled,
 * an elastic buffer overflows or runs empty.
 
-During a resync the used lanes transmit FILL blocks. The first received block
+During a resync the top does not pull and the used lanes transmit FILL blocks.
+Each used lane opens its elastic buffer at its next ALIGN block. If one used
+lane has stored 20 blocks while another has stored none, the lanes opened on
+ALIGN blocks of different frames and the resync starts again. The first received block
 that leaves after a resync is an ALIGN block on every used lane. The blocks
 received on a lane from the start of a resync up to its first ALIGN block are
 discarded.
@@ -408,8 +413,12 @@ Claimed addresses
 
 The repeater has an index *n* from 1 to 8, counted from the sink as DisplayPort
 counts repeaters, and the chain holds ``REPEATER.COUNT`` repeaters. The local
-controller learns both and writes them to ``REPEATER``. A request is claimed
-when its address lies in one of these ranges:
+controller learns both and writes them to ``REPEATER``. Until ``REPEATER.INDEX``
+holds a value from 1 to 8 the repeater claims nothing and passes every
+request. The local controller of every repeater in the chain must write
+``REPEATER`` before the source starts link training, or a repeater may act on
+a training write for a segment that the repeater below it never trained. A request is claimed when its start address lies in one of these
+ranges:
 
 * this repeater's field, from 0xF0010 + 0x50 x (*n* - 1) to 0x4F above it,
 * the common capability fields 0xF0000 to 0xF0007, only when *n* equals
@@ -493,10 +502,16 @@ Downstream training
 The repeater's transmitter drives the downstream segment. Writes that train it
 are passed, and the repeater also acts on them.
 
-* For *n* greater than 1, writes to TRAINING_PATTERN_SET_PHY_REPEATER and
-  TRAINING_LANE0_SET to TRAINING_LANE3_SET_PHY_REPEATER of repeater *n* - 1.
+* For *n* greater than 1, writes that start in the field of repeater *n* - 1
+  and carry its TRAINING_PATTERN_SET_PHY_REPEATER or TRAINING_LANE0_SET to
+  TRAINING_LANE3_SET_PHY_REPEATER, since only such writes are taken by that
+  repeater.
 * For *n* equal to 1, writes to TRAINING_PATTERN_SET (0x00102) and
   TRAINING_LANE0_SET to TRAINING_LANE3_SET (0x00103 to 0x00106) of the sink.
+
+PHY_REPEATER_MODE is written only in the repeater next to the source, which
+claims the write. The other repeaters keep the value that the local controller
+writes through the register port.
 
 Such a write updates ``DS_TRAINING_PATTERN`` and ``DS_LANE_SET`` with the bytes
 it carries for those addresses, at the cycle its last byte arrives, whether or
@@ -539,7 +554,7 @@ registers are ignored, and every access is acknowledged.
    * - 0x0008
      - REPEATER
      - RW
-     - [3:0] INDEX (1), [11:8] COUNT (1)
+     - [3:0] INDEX (0), [11:8] COUNT (0); INDEX 0 claims nothing
    * - 0x000C
      - EB_MARKS
      - RW
@@ -743,8 +758,8 @@ read side first, which cancels it. An insert returns the FILL block on this
 pull and leaves it at the head for the next. A drop returns the block after
 the FILL block and removes both. If that block has not been written yet, or
 the drop would leave the lane's fill below one, the lane returns the FILL block
-and cancels the drop. Another lane may have applied it, and the alignment check
-at the next ALIGN block then starts a resync. A new command replaces a pending
+and cancels the drop. Another lane may have applied it, and the top then sees
+the lanes' ``eb_adjust_count`` differ and starts a resync. A new command replaces a pending
 one.
 
 A flush empties the buffer, cancels a pending command, clears

@@ -77,6 +77,7 @@ module aux_snoop (
   logic [7:0]  downstream_high;
   logic [11:0] downstream_base;
   logic        common_enable;
+  logic        downstream_sink;
   logic [7:0]  count_byte;
 
   logic [11:0] own_difference;
@@ -188,6 +189,7 @@ module aux_snoop (
       own_base <= 12'h010;
       downstream_high <= 8'h00;
       downstream_base <= 12'h102;
+      downstream_sink <= 1'b1;
       common_enable <= 1'b0;
       count_byte <= 8'h00;
     end else begin
@@ -203,6 +205,7 @@ module aux_snoop (
         default: own_base <= 12'h010;
       endcase
       // repeater 1 trains the sink, every other repeater the one below it
+      downstream_sink <= repeater_index <= 4'd1;
       if (repeater_index <= 4'd1) begin
         downstream_high <= 8'h00;
         downstream_base <= 12'h102;
@@ -234,14 +237,16 @@ module aux_snoop (
     common_match <= address[19:3] == 17'h1E000;
   end
 
-  // a downstream write may start up to 15 bytes below the training bytes
+  // A write to the sink may start up to 15 bytes below its training bytes. A
+  // write to the repeater below counts only when it starts in that repeater's
+  // field, because only then does that repeater take it.
   always_ff @(posedge clk) begin
     own_hit <= index_valid && own_high && own_difference < 12'h050;
     own_offset <= own_difference[6:0];
     common_hit <= common_enable && common_match;
     common_offset <= address[2:0];
     downstream_hit <= index_valid && downstream_high_match
-                   && (downstream_difference <= 12'h004 || downstream_difference >= 12'hFF1);
+                   && (downstream_difference <= 12'h004 || (downstream_sink && downstream_difference >= 12'hFF1));
     downstream_offset <= downstream_difference[4:0];
   end
 

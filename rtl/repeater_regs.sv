@@ -135,8 +135,8 @@ module repeater_regs (
     if (!rst_n) begin
       lane_count <= 3'd4;
       aux_defer <= 1'b0;
-      repeater_index <= 4'd1;
-      repeater_count <= 4'd1;
+      repeater_index <= 4'd0;
+      repeater_count <= 4'd0;
       high_mark <= 6'd1;
       low_mark <= 6'd1;
       lane_seed <= SEED_RESET;
