@@ -103,10 +103,10 @@ Top-level ports
      - in
      -
      - scan shift enable, 0 in functional mode
-   * - ``scan_in`` [38:0], ``scan_out`` [38:0]
+   * - ``scan_in`` [43:0], ``scan_out`` [43:0]
      - in, out
      -
-     - scan chains; bits 8n+7 to 8n belong to lane n, bits 38 to 32 to the top
+     - scan chains; bits 8n+7 to 8n belong to lane n, bits 43 to 32 to the top
 
 Lanes 0 to 3 of ``rx_*``, ``tx_*`` and ``eq_*`` are the PHY's lanes in order.
 The receive ports sit on the west edge, the transmit and equalizer ports on the

@@ -233,7 +233,7 @@ location, at most 300 flops a chain and one clock a chain, never across the
 lane boundary and never ending on a synchronizer's first stage. ``SDFH`` has
 only an inverted output, so the chains invert. Each lane has eight chains on
 ``scan_in[7:0]`` and ``scan_out[7:0]``. The top's own chains and the lanes'
-chains reach separate top ports, 32 for the lanes and 7 for the top.
+chains reach separate top ports, 32 for the lanes and 12 for the top.
 Clock gates are ``clock_gate`` wrappers around ``ICGx1`` cells with the test
 enable on ``scan_en``, and Yosys ``clockgate`` adds more for registers with a
 shared enable.

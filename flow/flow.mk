@@ -1,0 +1,108 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD := $(FLOW_ROOT)/build/flow
+RTL_DIR ?= $(FLOW_ROOT)/rtl
+
+# DFFHQx4 has no scan twin; the platform resets DONT_USE_CELLS, so it is given on the command line
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# Every run takes four threads and holds its level's lock, so at most two
+# runs (one a level) share the machine.
+flow_orfs = mkdir -p $(FLOW_BUILD)/$(1) && \
+	flock $(FLOW_BUILD)/$(1).lock env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS \
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+	WORK_HOME=$(FLOW_BUILD)/$(1) \
+	RTL_DIR=$(RTL_DIR) \
+	NUM_CORES=4 \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+
+.PHONY: lane-synth lane-floorplan lane-place lane-abstract lttpr-synth lttpr-floorplan lttpr-place
+.PHONY: lane-check lttpr-check check-floorplan check-floorplan-bad lane-placed-odb lttpr-early-input
+
+# constraints the flow reads: functional mode with the scan ports, scan_en left free
+$(FLOW_BUILD)/lane/lane.sdc: $(FLOW_ROOT)/constraints/lane_func.sdc $(FLOW_ROOT)/constraints/lane_scan.sdc
+	mkdir -p $(dir $@)
+	cat $^ > $@
+
+$(FLOW_BUILD)/lttpr/lttpr.sdc: $(FLOW_ROOT)/constraints/lttpr_func.sdc $(FLOW_ROOT)/constraints/lttpr_scan.sdc
+	mkdir -p $(dir $@)
+	cat $^ > $@
+
+# Each stage target reruns its stage from the saved database of the one
+# before, and builds that database first only where it is missing.
+lane-synth: $(FLOW_BUILD)/lane/lane.sdc
+	$(call flow_orfs,lane) do-yosys-canonicalize do-yosys do-1_synth
+	@awk '/ cells$$/ { count = $$1 } END { print "lane cells at synthesis: " count }' $(FLOW_BUILD)/lane/reports/asap7/lane/base/synth_stat.txt
+
+$(call flow_results,lane)/1_synth.odb:
+	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk lane-synth
+
+lane-floorplan: | $(call flow_results,lane)/1_synth.odb
+	$(call flow_orfs,lane) do-floorplan
+
+$(call flow_results,lane)/2_floorplan.odb:
+	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk lane-floorplan
+
+lane-place: | $(call flow_results,lane)/2_floorplan.odb
+	$(call flow_orfs,lane) do-place
+	$(call flow_orfs,lane) RUN_SCRIPT=$(FLOW_ROOT)/flow/gate.tcl RUN_LOG_NAME_STEM=3_gate run
+
+$(call flow_results,lane)/3_place.odb:
+	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk lane-place
+
+# the top reads the placed lane through an abstract, written one corner a session
+lane-abstract: | $(call flow_results,lane)/3_place.odb
+	mkdir -p $(FLOW_BUILD)/lane/abstract
+	for corner in slow typical fast; do \
+	  $(call flow_orfs,lane) CORNERS=$$corner ABSTRACT_DIR=$(FLOW_BUILD)/lane/abstract \
+	    RUN_SCRIPT=$(FLOW_ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
+	done
+
+$(FLOW_BUILD)/lane/abstract/lane.lef:
+	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk lane-abstract
+
+# top
+lttpr-synth: $(FLOW_BUILD)/lttpr/lttpr.sdc | $(FLOW_BUILD)/lane/abstract/lane.lef
+	$(call flow_orfs,lttpr) do-yosys-canonicalize do-yosys do-1_synth
+
+# built quietly on stdout, since lttpr-early-input prints only a path
+$(call flow_results,lttpr)/1_synth.odb:
+	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk lttpr-synth >&2
+
+lttpr-floorplan: | $(call flow_results,lttpr)/1_synth.odb
+	$(call flow_orfs,lttpr) do-floorplan
+
+lttpr-place: | $(call flow_results,lttpr)/1_synth.odb
+	$(call flow_orfs,lttpr) do-floorplan do-place
+	$(call flow_orfs,lttpr) RUN_SCRIPT=$(FLOW_ROOT)/flow/gate.tcl RUN_LOG_NAME_STEM=3_gate run
+
+# paths for the early sign-off runs; the top is judged on its netlist
+lane-placed-odb:
+	@echo $(call flow_results,lane)/3_place.odb
+
+lttpr-early-input: | $(call flow_results,lttpr)/1_synth.odb
+	@echo $(call flow_results,lttpr)/1_2_yosys.v
+
+# floorplan and scan check, on each placed level
+lane-check lttpr-check: %-check:
+	@test -f $(call flow_results,$*)/3_place.odb || { echo "FAIL: $* is not placed" >&2; exit 1; }
+	$(call flow_orfs,$*) CHECK_LEVEL=$* CHECK_ODB=$(call flow_results,$*)/3_place.odb \
+	  RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan run
+
+check-floorplan: lane-check
+
+# The check must fail on a bad input: the lane checked as if it routed to M7,
+# and its chains checked as if they were clocked by reg_clk.
+check-floorplan-bad:
+	@test -f $(call flow_results,lane)/3_place.odb || { echo "FAIL: lane is not placed" >&2; exit 1; }
+	! ( $(call flow_orfs,lane) CHECK_LEVEL=lane CHECK_ODB=$(call flow_results,lane)/3_place.odb \
+	  MAX_ROUTING_LAYER=M7 RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_bad_layer run ) > $(FLOW_BUILD)/lane/check_bad_layer.log 2>&1
+	grep "FAIL: lane routes up to M7" $(FLOW_BUILD)/lane/check_bad_layer.log
+	! ( $(call flow_orfs,lane) CHECK_LEVEL=lane CHECK_ODB=$(call flow_results,lane)/3_place.odb \
+	  SCAN_CHAINS="{reg_clk {0 1 2 3 4 5 6 7}}" RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_bad_clock run ) > $(FLOW_BUILD)/lane/check_bad_clock.log 2>&1
+	grep "FAIL: chain 0 mixes clocks" $(FLOW_BUILD)/lane/check_bad_clock.log

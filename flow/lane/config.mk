@@ -1,0 +1,25 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+RTL_DIR ?= $(FLOW_ROOT)/rtl
+
+export DESIGN_NAME = lane
+export DESIGN_NICKNAME = lane
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+export SDC_FILE = $(WORK_HOME)/lane.sdc
+
+include $(FLOW_ROOT)/flow/common.mk
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/lane/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/lane/macros.tcl
+export PDN_TCL = $(FLOW_ROOT)/flow/lane/pdn.tcl
+export MAX_ROUTING_LAYER = M5
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# scan
+export SCAN_CHAINS = {core_clk {0 1 2 3 4 5 6 7}}
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/lane/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/lane/spares.tcl
+export PLACE_DENSITY = 0.62

@@ -1,0 +1,49 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr { double([$die xMax]) / $dbu }]
+set die_height [expr { double([$die yMax]) / $dbu }]
+set keepout_x [expr { 0.8 * $die_width }]
+set keepout_y [expr { $die_height / 3 }]
+
+proc port_names { patterns } {
+  set names {}
+  foreach pattern $patterns {
+    set ports [get_ports $pattern]
+    if { [llength $ports] == 0 } {
+      utl::error FLW 961 "no port matches $pattern"
+    }
+    foreach port $ports {
+      lappend names [get_full_name $port]
+    }
+  }
+  return $names
+}
+
+proc lane_span { name } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [[$block findInst $name] getBBox]
+  return [format "%.3f-%.3f" [expr { double([$box yMin]) / $dbu }] [expr { double([$box yMax]) / $dbu }]]
+}
+
+# receive words on the west edge, beside each lane's row
+foreach lane {0 1 2 3} {
+  set_io_pin_constraint -pin_names [port_names [list rx_data$lane\[*\] rx_valid$lane]] \
+    -region left:[lane_span u_lane$lane]
+}
+
+# transmit words, ready and presets on the east edge above the keep-out, lanes 0 to 3 from north to south
+set slice [expr { ($die_height - 1.08 - $keepout_y) / 4 }]
+foreach lane {0 1 2 3} {
+  set top [expr { $die_height - 1.08 - $lane * $slice }]
+  set_io_pin_constraint -pin_names [port_names [list tx_data$lane\[*\] tx_ready$lane eq_preset$lane\[*\]]] \
+    -region right:[expr { $top - $slice + 0.5 }]-$top
+}
+
+# the core clock enters on the south edge beside the keep-out
+set_io_pin_constraint -pin_names core_clk -region bottom:[expr { $keepout_x - 8 }]-[expr { $keepout_x - 2 }]
+
+# aux, register port, resets and scan on the north edge
+set north [port_names {aux_* reg_* core_rst_n scan_en scan_in[*] scan_out[*]}]
+set_io_pin_constraint -pin_names $north -region top:1.08-[expr { $die_width - 1.08 }]

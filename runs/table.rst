@@ -1,0 +1,20 @@
+Runs
+====
+
+Placement runs at SS with scan flops, clock gates, 5% derates and 28 ps
+of setup uncertainty, ideal clocks. Hold is the worst of SS and FF, before
+hold repair. Overflow is the share of tiles that global placement
+reported over capacity. No run was routed, so there is no DRC count. Area
+is the standard-cell area of the level, without macros and lanes. The
+top's runs are trials with the chain limit raised to 450 and rest on the
+lane's abstract from placement, so they are estimates.
+
+===============  =========  ===========  ============  ==========  ========  ===  ==========
+run              stage      WNS (ps)     TNS (ps)      hold (ps)   overflow  DRC  area (um2)
+===============  =========  ===========  ============  ==========  ========  ===  ==========
+lane-place-1     placement  +2.9         0             -14.7       5.8%      --   1,659
+lane-place-2     placement  -5.9         -5.9          -14.7       7.7%      --   1,626
+lttpr-place-1    placement  -3,521.9     -9,173,693    not read    7.1%      --   not read
+lttpr-place-2    placement  -8.8         -283.8        -0.4        8.4%      --   1,939
+lttpr-place-3    placement  +36.0        0             -0.4        8.3%      --   1,939
+===============  =========  ===========  ============  ==========  ========  ===  ==========

@@ -1,0 +1,52 @@
+include = "signoff/lttpr.limits.toml"
+design = "designs/lttpr.json"
+patience = 4
+
+[files]
+synth = "build/flow/lttpr/results/asap7/lttpr/base/1_2_yosys.v"
+odb = "build/flow/lttpr/results/asap7/lttpr/base/6_final.odb"
+gds = "build/flow/lttpr/results/asap7/lttpr/base/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "lane"
+lef = "build/flow/lane/abstract/lane.lef"
+gds = "build/flow/lane/results/asap7/lane/base/6_final.gds"
+lib = { slow = "build/flow/lane/abstract/lane_slow.lib", typical = "build/flow/lane/abstract/lane_typical.lib", fast = "build/flow/lane/abstract/lane_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lttpr_func.sdc", "constraints/lttpr_scan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lttpr_shift.sdc", "constraints/lttpr_scan.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement; the top's scan_out bits are tied low in the RTL"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized in its own domain"
+
+# scan ports: the top keeps 60% of the period for the route to a lane's
+# scan pins, and 40% stands outside
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
