@@ -1,4 +1,4 @@
-# scan ports; lane chains on bits 31 to 0, the top's core_clk chains on 37 to 32, its reg_clk chain on 38
+# scan ports; lane chains on bits 31 to 0, the top's core_clk chains on 42 to 32, its reg_clk chain on 43
 set scan_core_outside [at_mean_arrival core_clk]
 set scan_reg_outside [at_mean_arrival reg_clk]
 
@@ -9,7 +9,7 @@ set scan_reg_budget [expr {0.40 * [get_property [get_clocks reg_clk] period]}]
 
 # core_clk chains
 set core_bits {}
-for {set bit 0} {$bit < 38} {incr bit} {
+for {set bit 0} {$bit < 43} {incr bit} {
   lappend core_bits $bit
 }
 set core_scan_in [get_ports [lmap bit $core_bits {string cat scan_in \[ $bit \]}]]
@@ -20,10 +20,10 @@ set_output_delay {*}$scan_core_outside -max $scan_core_budget $core_scan_out
 set_output_delay {*}$scan_core_outside -min 0 $core_scan_out
 
 # reg_clk chain
-set_input_delay {*}$scan_reg_outside -max $scan_reg_budget [get_ports {scan_in[38]}]
-set_input_delay {*}$scan_reg_outside -min 0 [get_ports {scan_in[38]}]
-set_output_delay {*}$scan_reg_outside -max $scan_reg_budget [get_ports {scan_out[38]}]
-set_output_delay {*}$scan_reg_outside -min 0 [get_ports {scan_out[38]}]
+set_input_delay {*}$scan_reg_outside -max $scan_reg_budget [get_ports {scan_in[43]}]
+set_input_delay {*}$scan_reg_outside -min 0 [get_ports {scan_in[43]}]
+set_output_delay {*}$scan_reg_outside -max $scan_reg_budget [get_ports {scan_out[43]}]
+set_output_delay {*}$scan_reg_outside -min 0 [get_ports {scan_out[43]}]
 
 # enable, held by case analysis in shift mode; its reg_clk loads fall under the crossing bound
 set_input_delay {*}$scan_core_outside -max $scan_core_budget [get_ports scan_en]

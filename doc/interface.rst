@@ -333,13 +333,18 @@ plus one if its receive gearbox holds at least 80 bits of the next block. The co
 that receives last at ``EB_MARKS.HIGH`` by inserting and dropping FILL blocks.
 
 * When any used lane's fill is below ``HIGH``, the core inserts a FILL block.
-* When every used lane's fill is above ``HIGH``, the core drops one.
+* When every used lane's fill is more than one block above ``HIGH``, the core
+  drops one.
+
+An adjustment moves the fill by one block, so the fill settles at ``HIGH`` or
+one above it. A drop takes two blocks from each lane in one pull, and the
+margin of one block keeps the next pull from finding a buffer empty.
 
 Each adjustment applies to the next FILL block that the core can still reach
 on every used lane, and one adjustment is outstanding at a time. ``eb_low`` of a
 lane is high while that lane's stored block count is below
 ``EB_MARKS.LOW``; it has no other effect. With ``HIGH`` at 1, the smallest
-useful value, a block waits between about one half and one and a half block
+useful value, a block waits between about one half and two and a half block
 times from its last receive word to its read.
 
 Latency and throughput
@@ -673,7 +678,7 @@ transmit output register directly.
      - adjustment command and the number of the FILL block it applies to
    * - ``eb_insert_request``, ``eb_drop_request``
      - out
-     - the lane's fill is below or above ``eb_high_mark``
+     - the lane's fill is below ``eb_high_mark``, or more than one block above it
    * - ``tx_request``
      - out
      - one transmit slot of the lane
@@ -727,8 +732,8 @@ The top pulls all used lanes together. In the third cycle after a cycle with
 ``eb_read`` high at the lane's port, ``eb_valid`` is high for one cycle with the
 block on ``eb_block``. ``eb_read`` is never high in two cycles less than six
 apart. After a pull the lane sets ``eb_insert_request`` when its fill is below
-``eb_high_mark`` and ``eb_drop_request`` when it is above, and holds both until
-the next pull.
+``eb_high_mark`` and ``eb_drop_request`` when it is more than one block above,
+and holds both until the next pull.
 
 A pull of an empty buffer returns a FILL block and sets ``eb_underflow``.
 

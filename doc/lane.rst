@@ -71,9 +71,9 @@ is forwarded when the lane held lock before its header was checked, so the
 header that completes a lock is not forwarded and the fourth invalid header of
 a window is forwarded and counted.
 
-The descrambler classifies the block from its received form: ALIGN by the
-control header and type ``8'h4B``, TPS1 and TPS2 by the whole payload, FILL by
-the control header and the descrambled type ``8'h1E``. Any other control block
+The descrambler classifies the block from its received form: ALIGN, TPS1 and
+TPS2 by the control header and the whole payload, FILL by the control header
+and the descrambled type ``8'h1E``. Any other control block
 is stored as control and every other block, including an invalid header, as
 data. Blocks that are not ALIGN, TPS1 or TPS2 are XORed with the keystream.
 
@@ -168,9 +168,7 @@ registered. The macro read pins are then driven from flops in the read cycle.
    * - r + 2
      - read data and rebuilt header, or a FILL block, into the output register
    * - r + 3
-     - ``eb_valid`` and ``eb_block``
-   * - r + 4
-     - ``eb_insert_request`` and ``eb_drop_request`` updated
+     - ``eb_valid`` and ``eb_block``, ``eb_insert_request`` and ``eb_drop_request`` updated
 
 A command must be on ``eb_adjust`` at least one cycle before ``eb_read`` to
 apply to that pull.
@@ -204,7 +202,7 @@ the count is applied when that FILL block is at the head of the buffer.
      - the block after the FILL block
      - 2
      - applied
-   * - FILL, drop matched, no room
+   * - FILL, drop matched, next block missing
      - the FILL block
      - 1
      - cancelled
@@ -217,39 +215,41 @@ the count is applied when that FILL block is at the head of the buffer.
      - 1
      - kept
 
-A drop has room when at least three blocks are stored, or two are stored and
-the write register holds a block or the gearbox holds 80 bits of the next
-block. Without that margin the drop would leave the buffer empty one pull
-before the next block can be read. ``eb_adjust_count`` counts applied
-inserts and drops and wraps.
+The block after the FILL block is there when it is stored or written in the
+cycle of the plan. The lane asks for nothing more before a drop. A further
+margin here would cancel drops on the lane that receives last while the
+lanes with more skew apply them, which splits the lanes. The margin is kept
+by the top instead (see the top-level document, section "Adjustment
+decision"). ``eb_adjust_count`` counts applied inserts and drops and wraps.
 
 Fill and requests
 ~~~~~~~~~~~~~~~~~
 
-The fill is the number of stored blocks, plus the blocks in the block and
-write registers, plus one when the gearbox holds at least 80 bits of the next
-block. The comparison with ``eb_high_mark`` is registered in the fourth cycle
-after the pull and held until the next pull. ``eb_low`` compares
+The fill is taken in the read cycle, before the pointers move. It is the
+number of stored blocks less those that the pull takes, plus the blocks in
+the block and write registers, plus one when the gearbox holds at least 80
+bits of the next block. The comparison with ``eb_high_mark`` is registered
+one cycle later and held until the next pull. ``eb_low`` compares
 ``eb_level`` with ``eb_low_mark`` one cycle later than ``eb_level``.
 
-The partial block is counted from 80 bits rather than the 40 bits of the
-interface document. A block whose last 92 bits are still to come cannot be
-read within 6 cycles, because 5 words and the 4 receive stages lie ahead of
-it. With ``eb_high_mark`` at 1, a fill of one made of such a partial block
-lets the next pull find the buffer empty.
+Taking the fill in the read cycle rather than after the output register
+places the range in which the fill reads one (with ``eb_high_mark`` at 1)
+between about 4.5 and 11.5 cycles from the last receive word of the pulled
+block to its pull. A pull can take a block from 3 cycles after its last
+receive word, so the insert threshold keeps about 1.5 cycles from running
+empty.
 
 
 Transmit path
 -------------
 
 A released block is registered at ``tx_block``, classified (ALIGN, TPS1 and
-TPS2 are sent as they are) and written to a two-entry queue. When the
-gearbox has less than 60 bits left and no block staged, the next block is
-staged: the queue head, or a FILL block if the queue is empty, or the pattern
-that ``tx_pattern`` selects. A queued block is taken and discarded while a
-pattern is selected. Staging scrambles the block. The gearbox loads the
-staged block behind the bits it holds when it runs below 20 bits after the
-next word.
+TPS2 by their whole payload, sent as they are) and written to a two-entry
+queue. The gearbox loads the next block behind the bits it holds when it
+would run below 20 bits after the next word. The load takes the queue head,
+or a FILL block if the queue is empty, or the pattern that ``tx_pattern``
+selects, and scrambles it on the way in. A queued block is taken and
+discarded while a pattern is selected.
 
 ``tx_data`` is the head of the word FIFO and changes only after a cycle with
 ``tx_ready`` high. ``tx_ready`` selects the next value of ``tx_data`` and of
@@ -266,38 +266,45 @@ first word of the first FILL block is taken.
    * - T + 1
      - input register and classification
    * - T + 2
-     - queue, earliest staging
-   * - staging + 1
-     - staged block ready, loaded into the gearbox at the end of the cycle
-   * - staging + 3
+     - queue, earliest load (scrambled and shifted into the gearbox at the end of the cycle)
+   * - load + 2
      - first word that holds bits of the block on ``tx_data``
 
 Transmit requests
 ~~~~~~~~~~~~~~~~~
 
-The lane counts its unanswered requests (at most 3) and the blocks in
-flight. A request moves to in flight when ``eb_read`` is seen and a block in
-flight is counted as arrived at ``tx_block_valid``. ``tx_request`` is raised
-for one cycle when the bits held in the gearbox plus 132 for every staged,
-queued, arriving, in-flight and unanswered block are below 300. With a top
-that returns ``tx_block_valid`` 9 cycles after ``tx_request``, a block pulled
-at once reaches the port 3 cycles before it is staged.
+The lane counts the loaded bits that the PHY has not yet taken (``owed``).
+It raises ``tx_request`` once after each load, in the cycle after ``owed``
+plus 132 falls below 292, and the block requested is loaded at the load
+after next. A block pulled at once is at the port 7
+cycles after the request of the latest lane, so it is in the queue 3 cycles
+ahead of the load on that lane and just in time on a lane whose ``tx_ready``
+is 3 cycles ahead. ``tx_ready`` only selects between two precomputed values
+of ``owed`` and of the request.
+
+The queue order alone does not place a block in the right slot when it
+arrives into an empty queue. The latest lane must have made its next load
+before the block arrives, and the earliest lane must not yet have made the
+load after it, which leaves about three cycles that gaps in ``tx_ready`` can
+miss. The lane therefore tags each block by the pull that it sees. It counts
+the loads since its last request, takes the count of the request that the
+pull answers when ``eb_read`` arrives, and keeps counting loads until the
+block arrives 5 cycles later. A block that arrives before the first load
+after its request is marked early, and the next load sends a FILL block (or
+the head in front of it) and clears the mark. A block that comes without a
+pull in flight is loaded in queue order.
 
 .. list-table::
    :header-rows: 1
    :widths: 35 65
 
    * - event
-     - counters
+     - effect
    * - flush
-     - unanswered and in flight cleared
-   * - first pull after a reset or flush
-     - unanswered set to 0 (1 if a request is raised in that cycle), in flight set to 1
-   * - staging with an empty queue and nothing arriving or in flight
-     - one unanswered request written off
-
-Writing off a request at such a staging keeps the lane asking once per block
-while the top does not pull, and at the same point of each block. The first
-pull after a flush is taken as the answer to a request made after the top
-started pulling, so older requests counted in the lane are dropped. The top
-is expected to count only the requests that arrive once it pulls.
+     - queue emptied, load counts and the pull in flight cleared
+   * - request
+     - loads since the request set to 0
+   * - pull
+     - the count of the answered request taken for the block in flight
+   * - load
+     - both counts plus 1, saturating at 2

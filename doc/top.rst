@@ -44,12 +44,11 @@ Lane boundary
      - setting register in ``lttpr``
 
 A block pulled in cycle 0 (``eb_read`` at the lane port in cycle 1) is at the
-lane's ``eb_block`` in cycle 4 and in the deskew input register in cycle 5. It
-is written in the edge after that, read one edge later and released into the
-output register, so ``tx_block_valid`` rises in cycle 8 at the earliest. A
-request that reaches the top input register in cycle 1 leads to a pull in
-cycle 2, and its block is at the lane port ten cycles after the lane raised
-``tx_request``.
+lane's ``eb_block`` in cycle 4 and in the deskew input register in cycle 5.
+In ``RUN`` it passes straight to the output register, so ``tx_block_valid``
+rises in cycle 6. A request that reaches the top input register in cycle 0
+leads to that pull, and its block is at the lane port 7 cycles after the
+lane raised ``tx_request``.
 
 
 Resync state machine
@@ -66,12 +65,11 @@ Resync state machine
      - ``FLUSH`` once every used lane holds lock
    * - ``FLUSH``
      - ``eb_adjust`` = ``2'b11`` to the used lanes for one cycle, deskew
-       buffers, request counters and any adjustment cleared
+       buffers and any adjustment cleared
      - ``WAIT_START`` in the next cycle
    * - ``WAIT_START``
      - no pulls
-     - ``RUN`` after 8 cycles, once every used lane reports at least
-       2 stored blocks
+     - ``RUN`` after 8 cycles, once every used lane reports a stored block
    * - ``RUN``
      - pulls, releases and adjustments
      -
@@ -85,11 +83,9 @@ resync counter of ``LINK_ERRORS`` counts flushes, so the first alignment after
 reset counts as one. Any register-port write of ``LINK_CONTROL`` writes
 ``LANE_COUNT`` and therefore starts a resync.
 
-The lanes' transmit queues are empty when ``RUN`` starts, so the first pulls
-follow each other about one cycle per block faster than blocks arrive. The lane
-that receives last therefore starts with 2 stored blocks rather than 1, which
-keeps its first pulls from finding it empty. Blocks from pulls made before a
-resync arrive outside ``RUN`` and are not written.
+Pulls come one per transmit slot from the first round, so one stored block
+(the ALIGN block) on the lane that receives last is enough to start. Blocks
+from pulls made before a resync arrive outside ``RUN`` and are not written.
 
 ``aligned`` (``LINK_STATUS`` bit 4 and ``INTERLANE_ALIGN_DONE``) is set in
 ``RUN`` without a link error. ``LINK_STATUS`` bit 6 is set in every other
@@ -99,30 +95,39 @@ state.
 Pulls and link error
 --------------------
 
-Each used lane has a counter of unanswered requests that saturates at 3. The top
-pulls every used lane when every used counter is at least 1, and decrements
-them all. Pulls are at least six cycles apart. The counters are cleared in
-``FLUSH`` and held clear for the first 4 cycles of ``WAIT_START``, because
-requests that a lane raised before it saw the flush arrive that late.
+The registered ``tx_request`` of the used lanes are grouped into rounds. A
+round starts with a request that follows a cycle without one, and the lanes
+that request in it are collected until every used lane has joined. The top
+then pulls every used lane once and closes the round. A quiet cycle must be
+seen in ``RUN`` before the first round, so a round never joins the late
+requests of one slot with the early requests of the next. Pulls are at least
+six cycles apart, and a full round waits if that would be broken. No round
+state is kept outside ``RUN``.
 
-In ``RUN``, a cycle in which a used lane's counter differs from lane 0's counts
-as a cycle of waiting. The fourth such cycle in a row sets the link error, so a
-request may wait 3 cycles for the other lanes. The error makes
-``train_downstream`` send ``tx_pattern`` = 3 to every lane until
-``CLEAR_ERROR`` or a nonzero write of this repeater's
-``TRAINING_PATTERN_SET``, and it is reported as ``LINK_STATUS_UPDATED`` in the
-DPCD field. Pulls go on while the error is set.
+A round that a used lane has not joined by the third cycle after its start
+sets the link error in ``RUN``. The error makes ``train_downstream`` send
+``tx_pattern`` = 3 to every lane until ``CLEAR_ERROR`` or a nonzero write of
+this repeater's ``TRAINING_PATTERN_SET``, and it is reported as
+``LINK_STATUS_UPDATED`` in the DPCD field. Pulls go on while the error is
+set.
 
 
 Deskew buffers and release
 --------------------------
 
+In ``RUN`` the used lanes deliver each pulled block in the same cycle and
+the buffers are empty. The blocks then pass from the input registers to the
+output registers directly (``bypass``), which saves the write and the read
+of the macros. Whenever a used lane lacks a block in that cycle or holds a
+buffered entry, every arriving block is written instead and released as
+below.
+
 Each lane has a 64-entry buffer with its payload (block bits 131 to 4) in two
 macros (``u_ram_loN`` for bits 67 to 4, ``u_ram_hiN`` for bits 131 to 68) and a
 2-bit type per entry in flops. The type is taken from the input register. A
-data header gives data, and a control header gives ALIGN or FILL by its type
-byte and other control otherwise. The header is rebuilt from the type on
-release.
+data header gives data, and a control header gives ALIGN by its whole
+payload, FILL by its type byte and other control otherwise. The header is
+rebuilt from the type on release.
 
 The macro output always holds the head entry once it has been read, and
 ``loaded`` marks that state. An entry is read at the earliest one edge after
@@ -147,10 +152,8 @@ AND, one gate per lane and a mux.
      - read pointer
      - head written but not yet loaded
 
-In ``RUN`` every used lane delivers its block in the same cycle, so the deskew
-buffers hold at most a few entries. The clock gates of the input register, the
-type flops and the output register open on ``eb_valid``, on a write and on a
-release.
+The clock gates of the input register, the type flops and the output
+register open on ``eb_valid``, on a write and on a release or bypass.
 
 
 Alignment check
@@ -170,10 +173,16 @@ Adjustment decision
 have been made since the last one ended, no pulled block is still on its way to
 the deskew buffers, no ALIGN block waits in them and no pull is made in the same
 cycle. It inserts when any used lane raises ``eb_insert_request``. It drops when
-every used lane raises ``eb_drop_request`` and has held at least 3 stored blocks
-for more than 8 cycles. A lane cancels a drop when it holds too few blocks, and
-a cancel on one lane and an application on another would split the lanes. The
-3-block condition keeps every lane on the applying side.
+every used lane has raised ``eb_drop_request`` after each of the last three
+pulls.
+
+The fill readings jitter by a cycle or two with the gaps in the receive and
+transmit patterns, and the range in which the fill reads one is exactly one
+block wide. A drop on a single reading would leave the lane that receives
+last about a cycle from running empty and due for an insert. Three readings
+in a row place the drop at least about 12 cycles from the last receive word,
+so the block after the dropped FILL block is stored on every lane and the
+lanes cannot split over it.
 
 The command names FILL block ``seq``, which is the FILL count of the current
 frame as the lanes' read side counts it plus the FILL blocks waiting in lane 0's

@@ -24,6 +24,7 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # floorplan
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_PLACE_HALO = 1.08 1.08
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scan_swap.tcl
 
 # placement; the chain limit is the specification's and only a trial run may raise it

@@ -64,7 +64,8 @@ lane-abstract: | $(call flow_results,lane)/3_place.odb
 $(FLOW_BUILD)/lane/abstract/lane.lef:
 	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk lane-abstract
 
-# top
+# The top's database takes the lane's size from the abstract at
+# synthesis, so the top is synthesized again after every lane-abstract.
 lttpr-synth: $(FLOW_BUILD)/lttpr/lttpr.sdc | $(FLOW_BUILD)/lane/abstract/lane.lef
 	$(call flow_orfs,lttpr) do-yosys-canonicalize do-yosys do-1_synth
 
@@ -106,3 +107,19 @@ check-floorplan-bad:
 	  SCAN_CHAINS="{reg_clk {0 1 2 3 4 5 6 7}}" RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_bad_clock run ) > $(FLOW_BUILD)/lane/check_bad_clock.log 2>&1
 	grep "FAIL: chain 0 mixes clocks" $(FLOW_BUILD)/lane/check_bad_clock.log
+
+# small pictures of the placed levels for the run records
+.PHONY: lane-picture lttpr-picture
+lane-picture: PICTURE_SIZE = -rd width=700 -rd height=410
+lttpr-picture: PICTURE_SIZE = -rd width=800 -rd height=400
+lane-picture lttpr-picture: %-picture:
+	PICTURE_ODB=$(call flow_results,$*)/3_place.odb PICTURE_BOXES=$(FLOW_BUILD)/$*/picture.txt \
+	  openroad -no_splash -exit -threads 1 $(FLOW_ROOT)/flow/picture.tcl
+	klayout -b -r $(FLOW_ROOT)/flow/picture.py -rd boxes=$(FLOW_BUILD)/$*/picture.txt \
+	  -rd image=$(FLOW_ROOT)/runs/$*.png $(PICTURE_SIZE)
+
+# One global route of the placed top, to judge the block buses' crossing
+# over the east lanes. It takes about half an hour on four threads.
+.PHONY: lttpr-congestion
+lttpr-congestion: | $(call flow_results,lttpr)/3_place.odb
+	$(call flow_orfs,lttpr) RUN_SCRIPT=$(FLOW_ROOT)/flow/congestion.tcl RUN_LOG_NAME_STEM=congestion run

@@ -17,6 +17,7 @@ module descrambler (
   localparam logic [1:0] TYPE_ALIGN   = 2'd2;
   localparam logic [1:0] TYPE_CONTROL = 2'd3;
 
+  localparam logic [127:0] ALIGN_PAYLOAD = {120'd0, 8'h4B};
   localparam logic [127:0] TPS1_PAYLOAD = {16{8'h55}};
   localparam logic [127:0] TPS2_PAYLOAD = 128'h0F0E0D0C0B0A0908070605040302012D;
 
@@ -35,7 +36,7 @@ module descrambler (
 
   // classify
   assign control = (header == 4'b1100);
-  assign align   = control && (payload[7:0] == 8'h4B);
+  assign align   = control && (payload == ALIGN_PAYLOAD);
   assign plain   = align || (control && (payload == TPS1_PAYLOAD || payload == TPS2_PAYLOAD));
   assign fill    = control && !plain && ((payload[7:0] ^ keystream[7:0]) == 8'h1E);
 

@@ -23,6 +23,8 @@ module deskew (
   localparam logic [1:0] TYPE_ALIGN = 2'd2;
   localparam logic [1:0] TYPE_CONTROL = 2'd3;
 
+  localparam logic [127:0] ALIGN_PAYLOAD = {120'd0, 8'h4B};
+
   logic [3:0][131:0]     in_block;
   logic [3:0]            in_valid;
   logic [3:0][1:0]       in_type;
@@ -83,7 +85,7 @@ module deskew (
     for (int n = 0; n < 4; n++) begin
       if (in_block[n][3:0] == 4'b0011) begin
         in_type[n] = TYPE_DATA;
-      end else if (in_block[n][11:4] == 8'h4B) begin
+      end else if (in_block[n][131:4] == ALIGN_PAYLOAD) begin
         in_type[n] = TYPE_ALIGN;
       end else if (in_block[n][11:4] == 8'h1E) begin
         in_type[n] = TYPE_FILL;
@@ -93,8 +95,16 @@ module deskew (
     end
   end
 
+  // In RUN the used lanes deliver in the same cycle and the buffers stay
+  // empty, so the blocks pass from the input to the output registers
+  // directly. The buffers take over whenever a used lane holds an entry.
+  logic [3:0] empty;
+  logic       bypass;
+
+  assign bypass = run && (&((in_valid & empty) | ~used));
+
   // blocks from pulls made before a resync arrive outside RUN and are dropped
-  assign write = in_valid & {4{run}};
+  assign write = in_valid & {4{run && !bypass}};
 
   for (genvar n = 0; n < 4; n++) begin : g_types
     clock_gate u_type_gate (
@@ -221,6 +231,7 @@ module deskew (
       has_two <= '0;
       loaded <= '0;
       ready <= '0;
+      empty <= '1;
     end else begin
       for (int n = 0; n < 4; n++) begin
         if (write[n]) begin
@@ -246,6 +257,7 @@ module deskew (
         endcase
         loaded[n] <= loaded_next[n];
         ready[n] <= loaded_next[n] || !used[n];
+        empty[n] <= !write[n] && (advance[n] ? !has_two[n] : !has_one[n]);
       end
     end
   end
@@ -254,7 +266,7 @@ module deskew (
   for (genvar n = 0; n < 4; n++) begin : g_output
     clock_gate u_tx_gate (
       .clk(clk),
-      .enable(release_all),
+      .enable(release_all || bypass),
       .test_enable(scan_en),
       .gated_clk(tx_clk[n])
     );
@@ -263,9 +275,14 @@ module deskew (
     logic [1:0] block_type;
 
     always_ff @(posedge tx_clk[n]) begin
-      block[131:4] <= read_data[n];
-      block[3:0] <= (head_type[n] == TYPE_DATA) ? 4'b0011 : 4'b1100;
-      block_type <= head_type[n];
+      if (bypass) begin
+        block <= in_block[n];
+        block_type <= in_type[n];
+      end else begin
+        block[131:4] <= read_data[n];
+        block[3:0] <= (head_type[n] == TYPE_DATA) ? 4'b0011 : 4'b1100;
+        block_type <= head_type[n];
+      end
     end
 
     assign tx_block[n] = block;
@@ -277,13 +294,13 @@ module deskew (
       tx_block_valid <= '0;
       released <= 1'b0;
     end else begin
-      tx_block_valid <= advance;
-      released <= release_all;
+      tx_block_valid <= advance | (in_valid & used & {4{bypass}});
+      released <= release_all || bypass;
     end
   end
 
   assign released_type = tx_type[0];
-  assign arrived = write[0];
+  assign arrived = in_valid[0] && run;
   assign arrived_type = in_type[0];
 
   // alignment check on the released heads

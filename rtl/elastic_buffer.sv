@@ -39,7 +39,6 @@ module elastic_buffer (
   logic        open;
   logic        empty;
   logic        single;
-  logic        pair;
   logic        full;
   logic        flush;
   logic        is_align;
@@ -114,10 +113,10 @@ module elastic_buffer (
   assign command_seq_now = (adjust == COMMAND_INSERT || adjust == COMMAND_DROP) ? adjust_seq : command_seq;
   assign head_type       = empty ? write_type : types[read_pointer[5:0]];
   assign head_ready      = !empty || admit;
-  // A drop that would leave the fill below one is cancelled like a drop
-  // whose next block is missing, because the next pull would find the
-  // buffer empty.
-  assign next_ready      = (!empty && !single && !pair) || (pair && (admit || partial));
+  // A drop needs only the block after the FILL block. Asking for more room
+  // here would cancel drops on the lane that receives last while the other
+  // lanes apply them.
+  assign next_ready      = (!empty && !single) || (single && admit);
   assign matched         = (head_type == TYPE_FILL) && (command_now != COMMAND_NONE) && (command_seq_now == fill_number);
 
   logic [5:0]  plan_address;
@@ -205,13 +204,11 @@ module elastic_buffer (
       level  <= '0;
       empty  <= 1'b1;
       single <= 1'b0;
-      pair   <= 1'b0;
       full   <= 1'b0;
     end else begin
       level  <= level_next;
       empty  <= (level_next == 7'd0);
       single <= (level_next == 7'd1);
-      pair   <= (level_next == 7'd2);
       full   <= (level_next == 7'd64);
     end
   end
@@ -302,16 +299,31 @@ module elastic_buffer (
   end
 
   // rate adaptation requests
+  // The fill is taken in the read cycle, before the pointers move, and
+  // leaves out the blocks that the pull takes. The fill for a drop is taken
+  // two cycles earlier, which widens the range between insert and drop by
+  // two cycles, so that neither adjustment lands at the threshold of the
+  // other.
+  logic [6:0] fill_now;
+  logic [6:0] fill_before [0:1];
   logic [6:0] fill;
-  logic       refresh;
+  logic [6:0] drop_fill;
+
+  assign fill_now = level + {5'd0, incoming} + {6'd0, partial};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill    <= '0;
-      refresh <= 1'b0;
+      fill_before[0] <= '0;
+      fill_before[1] <= '0;
+      fill           <= '0;
+      drop_fill      <= '0;
     end else begin
-      fill    <= level + {5'd0, incoming} + {6'd0, partial};
-      refresh <= returned;
+      fill_before[0] <= fill_now;
+      fill_before[1] <= fill_before[0];
+      if (pull) begin
+        fill      <= fill_now - {5'd0, plan_step};
+        drop_fill <= fill_before[1] - {5'd0, plan_step};
+      end
     end
   end
 
@@ -319,9 +331,9 @@ module elastic_buffer (
     if (!rst_n || flush) begin
       insert_request <= 1'b0;
       drop_request   <= 1'b0;
-    end else if (refresh) begin
+    end else if (returned) begin
       insert_request <= (fill < {1'b0, high_mark});
-      drop_request   <= (fill > {1'b0, high_mark});
+      drop_request   <= (drop_fill > {1'b0, high_mark}) && (drop_fill < 7'd80);
     end
   end
 

@@ -1,5 +1,5 @@
 module lane #(
-  parameter int SCRAMBLER_WIDTH = 64
+  parameter int SCRAMBLER_WIDTH = 128
 ) (
   input  logic         core_clk,
   input  logic         rst_n,

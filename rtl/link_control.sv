@@ -46,20 +46,14 @@ module link_control (
   localparam logic [1:0] COMMAND_DROP = 2'b10;
   localparam logic [1:0] COMMAND_FLUSH = 2'b11;
 
-  // The lanes' transmit queues are empty when RUN starts, so the first pulls
-  // come about one cycle per block faster than blocks arrive. The lane that
-  // receives last starts with this many stored blocks to ride that out.
-  localparam logic [6:0] START_LEVEL = 7'd2;
-
-  // stored blocks that every used lane holds before a drop is sent
-  localparam logic [6:0] DEEP_LEVEL = 7'd3;
+  // stored blocks on every used lane before RUN
+  localparam logic [6:0] START_LEVEL = 7'd1;
 
   // cycles after a flush before lane status is trusted again
   localparam logic [3:0] SETTLE_CYCLES = 4'd8;
 
-  // requests that the lanes raised before they saw the flush still arrive
-  // for a few cycles after it, so the counters stay clear that long
-  localparam logic [3:0] REQUEST_QUIET_CYCLES = 4'd4;
+  // cycles that a round may wait for its last lane
+  localparam logic [1:0] ROUND_WAIT = 2'd3;
 
   typedef enum logic [1:0] {
     WAIT_LOCK,
@@ -77,11 +71,16 @@ module link_control (
   logic buffer_fault;
   logic resync_event;
 
-  logic [3:0][1:0] pending;
-  logic [3:0] has_request;
-  logic all_requested;
-  logic requests_differ;
-  logic [1:0] wait_count;
+  logic [3:0] requested;
+  logic any_request;
+  logic quiet;
+  logic round_open;
+  logic [3:0] joined;
+  logic [3:0] joined_now;
+  logic round_start;
+  logic round_full;
+  logic round_late;
+  logic [1:0] round_age;
   logic [2:0] pull_gap;
   logic pull;
 
@@ -99,10 +98,9 @@ module link_control (
   logic adjust_applied;
   logic drop_applied;
 
-  logic [3:0][3:0] deep_age;
-  logic [3:0] deep;
   logic any_insert;
   logic all_drop;
+  logic drop_held;
   logic decide;
   logic [1:0] decision;
   logic [3:0] decision_seq;
@@ -190,28 +188,35 @@ module link_control (
     end
   end
 
-  // transmit requests and pulls
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      has_request[n] = pending[n] != 2'd0;
-    end
-  end
-
-  assign all_requested = &(has_request | ~used);
-  assign pull = run && all_requested && pull_gap == 3'd0;
+  // transmit rounds
+  // A round starts with a request that follows a cycle without one, so the
+  // first round in RUN never joins requests of two different slots.
+  assign requested   = tx_request & used;
+  assign any_request = |requested;
+  assign round_start = run && !round_open && quiet && any_request;
+  assign joined_now  = (round_open ? joined : 4'd0) | requested;
+  assign round_full  = (round_open || round_start) && (&(joined_now | ~used));
+  assign pull        = round_full && pull_gap == 3'd0;
+  assign round_late  = round_open && !round_full && round_age == ROUND_WAIT;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush || (state == WAIT_START && settle < REQUEST_QUIET_CYCLES)) begin
-      pending <= '0;
+    if (!rst_n || !run) begin
+      quiet <= 1'b0;
+      round_open <= 1'b0;
+      joined <= '0;
+      round_age <= '0;
     end else begin
-      for (int n = 0; n < 4; n++) begin
-        if (tx_request[n] && !(pull && used[n])) begin
-          if (pending[n] != 2'd3) begin
-            pending[n] <= pending[n] + 2'd1;
-          end
-        end else if (!tx_request[n] && pull && used[n]) begin
-          pending[n] <= pending[n] - 2'd1;
-        end
+      quiet <= !any_request;
+      if (pull) begin
+        round_open <= 1'b0;
+      end else if (round_start || round_open) begin
+        round_open <= 1'b1;
+        joined <= joined_now;
+      end
+      if (round_start) begin
+        round_age <= 2'd1;
+      end else if (round_open && round_age != ROUND_WAIT) begin
+        round_age <= round_age + 2'd1;
       end
     end
   end
@@ -228,32 +233,13 @@ module link_control (
   end
 
   // link error
-  always_comb begin
-    requests_differ = 1'b0;
-    for (int n = 1; n < 4; n++) begin
-      if (used[n] && pending[n] != pending[0]) begin
-        requests_differ = 1'b1;
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wait_count <= '0;
       link_error <= 1'b0;
-    end else begin
-      if (requests_differ && state == RUN) begin
-        if (wait_count != 2'd3) begin
-          wait_count <= wait_count + 2'd1;
-        end
-      end else begin
-        wait_count <= '0;
-      end
-      if (clear_error_requested || pattern_written_nonzero) begin
-        link_error <= 1'b0;
-      end else if (requests_differ && state == RUN && wait_count == 2'd3) begin
-        link_error <= 1'b1;
-      end
+    end else if (clear_error_requested || pattern_written_nonzero) begin
+      link_error <= 1'b0;
+    end else if (state == RUN && round_late) begin
+      link_error <= 1'b1;
     end
   end
 
@@ -283,34 +269,25 @@ module link_control (
     end
   end
 
-  // A lane cancels a drop when the block after the FILL block is not yet
-  // stored or the drop would leave it nearly empty, and lanes that receive
-  // later cancel where others apply it. A drop is therefore only sent while
-  // every used lane has held DEEP_LEVEL stored blocks for longer than a block
-  // time.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      deep_age <= '0;
-    end else begin
-      for (int n = 0; n < 4; n++) begin
-        if (level[n] < DEEP_LEVEL) begin
-          deep_age[n] <= '0;
-        end else if (deep_age[n] != 4'd15) begin
-          deep_age[n] <= deep_age[n] + 4'd1;
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      deep[n] = deep_age[n] > 4'd8;
-    end
-  end
-
   // adjustment decision
   assign any_insert = |(insert_request & used);
-  assign all_drop = &((drop_request & deep) | ~used);
+  assign all_drop = &(drop_request | ~used);
+
+  // A fill reading above the mark can come from the gaps in the receive and
+  // transmit patterns alone, and a drop taken on it leaves the lane that
+  // receives last close to running empty and due for an insert. A drop
+  // therefore needs the requests of three pulls in a row.
+  logic [1:0] drop_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !run) begin
+      drop_seen <= '0;
+    end else if (pull) begin
+      drop_seen <= {drop_seen[0], all_drop};
+    end
+  end
+
+  assign drop_held = &drop_seen;
 
   // a decision waits until every pulled block has reached the deskew buffers
   // and no ALIGN block is among them, so the FILL count is exact
@@ -320,7 +297,7 @@ module link_control (
                && unarrived == 4'd0
                && held_aligns == 5'd0
                && !pull
-               && (any_insert || all_drop);
+               && (any_insert || (all_drop && drop_held));
 
   assign decision = any_insert ? COMMAND_INSERT : COMMAND_DROP;
   assign decision_seq = frame_fills + held_fills[3:0];

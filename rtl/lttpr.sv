@@ -45,8 +45,8 @@ module lttpr (
   output logic [31:0] reg_rdata,
 
   input  logic        scan_en,
-  input  logic [38:0] scan_in,
-  output logic [38:0] scan_out
+  input  logic [43:0] scan_in,
+  output logic [43:0] scan_out
 );
 
   // resets
@@ -317,7 +317,7 @@ module lttpr (
   assign tx_data3 = lane_tx_data[3];
 
   // the flow stitches the top's own chains
-  assign scan_out[38:32] = '0;
+  assign scan_out[43:32] = '0;
 
   // lane status input registers
   always_ff @(posedge core_clk) begin

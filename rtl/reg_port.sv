@@ -85,7 +85,9 @@ module reg_port (
     .q(request_core)
   );
 
-  assign access = request_core && reg_running && !acknowledge;
+  // No access is carried out while the core domain is in reset, so the read
+  // data held for an access acknowledged just before the reset survives it.
+  assign access = request_core && reg_running && core_reset_n && !acknowledge;
   assign access_write = held_write;
   assign access_address = held_address;
   assign access_wdata = held_wdata;

@@ -4,10 +4,12 @@ Runs
 Placement runs at SS with scan flops, clock gates, 5% derates and 28 ps
 of setup uncertainty, ideal clocks. Hold is the worst of SS and FF, before
 hold repair. Overflow is the share of tiles that global placement
-reported over capacity. No run was routed, so there is no DRC count. Area
+reported over capacity, or for a global route the router's overflowed
+tracks. No run was routed in detail, so there is no DRC count. Area
 is the standard-cell area of the level, without macros and lanes. The
-top's runs are trials with the chain limit raised to 450 and rest on the
-lane's abstract from placement, so they are estimates.
+top's runs rest on the lane's abstract from placement, so they are
+estimates, and runs 1 to 3 are trials with the chain limit raised to 450.
+Lane run 3 and top run 4 are on the compact floorplan.
 
 ===============  =========  ===========  ============  ==========  ========  ===  ==========
 run              stage      WNS (ps)     TNS (ps)      hold (ps)   overflow  DRC  area (um2)
@@ -17,4 +19,8 @@ lane-place-2     placement  -5.9         -5.9          -14.7       7.7%      -- 
 lttpr-place-1    placement  -3,521.9     -9,173,693    not read    7.1%      --   not read
 lttpr-place-2    placement  -8.8         -283.8        -0.4        8.4%      --   1,939
 lttpr-place-3    placement  +36.0        0             -0.4        8.3%      --   1,939
+lane-place-3     placement  +16.3        0             -13.8       9.1%      --   1,635
+lttpr-place-4    placement  +35.7        0             -10.5       12.6%     --   1,840
+lttpr-route-1    global     --           --            --          1,054     --   1,840
+                 route
 ===============  =========  ===========  ============  ==========  ========  ===  ==========

@@ -59,8 +59,8 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr { $row_area > 0 ? $cell_area / $row_area : 1.0 }]
-# Both levels start near 54% of their rows (the top's rows follow from the
-# lane array, about 51%); placement adds buffers and repair removes some.
+# The lane starts at 54% of its rows. The top's rows are what the lane
+# array leaves, about 48% used at placement, so its band is wider.
 set limits [dict create lane {0.48 0.66} lttpr {0.40 0.66}]
 lassign [dict get $limits $level] low high
 if { $utilization < $low || $utilization > $high } {
@@ -180,10 +180,16 @@ proc check_side { description patterns side from to } {
 }
 
 if { $level == "lane" } {
+  set macro_top 0.0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set macro_top [expr { max($macro_top, [um [[$inst getBBox] yMax]]) }]
+    }
+  }
   check_side "receive" {rx_data[*] rx_valid} west 0 $die_height
-  check_side "transmit and handshakes" {tx_data[*] tx_ready eb_valid eb_read eb_adjust[*] eb_adjust_seq[*] eb_drop_request eb_insert_request tx_request tx_block_valid} \
-    east [expr { $die_height - 15 }] $die_height
-  check_side "buses, configuration, status, scan and clock" {eb_block[*] tx_block[*] core_clk rst_n lane_seed[*] eb_high_mark[*] eb_low_mark[*] lane_enable tx_pattern[*] block_lock eb_level[*] eb_low eb_overflow eb_underflow eb_adjust_count[*] header_errors[*] scan_en scan_in[*] scan_out[*]} \
+  check_side "outgoing block bus and handshakes" {eb_block[*] eb_valid eb_read eb_drop_request eb_insert_request} \
+    east [expr { max($macro_top, $die_height - 15) }] $die_height
+  check_side "transmit, configuration, status, scan and clock" {tx_block[*] tx_block_valid tx_request eb_adjust[*] eb_adjust_seq[*] tx_data[*] tx_ready core_clk rst_n lane_seed[*] eb_high_mark[*] eb_low_mark[*] lane_enable tx_pattern[*] block_lock eb_level[*] eb_low eb_overflow eb_underflow eb_adjust_count[*] header_errors[*] scan_en scan_in[*] scan_out[*]} \
     north 0 $die_width
 } else {
   set north_of_keepout [lindex $keepout 3]
@@ -242,13 +248,31 @@ if { $level == "lane" } {
   if { [llength $macros] != 2 } {
     fail "the lane holds [llength $macros] macros, not 2"
   }
-  foreach inst $macros {
-    if { [$inst getOrient] != "MY" } {
-      fail "[$inst getName] is [$inst getOrient]; its pins must face east (MY)"
-    } elseif { [[$inst getBBox] xMin] != [$core xMin] } {
-      fail "[$inst getName] is not at the west end of the core"
+  # the low half at the west end facing east, the high half at the east end facing west, both centred
+  set ends {u_ram_lo MY west u_ram_hi R0 east}
+  foreach {name orient end} $ends {
+    set found {}
+    foreach inst $macros {
+      if { [string match *$name/* [$inst getName]] } {
+        lappend found $inst
+      }
+    }
+    if { [llength $found] != 1 } {
+      fail "[llength $found] macros match $name"
+      continue
+    }
+    set inst [lindex $found 0]
+    set box [$inst getBBox]
+    set at_end [expr { $end == "west" ? [$box xMin] == [$core xMin] : [$box xMax] == [$core xMax] }]
+    set offset [expr { abs(([$box yMin] + [$box yMax]) - ([$core yMin] + [$core yMax])) / 2.0 / $dbu }]
+    if { [$inst getOrient] != $orient } {
+      fail "[$inst getName] is [$inst getOrient], not $orient"
+    } elseif { !$at_end } {
+      fail "[$inst getName] is not at the $end end of the core"
+    } elseif { $offset > 0.27 } {
+      fail [format "%s is %.2f um off the core's middle" [$inst getName] $offset]
     } else {
-      pass "[$inst getName] at the west end, facing east"
+      pass "[$inst getName] at the $end end, $orient, centred"
     }
   }
 } else {
@@ -544,8 +568,16 @@ foreach chain_spec $::env(SCAN_CHAINS) {
       set ending $others
       break
     }
-    if { [llength [lsearch -all -index 0 $ending block]] > 0 } {
-      fail "chain $bit enters the hardened block [lindex [lsearch -inline -index 0 $ending block] 1]"
+    # The last flop may also drive a block's functional pin. Only a scan
+    # input joins another level's chain.
+    set entered {}
+    foreach load $ending {
+      if { [lindex $load 0] == "block" && [string match scan_in* [lindex $load 2]] } {
+        lappend entered [lindex $load 1]
+      }
+    }
+    if { [llength $entered] > 0 } {
+      fail "chain $bit enters the scan input of [lindex $entered 0]"
     } elseif { [lsearch -exact $ending [list port "scan_out\[$bit\]"]] < 0 } {
       fail "chain $bit does not end at scan_out\[$bit\]"
     }

@@ -29,7 +29,7 @@ verdict() {
     "$@" 2>&1 | tee "$log"
     local status=${PIPESTATUS[0]}
     [ "$status" -eq 0 ] || return 1
-    tail -n 1 "$log" | grep -Eq '^(SIGNOFF (PASS|OPEN|PARTIAL)|LOCK PASS)$'
+    tail -n 1 "$log" | grep -Eq '^(SIGNOFF (PASS|OPEN|PARTIAL)( |$)|LOCK PASS$)'
 }
 
 mkdir -p build/ci

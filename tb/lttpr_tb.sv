@@ -43,7 +43,7 @@ module lttpr_tb;
   logic        reg_ack;
   logic [31:0] reg_rdata;
 
-  logic [38:0] scan_out;
+  logic [43:0] scan_out;
 
   lttpr dut (
     .core_clk     (core_clk),
@@ -87,7 +87,7 @@ module lttpr_tb;
     .reg_ack      (reg_ack),
     .reg_rdata    (reg_rdata),
     .scan_en      (1'b0),
-    .scan_in      (39'd0),
+    .scan_in      (44'd0),
     .scan_out     (scan_out)
   );
 

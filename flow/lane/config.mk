@@ -23,3 +23,6 @@ export SCAN_CHAINS = {core_clk {0 1 2 3 4 5 6 7}}
 export PRE_IO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/lane/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/lane/spares.tcl
 export PLACE_DENSITY = 0.62
+
+# pins one track apart, so that the outgoing block bus fits the east band
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks

@@ -19,29 +19,40 @@ if { [llength $macros] != 2 } {
   utl::error FLW 901 "lane floorplan expects two macros, found [llength $macros]"
 }
 
-# The height holds the two macros stacked, 1.08 um apart, with 16 rows of
-# logic above and below them for the receive path. Dimensions are kept on
-# 1.728 um in x and 2.16 um in y so that mirrored copies stay on the top's
-# tracks and rails.
-set row 0.27
+# core area: rows at 54% utilization, plus the two macros at the ends with their halos
+set utilization 0.54
 set margin 1.08
-set band [expr { 16 * $row }]
+set halo_x $::env(MACRO_ROWS_HALO_X)
+set halo_y $::env(MACRO_ROWS_HALO_Y)
 set macro_width [expr { double([[lindex $macros 0] getWidth]) / $dbu }]
 set macro_height [expr { double([[lindex $macros 0] getHeight]) / $dbu }]
-set stack [expr { 2 * $macro_height + 1.08 }]
-set core_height [expr { $stack + 2 * $band }]
-set die_height [expr { ceil(($core_height + 2 * $margin) / 2.16) * 2.16 }]
-set core_height [expr { $die_height - 2 * $margin }]
+set macro_area [expr { 2 * ($macro_width + $halo_x) * ($macro_height + 2 * $halo_y) }]
+set core_area [expr { $cell_area / $utilization + $macro_area }]
 
-# rows at 54% utilization, beside the macro column and its halo
-set utilization 0.54
-set halo $::env(MACRO_ROWS_HALO_X)
-set row_area [expr { $cell_area / $utilization }]
-set column_area [expr { ($macro_width + $halo) * ($stack + 2 * $halo) }]
-set core_width [expr { ($row_area + $column_area) / $core_height }]
-set die_width [expr { ceil(($core_width + 2 * $margin) / 1.728) * 1.728 }]
+# The lane is one macro tall plus a band of rows above and below. Its
+# height is chosen for the smallest top die: the top is 2:1, the array
+# with its two channels must end at four fifths of the top's width, and
+# the top's height holds two lanes, a channel, a north band and margins.
+# Sizes stay on 1.728 um in x and 2.16 um in y so that mirrored copies
+# keep the top's tracks and rails.
+set channel 8.0
+set north_band 4.32
+set best {}
+for { set height [expr { ceil(($macro_height + 2 * $halo_y + 2 * $margin + 2.16) / 2.16) * 2.16 }] } \
+  { $height < 3 * $macro_height } { set height [expr { $height + 2.16 }] } {
+  set core_width [expr { $core_area / ($height - 2 * $margin) }]
+  set width [expr { ceil(($core_width + 2 * $margin) / 1.728 - 0.001) * 1.728 }]
+  set top_width [expr { max(($margin + 2 * $width + 2 * $channel) / 0.8, \
+    2 * (2 * $margin + 2 * $height + $channel + $north_band)) }]
+  set top_width [expr { ceil($top_width / 4.32 - 0.001) * 4.32 }]
+  if { $best == {} || $top_width < [lindex $best 0] - 0.001 } {
+    set best [list $top_width $width $height]
+  }
+}
+lassign $best top_width die_width die_height
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr { $die_width - $margin }] [expr { $die_height - $margin }]]
-utl::info FLW 902 [format "lane cells %.1f um2, die %.3f x %.3f um" $cell_area $die_width $die_height]
+utl::info FLW 902 [format "lane cells %.1f um2, die %.3f x %.3f um, for a top die %.2f um wide" \
+  $cell_area $die_width $die_height $top_width]

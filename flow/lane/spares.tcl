@@ -7,16 +7,23 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set cluster {NAND2x1 NAND2x1 NOR2x1 NOR2x1 AO22x1 OA21x2 XOR2x1 XOR2x1 INVx2 BUFx2}
 
-# logic rows start east of the macro column
+# logic rows lie between the two macros
 set west [$core xMin]
+set east [$core xMax]
+set middle [expr { ([$core xMin] + [$core xMax]) / 2 }]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
-    set west [expr { max($west, [[$inst getBBox] xMax]) }]
+    set box [$inst getBBox]
+    if { [$box xMax] < $middle } {
+      set west [expr { max($west, [$box xMax]) }]
+    } else {
+      set east [expr { min($east, [$box xMin]) }]
+    }
   }
 }
 set columns 4
 set rows 2
-set step_x [expr { ([$core xMax] - $west) / $columns }]
+set step_x [expr { ($east - $west) / $columns }]
 set step_y [expr { ([$core yMax] - [$core yMin]) / $rows }]
 
 set spares {}

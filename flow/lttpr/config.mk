@@ -25,7 +25,7 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # scan: the lanes' chains pass through on bits 31 to 0
-export SCAN_CHAINS = {core_clk {32 33 34 35 36 37}} {reg_clk {38}}
+export SCAN_CHAINS = {core_clk {32 33 34 35 36 37 38 39 40 41 42}} {reg_clk {43}}
 
 # resets bounded by set_max_delay alone, each into a synchronizer
 export ASYNC_INPUTS = core_rst_n reg_rst_n

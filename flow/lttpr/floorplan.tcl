@@ -1,6 +1,8 @@
-# The die is set by the lane array and the keep-out: a 2 by 2 array of
+# The die is set by the lane array and the keep-out. A 2 by 2 array of
 # lanes with 8 um channels ends one channel west of the keep-out, which
-# takes the east fifth of a 2:1 outline. The top's utilization follows.
+# takes the east fifth of a 2:1 outline, and the height holds the array,
+# a north band and the margins. The lane's aspect was chosen for this, so
+# both bounds come out close.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -14,29 +16,38 @@ set margin 1.08
 set channel 8.0
 set north_band 4.32
 
-set die_width [expr { ($margin + 2 * $lane_width + 2 * $channel) / 0.8 }]
-set die_width [expr { max($die_width, 2 * (2 * $lane_height + $channel + $margin + $north_band)) }]
-set die_width [expr { ceil($die_width / 4.32) * 4.32 }]
+set by_width [expr { ($margin + 2 * $lane_width + 2 * $channel) / 0.8 }]
+set by_height [expr { 2 * (2 * $margin + 2 * $lane_height + $channel + $north_band) }]
+set die_width [expr { ceil(max($by_width, $by_height) / 4.32 - 0.001) * 4.32 }]
 set die_height [expr { $die_width / 2 }]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr { $die_width - $margin }] [expr { $die_height - $margin }]]
 
-# the top's own cells against its rows: outside lanes, macros and keep-out
+# The 54% binds the lane's rows, which set the die. The top's own cells,
+# each flop counted as its scan twin, are measured against its rows
+# outside lanes and macros with their halos and the keep-out. Their share
+# follows from the array and comes out below 54%.
+set halo_x $::env(MACRO_ROWS_HALO_X)
+set halo_y $::env(MACRO_ROWS_HALO_Y)
 set cell_area 0.0
-set macro_area 0.0
+set blocked_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr { double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
+  if { [regexp {^DFFHQNx([0-9])_ASAP7_75t_(.+)$} [$master getName] -> drive vt] } {
+    set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  }
+  set width [expr { double([$master getWidth]) / $dbu }]
+  set height [expr { double([$master getHeight]) / $dbu }]
   if { [$master isBlock] } {
-    set macro_area [expr { $macro_area + $area }]
+    set blocked_area [expr { $blocked_area + ($width + 2 * $halo_x) * ($height + 2 * $halo_y) }]
   } else {
-    set cell_area [expr { $cell_area + $area }]
+    set cell_area [expr { $cell_area + $width * $height }]
   }
 }
 set core_area [expr { ($die_width - 2 * $margin) * ($die_height - 2 * $margin) }]
-set keepout_area [expr { 0.2 * $die_width * $die_height / 3 }]
-set row_area [expr { $core_area - $keepout_area - $macro_area }]
-utl::info FLW 952 [format "die %.3f x %.3f um, top cells %.0f um2 in about %.0f um2 of rows (%.0f%%)" \
-  $die_width $die_height $cell_area $row_area [expr { 100 * $cell_area / $row_area }]]
+set keepout_area [expr { (0.2 * $die_width - $margin) * ($die_height / 3 - $margin) }]
+set row_area [expr { $core_area - $keepout_area - $blocked_area }]
+utl::info FLW 952 [format "die %.3f x %.3f um (array bound %.1f, height bound %.1f), top cells %.0f um2 in about %.0f um2 of rows (%.0f%%)" \
+  $die_width $die_height $by_width $by_height $cell_area $row_area [expr { 100 * $cell_area / $row_area }]]

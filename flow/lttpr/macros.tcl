@@ -63,22 +63,25 @@ foreach {name column row orient} $array {
   $inst setPlacementStatus FIRM
 }
 
-# Deskew macros in three stacks of three positions in the column north of
-# the keep-out, pins facing west toward the lanes, with the centre left for
-# the release logic. The lanes' pairs are placed in lane order from the north.
+# Deskew macros in two rows of four in the column north of the keep-out,
+# pins facing west toward the lanes, with the release logic in the gap
+# between the rows. The north lanes' pairs take the north row. The east
+# lanes' pairs take the west columns, nearest their bus pins, and the west
+# lanes' buses cross over them to the east columns.
 set macro [$db findMaster fakeregfile_64x64]
 set macro_width [expr { double([$macro getWidth]) / $dbu }]
 set macro_height [expr { double([$macro getHeight]) / $dbu }]
-set gap_x 8.0
-set gap_y 3.24
-set cluster_x [expr { $keepout_x + 4.0 }]
-set cluster_height [expr { 3 * $macro_height + 2 * $gap_y }]
-set cluster_y [expr { $keepout_y + ($die_height - $core_y - $keepout_y - $cluster_height) / 2 }]
+set core_east [expr { double([$core xMax]) / $dbu }]
+set core_north [expr { double([$core yMax]) / $dbu }]
+set gap_x [expr { ($core_east - $keepout_x - 4 * $macro_width) / 3 }]
+set gap_y 8.64
+if { $gap_x < 2.16 } {
+  utl::error FLW 955 [format "deskew column leaves %.2f um between macros" $gap_x]
+}
+set cluster_y [expr { $keepout_y + ($core_north - $keepout_y - 2 * $macro_height - $gap_y) / 2 }]
 set positions {
-  u_ram_lo0 0 2  u_ram_hi0 1 2
-  u_ram_lo1 2 2  u_ram_hi1 2 1
-  u_ram_lo2 0 1  u_ram_hi2 0 0
-  u_ram_lo3 1 0  u_ram_hi3 2 0
+  u_ram_lo1 0 1  u_ram_hi1 1 1  u_ram_lo0 2 1  u_ram_hi0 3 1
+  u_ram_lo3 0 0  u_ram_hi3 1 0  u_ram_lo2 2 0  u_ram_hi2 3 0
 }
 foreach {name column row} $positions {
   set found {}
@@ -90,7 +93,7 @@ foreach {name column row} $positions {
   if { [llength $found] != 1 } {
     utl::error FLW 954 "[llength $found] macros match $name"
   }
-  set x [expr { $cluster_x + $column * ($macro_width + $gap_x) }]
+  set x [expr { $keepout_x + $column * ($macro_width + $gap_x) }]
   set y [expr { $cluster_y + $row * ($macro_height + $gap_y) }]
   place_macro -macro_name [[lindex $found 0] getName] -location [list $x $y] -orientation R0
   [lindex $found 0] setPlacementStatus FIRM
