@@ -68,6 +68,9 @@ module link_control (
 
   logic all_locked;
   logic all_started;
+  logic any_deep;
+  logic any_closed;
+  logic split_start;
   logic buffer_fault;
   logic resync_event;
 
@@ -133,6 +136,24 @@ module link_control (
     end
   end
 
+  // One used lane holding 20 blocks while another holds none means that
+  // they opened on ALIGN blocks of different frames: more than the largest
+  // skew of 16 blocks and less than the shortest frame of 40 apart.
+  always_comb begin
+    any_deep = 1'b0;
+    any_closed = 1'b0;
+    for (int n = 0; n < 4; n++) begin
+      if (used[n] && level[n] >= 7'd20) begin
+        any_deep = 1'b1;
+      end
+      if (used[n] && level[n] == 7'd0) begin
+        any_closed = 1'b1;
+      end
+    end
+  end
+
+  assign split_start = state == WAIT_START && settled && any_deep && any_closed;
+
   assign buffer_fault = (|((overflow | underflow) & used)) && (state == RUN || (state == WAIT_START && settled));
 
   assign resync_event = lane_count_written
@@ -141,6 +162,7 @@ module link_control (
                      || pattern_written_zero
                      || alignment_error
                      || buffer_fault
+                     || split_start
                      || (state != WAIT_LOCK && !all_locked);
 
   // resync state
@@ -180,11 +202,13 @@ module link_control (
 
   assign flush = state == FLUSH;
 
+  // a link error stops the pulls, so no lane queues a block until the resync
+  // that clears it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run <= 1'b0;
     end else begin
-      run <= !resync_event && (state == RUN || (state == WAIT_START && settled && all_started));
+      run <= !resync_event && !link_error && (state == RUN || (state == WAIT_START && settled && all_started));
     end
   end
 
@@ -276,14 +300,14 @@ module link_control (
   // A fill reading above the mark can come from the gaps in the receive and
   // transmit patterns alone, and a drop taken on it leaves the lane that
   // receives last close to running empty and due for an insert. A drop
-  // therefore needs the requests of three pulls in a row.
-  logic [1:0] drop_seen;
+  // therefore needs the requests of four pulls in a row.
+  logic [2:0] drop_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !run) begin
       drop_seen <= '0;
     end else if (pull) begin
-      drop_seen <= {drop_seen[0], all_drop};
+      drop_seen <= {drop_seen[1:0], all_drop};
     end
   end
 
