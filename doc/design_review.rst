@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, each working concrete cases through it. A second
-review of the plan added DR12 to DR16. Each row gives the failing case, its
+review of the plan added DR12 to DR16, and later work added DR17 and DR18. Each row gives the failing case, its
 severity, the fix taken and the test or run that covers it. The bench runs are
 described in Verification.
 
@@ -150,3 +150,23 @@ described in Verification.
        stretched to 64 cycles, longer than the four ``reg_clk`` cycles in
        which a completed request is withdrawn.
      - bench run ``resets``
+   * - DR17
+     - With the two lane macros stacked at the west end, as first planned, the
+       lane is 69 um tall for about 11,300 cells, and the 2:1 outline that
+       the lane array then needs is 306.72 by 153.36 um, with the top's own
+       rows 6% used.
+     - medium
+     - The lane's macros stand at opposite ends of a lane one macro tall, and
+       the lane's aspect is chosen for the smallest die: 224.64 by 112.32 um,
+       with the top's rows at 48%.
+     - placement records ``lttpr-place-1`` and ``lttpr-place-4``
+   * - DR18
+     - A drop takes two blocks from a lane in one pull. Dropping as soon as
+       one reading of the fill is above the mark, which gaps in the receive
+       and transmit patterns alone can cause, leaves the lane that receives
+       last with no block at its next pull, and the underflow forces a
+       resync.
+     - high
+     - The fill for a drop is read two cycles before the pull, and the top
+       drops only after three pulls in a row at which every used lane asked.
+     - bench runs ``adjust`` and ``workload``

@@ -333,18 +333,19 @@ plus one if its receive gearbox holds at least 80 bits of the next block. The co
 that receives last at ``EB_MARKS.HIGH`` by inserting and dropping FILL blocks.
 
 * When any used lane's fill is below ``HIGH``, the core inserts a FILL block.
-* When every used lane's fill is more than one block above ``HIGH``, the core
-  drops one.
+* When every used lane's fill, taken two cycles before the pull, is above
+  ``HIGH`` at three pulls in a row, the core drops one.
 
-An adjustment moves the fill by one block, so the fill settles at ``HIGH`` or
-one above it. A drop takes two blocks from each lane in one pull, and the
-margin of one block keeps the next pull from finding a buffer empty.
+A drop takes two blocks from each lane in one pull. The earlier reading and
+the three pulls keep a fill that only the gaps in the receive and transmit
+patterns lift above the mark from causing a drop that would leave a buffer
+empty at the next pull.
 
 Each adjustment applies to the next FILL block that the core can still reach
 on every used lane, and one adjustment is outstanding at a time. ``eb_low`` of a
 lane is high while that lane's stored block count is below
 ``EB_MARKS.LOW``; it has no other effect. With ``HIGH`` at 1, the smallest
-useful value, a block waits between about one half and two and a half block
+useful value, a block waits between about one half and one and a half block
 times from its last receive word to its read.
 
 Latency and throughput
@@ -678,7 +679,7 @@ transmit output register directly.
      - adjustment command and the number of the FILL block it applies to
    * - ``eb_insert_request``, ``eb_drop_request``
      - out
-     - the lane's fill is below ``eb_high_mark``, or more than one block above it
+     - the lane's fill is below or above ``eb_high_mark``
    * - ``tx_request``
      - out
      - one transmit slot of the lane
@@ -732,8 +733,8 @@ The top pulls all used lanes together. In the third cycle after a cycle with
 ``eb_read`` high at the lane's port, ``eb_valid`` is high for one cycle with the
 block on ``eb_block``. ``eb_read`` is never high in two cycles less than six
 apart. After a pull the lane sets ``eb_insert_request`` when its fill is below
-``eb_high_mark`` and ``eb_drop_request`` when it is more than one block above,
-and holds both until the next pull.
+``eb_high_mark`` and ``eb_drop_request`` when its fill two cycles before the
+pull was above it, and holds both until the next pull.
 
 A pull of an empty buffer returns a FILL block and sets ``eb_underflow``.
 
@@ -761,10 +762,10 @@ An insert or drop stays pending in the lane until the FILL block of that number
 reaches the read side, where it is applied, or until an ALIGN block reaches the
 read side first, which cancels it. An insert returns the FILL block on this
 pull and leaves it at the head for the next. A drop returns the block after
-the FILL block and removes both. If that block has not been written yet, or
-the drop would leave the lane's fill below one, the lane returns the FILL block
-and cancels the drop. Another lane may have applied it, and the top then sees
-the lanes' ``eb_adjust_count`` differ and starts a resync. A new command replaces a pending
+the FILL block and removes both. If that block has not been written yet, the
+lane returns the FILL block and cancels the drop. Another lane may have applied
+it, and the top then sees the lanes' ``eb_adjust_count`` differ and starts a
+resync. A new command replaces a pending
 one.
 
 A flush empties the buffer, cancels a pending command, clears
@@ -786,7 +787,9 @@ requested in the round. A round that a used lane has not joined within 3
 cycles of its first request is a link error.
 
 The lane keeps arriving blocks in a two-block queue and loads the oldest at
-each gearbox load. When the queue is empty at a load, the gearbox sends a FILL
+each gearbox load. A block that arrives before the first load after the
+request that its pull answered waits one load, so gaps in ``tx_ready`` cannot
+move it into an earlier slot. When the queue is empty at a load, the gearbox sends a FILL
 block. Because a pull answers a whole round, a block arrives on every used
 lane after the same load and before the next, so every lane sends it in the
 same slot.

@@ -225,19 +225,24 @@ decision"). ``eb_adjust_count`` counts applied inserts and drops and wraps.
 Fill and requests
 ~~~~~~~~~~~~~~~~~
 
-The fill is taken in the read cycle, before the pointers move. It is the
-number of stored blocks less those that the pull takes, plus the blocks in
-the block and write registers, plus one when the gearbox holds at least 80
-bits of the next block. The comparison with ``eb_high_mark`` is registered
-one cycle later and held until the next pull. ``eb_low`` compares
-``eb_level`` with ``eb_low_mark`` one cycle later than ``eb_level``.
+The fill is the number of stored blocks less those that the pull takes,
+plus the blocks in the block and write registers, plus one when the gearbox
+holds at least 80 bits of the next block. For ``eb_insert_request`` it is
+taken in the read cycle, before the pointers move, and for
+``eb_drop_request`` two cycles before the read cycle. Both comparisons with
+``eb_high_mark`` are registered one cycle later and held until the next
+pull. ``eb_low`` compares ``eb_level`` with ``eb_low_mark`` one cycle later
+than ``eb_level``.
 
-Taking the fill in the read cycle rather than after the output register
-places the range in which the fill reads one (with ``eb_high_mark`` at 1)
-between about 4.5 and 11.5 cycles from the last receive word of the pulled
-block to its pull. A pull can take a block from 3 cycles after its last
-receive word, so the insert threshold keeps about 1.5 cycles from running
-empty.
+With ``eb_high_mark`` at 1, measured from the last receive word of the
+pulled block to its pull, the lane asks for an insert below about 4.5 cycles
+and for a drop above about 13.5 cycles. A pull can take a block from 3 cycles
+after its last receive word, so the insert threshold keeps about 1.5 cycles
+from running empty. One adjustment moves a block by 7 cycles, and the two
+extra cycles on the drop side keep a drop from landing at the insert
+threshold and an insert from landing at the drop threshold, where the gaps
+in the receive and transmit patterns would make the lanes alternate between
+the two.
 
 
 Transmit path
@@ -290,9 +295,9 @@ miss. The lane therefore tags each block by the pull that it sees. It counts
 the loads since its last request, takes the count of the request that the
 pull answers when ``eb_read`` arrives, and keeps counting loads until the
 block arrives 5 cycles later. A block that arrives before the first load
-after its request is marked early, and the next load sends a FILL block (or
-the head in front of it) and clears the mark. A block that comes without a
-pull in flight is loaded in queue order.
+after its request is marked early. The next load does not take it and sends
+the block in front of it or a FILL block instead, and every load clears the
+marks. A block that comes without a pull in flight is loaded in queue order.
 
 .. list-table::
    :header-rows: 1

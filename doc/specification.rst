@@ -116,8 +116,8 @@ its bits, with the high mark at 1.
      - 3
    * - lane output register to top input register
      - 1
-   * - deskew write, release and read, output register
-     - 3
+   * - deskew write, release and read, output register, or the bypass when every buffer is empty
+     - 3, or 1
    * - top output register to lane input register
      - 1
    * - scramble into the transmit queue
@@ -127,19 +127,21 @@ its bits, with the high mark at 1.
    * - pipeline total
      - 14
    * - wait in the elastic buffer, set by the fill measure
-     - 2 to 9
+     - 4 to 11
    * - wait in the transmit queue, from the request lead
      - 3
-   * - bound
+   * - bound at a fill of 1
      - 28
 
-The elastic buffer wait follows from the fill measure. A block counts as
-present once 40 of its 132 bits are held, so at a fill of 1 a block waits
-between 40/132 and 1 + 40/132 block times, about 2 to 9 cycles. The gaps in
-``rx_valid`` and ``tx_ready`` move a block by one cycle either way, and the
-drift between two FILL blocks, at most 16 blocks apart, adds under one cycle
-at the rate offsets that the link allows. The measured figure is recorded in
-the run records.
+A block counts toward the fill once 80 of its 132 bits are held, because it
+then reaches the buffer before the next pull even with a gap in
+``rx_valid``. At a fill of 1 a block therefore waits between about 0.6 and
+1.6 block times, 4 to 11 cycles. When every used buffer is empty, the deskew
+stage passes the blocks straight from its input registers to its output
+registers, which saves its write and read. The bench's ``workload`` run
+measured 29 cycles on a few blocks, one over the bound, while inserts and
+drops still alternate (see Verification and the run table). Reading the
+elastic buffer one cycle earlier would let both thresholds rise by a cycle.
 
 
 Control plane
@@ -222,6 +224,9 @@ entry written in the same cycle is never issued. Read data appears about
 after it. The kit's model has other ports than the Liberty view, so the
 project's own model (``models/fakeregfile_64x64.v``) follows the Liberty pins.
 Each macro is counted at 3 mW for IR analysis.
+
+
+.. include:: floorplan.rst
 
 
 Test

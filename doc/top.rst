@@ -108,8 +108,8 @@ A round that a used lane has not joined by the third cycle after its start
 sets the link error in ``RUN``. The error makes ``train_downstream`` send
 ``tx_pattern`` = 3 to every lane until ``CLEAR_ERROR`` or a nonzero write of
 this repeater's ``TRAINING_PATTERN_SET``, and it is reported as
-``LINK_STATUS_UPDATED`` in the DPCD field. Pulls go on while the error is
-set.
+``LINK_STATUS_UPDATED`` in the DPCD field. The pulls stop while the error is
+set, so no lane queues a block that would leave after the error is cleared.
 
 
 Deskew buffers and release
@@ -177,12 +177,11 @@ every used lane has raised ``eb_drop_request`` after each of the last three
 pulls.
 
 The fill readings jitter by a cycle or two with the gaps in the receive and
-transmit patterns, and the range in which the fill reads one is exactly one
-block wide. A drop on a single reading would leave the lane that receives
-last about a cycle from running empty and due for an insert. Three readings
-in a row place the drop at least about 12 cycles from the last receive word,
-so the block after the dropped FILL block is stored on every lane and the
-lanes cannot split over it.
+transmit patterns. A drop on a single reading could leave the lane that
+receives last close to running empty and due for an insert. Three readings
+in a row keep the drops to blocks that waited at least about 13 cycles since
+their last receive word, so the block after the dropped FILL block is stored
+on every lane and the lanes do not split over it.
 
 The command names FILL block ``seq``, which is the FILL count of the current
 frame as the lanes' read side counts it plus the FILL blocks waiting in lane 0's

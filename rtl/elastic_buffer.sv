@@ -322,7 +322,7 @@ module elastic_buffer (
       fill_before[1] <= fill_before[0];
       if (pull) begin
         fill      <= fill_now - {5'd0, plan_step};
-        drop_fill <= fill_before[1] - {5'd0, plan_step};
+        drop_fill <= (fill_before[1] > {5'd0, plan_step}) ? fill_before[1] - {5'd0, plan_step} : 7'd0;
       end
     end
   end
@@ -333,7 +333,7 @@ module elastic_buffer (
       drop_request   <= 1'b0;
     end else if (returned) begin
       insert_request <= (fill < {1'b0, high_mark});
-      drop_request   <= (drop_fill > {1'b0, high_mark}) && (drop_fill < 7'd80);
+      drop_request   <= (drop_fill > {1'b0, high_mark});
     end
   end
 

@@ -300,14 +300,14 @@ module link_control (
   // A fill reading above the mark can come from the gaps in the receive and
   // transmit patterns alone, and a drop taken on it leaves the lane that
   // receives last close to running empty and due for an insert. A drop
-  // therefore needs the requests of four pulls in a row.
-  logic [2:0] drop_seen;
+  // therefore needs the requests of three pulls in a row.
+  logic [1:0] drop_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !run) begin
       drop_seen <= '0;
     end else if (pull) begin
-      drop_seen <= {drop_seen[1:0], all_drop};
+      drop_seen <= {drop_seen[0], all_drop};
     end
   end
 

@@ -83,14 +83,14 @@ module tx_gearbox (
   logic [131:0] queue_block [0:1];
   logic [1:0]   queue_plain;
   logic [1:0]   queue_align;
-  logic [1:0]   queue_early;
+  logic         head_early;
   logic [1:0]   queue_count;
   logic         take;
   logic         pop;
   logic         push_block;
   logic         queue_slot;
 
-  assign take       = (queue_count != 2'd0) && !queue_early[0];
+  assign take       = (queue_count != 2'd0) && !head_early;
   assign pop        = load && take;
   assign push_block = in_valid && !flush && (queue_count != 2'd2 || pop);
   assign queue_slot = queue_count[1] || (queue_count[0] && !pop);
@@ -100,15 +100,23 @@ module tx_gearbox (
       queue_block[0] <= queue_block[1];
       queue_plain[0] <= queue_plain[1];
       queue_align[0] <= queue_align[1];
-      queue_early[0] <= queue_early[1];
-    end else if (load) begin
-      queue_early[0] <= 1'b0;
     end
     if (push_block) begin
       queue_block[queue_slot] <= in_block;
       queue_plain[queue_slot] <= in_plain;
       queue_align[queue_slot] <= in_align;
-      queue_early[queue_slot] <= in_early;
+    end
+  end
+
+  // Only a block that enters an empty head can be early, and any load clears
+  // the mark, because the load that the block had to let pass is then made.
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      head_early <= 1'b0;
+    end else if (push_block && !queue_slot) begin
+      head_early <= in_early;
+    end else if (load) begin
+      head_early <= 1'b0;
     end
   end
 
