@@ -16,7 +16,7 @@ module link_control (
   input  logic [3:0]      insert_request,
   input  logic [3:0]      drop_request,
   input  logic [3:0]      tx_request,
-  input  logic [15:0]     adjust_count,
+  input  logic [3:0][15:0] adjust_count,
 
   input  logic            arrived,
   input  logic [1:0]      arrived_type,
@@ -96,6 +96,11 @@ module link_control (
   logic [1:0] outstanding_command;
   logic [3:0] outstanding_seq;
   logic [1:0] pulls_since_done;
+
+  logic [3:0][15:0] adjust_base;
+  logic [3:0][15:0] adjust_made;
+  logic [3:0] adjust_differs;
+  logic adjust_split;
   logic drop_listen;
   logic [15:0] adjust_count_previous;
   logic adjust_applied;
@@ -161,6 +166,7 @@ module link_control (
                      || clear_error_requested
                      || pattern_written_zero
                      || alignment_error
+                     || adjust_split
                      || buffer_fault
                      || split_start
                      || (state != WAIT_LOCK && !all_locked);
@@ -288,8 +294,8 @@ module link_control (
       adjust_count_previous <= '0;
       adjust_applied <= 1'b0;
     end else begin
-      adjust_count_previous <= adjust_count;
-      adjust_applied <= adjust_count != adjust_count_previous;
+      adjust_count_previous <= adjust_count[0];
+      adjust_applied <= adjust_count[0] != adjust_count_previous;
     end
   end
 
@@ -414,13 +420,46 @@ module link_control (
     end
   end
 
+  // adjustment outcomes
+  // Every used lane must have applied the same adjustments since RUN began.
+  // A lane that cancelled a drop that the others applied is one block off,
+  // and the check two pulls after each command catches it before the next
+  // ALIGN block would.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      adjust_base <= '0;
+      adjust_made <= '0;
+    end else begin
+      for (int n = 0; n < 4; n++) begin
+        if (state != RUN) begin
+          adjust_base[n] <= adjust_count[n];
+        end
+        adjust_made[n] <= adjust_count[n] - adjust_base[n];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      adjust_differs[n] = used[n] && adjust_made[n] != adjust_made[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      adjust_split <= 1'b0;
+    end else begin
+      adjust_split <= run && !outstanding && pulls_since_done == 2'd2 && (|adjust_differs);
+    end
+  end
+
   // status
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alignment_errors <= '0;
       resyncs <= '0;
     end else begin
-      if (alignment_error && alignment_errors != 16'hFFFF) begin
+      if ((alignment_error || adjust_split) && alignment_errors != 16'hFFFF) begin
         alignment_errors <= alignment_errors + 16'd1;
       end
       if (flush && resyncs != 16'hFFFF) begin

@@ -398,7 +398,7 @@ module lttpr (
     .insert_request(insert_request),
     .drop_request(drop_request),
     .tx_request(tx_request),
-    .adjust_count(adjust_count[0]),
+    .adjust_count(adjust_count),
     .arrived(arrived),
     .arrived_type(arrived_type),
     .released(released),
