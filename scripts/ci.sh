@@ -35,11 +35,16 @@ verdict() {
 mkdir -p build/ci
 
 step lock verdict build/ci/lock.log signoff lock
+# mutants join these runs once every bench run passes: a mutant draw needs a
+# passing bench to tell a caught mutant from a failing run
+function_checks=lock,design,bench
 step lttpr-function verdict build/ci/lttpr-function.log \
-    signoff run signoff/lttpr.toml -j 8 --only lock,design,bench,mutants --out build/ci/lttpr-function
+    signoff run signoff/lttpr.toml -j 8 --only $function_checks --out build/ci/lttpr-function
 step lane-function verdict build/ci/lane-function.log \
-    signoff run signoff/lane.toml -j 8 --only lock,design,bench,mutants --out build/ci/lane-function
-step lane-place make lane-place NUM_CORES=8
+    signoff run signoff/lane.toml -j 8 --only $function_checks --out build/ci/lane-function
+step lane-place make lane-place
+step lane-abstract make lane-abstract
+step lttpr-synth make lttpr-synth
 step lane-early verdict build/ci/lane-early.log \
     signoff run signoff/lane.toml -j 8 --early "$(make -s lane-placed-odb)" --out build/ci/lane-early
 step lttpr-early verdict build/ci/lttpr-early.log \
