@@ -314,8 +314,9 @@ that leaves after a resync is an ALIGN block on every used lane. The blocks
 received on a lane from the start of a resync up to its first ALIGN block are
 discarded.
 
-A link error is set when, while the link is aligned, the transmit slot of one
-used lane comes more than 3 cycles after that of the first used lane. This happens
+A link error is set when, while the link is aligned, the transmit request of
+one used lane comes more than 4 cycles after that of the first used lane (3
+cycles of phase and one of the request's own movement). This happens
 when one lane's ``tx_readyN`` falls behind the others by more than the phase
 difference that the transmit queue absorbs. A link error makes every used lane transmit FILL blocks, clears
 ``INTERLANE_ALIGN_DONE`` and sets ``LINK_STATUS_UPDATED`` in the repeater's DPCD
@@ -783,8 +784,9 @@ least 3 cycles before that load even when the lane's ``tx_ready`` is 3 cycles
 ahead of the latest lane. The requests of one slot on the used lanes form a
 round. The top groups them into rounds, starting after a cycle with no request
 once it has entered the aligned state, and pulls once when every used lane has
-requested in the round. A round that a used lane has not joined within 3
-cycles of its first request is a link error.
+requested in the round. A round that a used lane has not joined within 4
+cycles of its first request is a link error. The fourth cycle allows for the
+lane's own request moving by a cycle with the gaps in its ``tx_ready``.
 
 The lane keeps arriving blocks in a two-block queue and loads the oldest at
 each gearbox load. A block that arrives before the first load after the

@@ -52,8 +52,9 @@ module link_control (
   // cycles after a flush before lane status is trusted again
   localparam logic [3:0] SETTLE_CYCLES = 4'd8;
 
-  // cycles that a round may wait for its last lane
-  localparam logic [1:0] ROUND_WAIT = 2'd3;
+  // cycles that a round may wait for its last lane: 3 of tx_ready phase and
+  // 1 because a lane's request moves by a cycle with the gaps in its tx_ready
+  localparam logic [2:0] ROUND_WAIT = 3'd4;
 
   typedef enum logic [1:0] {
     WAIT_LOCK,
@@ -83,7 +84,7 @@ module link_control (
   logic round_start;
   logic round_full;
   logic round_late;
-  logic [1:0] round_age;
+  logic [2:0] round_age;
   logic [2:0] pull_gap;
   logic pull;
 
@@ -244,9 +245,9 @@ module link_control (
         joined <= joined_now;
       end
       if (round_start) begin
-        round_age <= 2'd1;
+        round_age <= 3'd1;
       end else if (round_open && round_age != ROUND_WAIT) begin
-        round_age <= round_age + 2'd1;
+        round_age <= round_age + 3'd1;
       end
     end
   end

@@ -1,0 +1,57 @@
+Bench on the integrated RTL
+===========================
+
+The eleven runs of the top-level bench on the RTL as committed with this
+record,
+through ``signoff run signoff/lttpr.toml --only lock,design,bench``
+(Verilator, 0.941 ns core clock). The lane is tested where it stands, as
+``dut.u_lane0``, by the same runs.
+
+=====================  ======  ====================================================
+run                    result  first error
+=====================  ======  ====================================================
+workload               fail    cycle 2230: block 281 latency 29 cycles, limit 28
+workload, seed 2       fail    cycle 34332: block 4867 latency 29 cycles, limit 28
+lock                   pass
+adjust                 pass
+skew                   fail    cycle 11504: ALIGN block left where block 1569 was due
+lanes                  pass
+txready                pass
+aux                    pass
+regs                   pass
+resets                 pass
+fillerror              fail    cycle 2937: 53 FILL blocks between 334 and 336
+=====================  ======  ====================================================
+
+The workload run prints ``FIGURE cycles_per_block 7.00`` and
+``FIGURE latency_cycles 29``.
+
+Causes
+------
+
+- ``workload``: a few blocks wait one cycle too long. The fill that
+  drives a drop is read two cycles before the pull and a drop needs three
+  readings in a row, so the lane that receives last can rest one slot
+  above the mark for a while. An earlier elastic-buffer read would let
+  both thresholds rise by one cycle.
+- ``skew``: with 16 blocks of skew and random valid and ready patterns the
+  lane that receives last runs empty (``eb_underflow``) and the core
+  resyncs. The insert threshold lies about 1.5 cycles above empty, and
+  these patterns jitter more than that.
+- ``txready`` failed until a round could wait four cycles for its last lane:
+  three cycles of ``tx_ready`` phase, which the interface allows, plus one
+  cycle by which a lane's own request moves with the gaps in its ready
+  pattern, had been taken for a link error.
+- ``fillerror``: the run stops at a resync's run of FILL blocks after the
+  flipped FILL block, before the misalignment case it is written for. Not
+  diagnosed.
+
+Fixes that this bench drove, in order: the register port no longer carries
+out an access while the core domain is in reset (``resets``); a resync
+whose lanes opened on ALIGN blocks of different frames starts again
+(``resets``); a link error stops the pulls (``txready``); the top compares
+the lanes' adjustment counts after each command; drops wait for three
+readings (``adjust``, ``lanes``, ``lock``).
+
+Not run: mutants, coverage and gate-level simulation, which need a
+passing bench.
