@@ -36,17 +36,13 @@ on the top's tracks and rails.
    * - quantity
      - value
    * - synthesized cell area, scan flops
-     - 1,623.6 um2
+     - 1,727.1 um2
    * - rows at 54%
-     - 3,006.7 um2
+     - 3,198.3 um2
    * - two macros with halos, 2 x 9.44 x 30.16 um
      - 569.4 um2
-   * - core area
-     - 3,576.1 um2
    * - lane die (core plus 1.08 um margins)
-     - 81.216 x 47.520 um
-   * - bands beside the macros
-     - 8.66 um (south), 8.70 um (north)
+     - 82.944 x 49.680 um
 
 Die
 ~~~
@@ -65,22 +61,18 @@ that the height stays on 2.16 um.
    * - quantity
      - value
    * - width needed by the array
-     - 224.39 um
+     - 228.7 um
    * - width needed by the height
-     - 219.04 um
+     - 227.7 um
    * - die
-     - 224.64 x 112.32 um (25,231 um2)
+     - 228.96 x 114.48 um (26,211 um2)
    * - keep-out, south-east
-     - 44.93 x 37.44 um, from x = 179.71 um
+     - 45.79 x 38.16 um
    * - channels between lanes and to the keep-out
      - 8 um (12 um at most)
-   * - north band
-     - 7.12 um
-   * - deskew column north of the keep-out
-     - 43.85 x 73.80 um
 
 The deskew macros stand in two rows of four in the column, pins facing
-west, 3.47 um apart with 8.64 um between the rows for the release logic.
+west, with a gap between the rows for the release logic.
 The north row holds the north lanes' pairs and the south row the south
 lanes' pairs. The east lanes' pairs take the two west columns, nearest
 their bus pins, and the west lanes' buses cross over the east lanes on M6
@@ -91,21 +83,21 @@ Top utilization
 
 The 54% binds the lane's rows, which set the die. The top's rows are the
 core less the lanes and macros with their halos and less the keep-out. The
-top's cells fill 48% of them at placement. That is below 54% because the
-die cannot shrink further without moving the array into the keep-out.
+top's cells fill 53.7% of them at placement, close to 54%, because the die
+cannot shrink further without moving the array into the keep-out.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - value
-   * - top's rows
-     - 4,023 um2
-   * - top's cells at placement, with taps
-     - 1,930 um2
-   * - top's utilization at placement
-     - 48.0%
+   * - top's rows, as the floorplan estimates them
+     - 3,631 um2
+   * - top's cells at synthesis
+     - 1,893 um2
+   * - top's utilization at placement, from the floorplan check
+     - 53.7%
 
-These sizes come from the lane's synthesis and from lane placement 3
-and top placement 4 in the run records. The top's figures rest on the
+These sizes come from the lane's synthesis and from lane placement 4
+and top placement 5 in the run records. The top's figures rest on the
 lane's abstract from placement, so they are estimates.
