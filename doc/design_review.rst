@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, each working concrete cases through it. A second
-review of the plan added DR12 to DR16, and later work added DR17 and DR18. Each row gives the failing case, its
-severity, the fix taken and the test or run that covers it. The bench runs are
-described in Verification.
+The plan was reviewed before design work, from the requirements and the
+plan alone, by working concrete cases through it. A second review of the plan
+added DR12 to DR16, and later work added DR17 and DR18. Each row gives the
+failing case, its severity, the fix taken and the test or run that covers it.
+The bench runs are described in Verification.
 
 .. list-table::
    :header-rows: 1

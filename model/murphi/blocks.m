@@ -122,7 +122,7 @@ begin
   return true;
 end;
 
--- helpers
+-- functions
 
 procedure age_all();
 begin
