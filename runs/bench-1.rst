@@ -55,3 +55,20 @@ readings (``adjust``, ``lanes``, ``lock``).
 
 Not run: mutants, coverage and gate-level simulation, which need a
 passing bench.
+
+Sensitivity to phase
+--------------------
+
+Two trials on top of this RTL, neither kept, show how close the rate
+adaptation and the transmit slots run to their margins:
+
+- Registering ``rst_n`` at the lane's edge, as every other lane input is,
+  delays the lanes' reset by one cycle. ``workload`` then passed at 28
+  cycles, but ``adjust`` reached 29 and ``lanes`` sent one lane's first
+  block after a resync in another slot than the others'.
+- A request lead of 272 bits in place of 292 took ``workload`` to 28
+  cycles, but ``txready`` then lost slot alignment when lanes' ready
+  patterns stood 3 cycles apart.
+
+Both point to the same remedy: take cycles out of the pipeline so that the
+margins can grow, rather than moving a threshold.
