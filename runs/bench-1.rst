@@ -34,17 +34,23 @@ Causes
   readings in a row, so the lane that receives last can rest one slot
   above the mark for a while. An earlier elastic-buffer read would let
   both thresholds rise by one cycle.
-- ``skew``: with 16 blocks of skew and random valid and ready patterns the
-  lane that receives last runs empty (``eb_underflow``) and the core
-  resyncs. The insert threshold lies about 1.5 cycles above empty, and
-  these patterns jitter more than that.
+- ``skew``: with 16 blocks of skew and independent random valid and ready
+  patterns, the lane that receives last runs empty (``eb_underflow``) and
+  the core resyncs. Over the 16 blocks between FILL blocks such a pattern
+  strays by about 2.5 words (one standard deviation) from its mean, while
+  the insert threshold lies about 1.5 cycles above empty. A PHY's strobe
+  comes from a word clock crossing into ``core_clk`` and strays far less;
+  the interface does not yet bound that jitter.
 - ``txready`` failed until a round could wait four cycles for its last lane:
   three cycles of ``tx_ready`` phase, which the interface allows, plus one
   cycle by which a lane's own request moves with the gaps in its ready
   pattern, had been taken for a link error.
-- ``fillerror``: the run stops at a resync's run of FILL blocks after the
-  flipped FILL block, before the misalignment case it is written for. Not
-  diagnosed.
+- ``fillerror``: in each of its three trials the core detects the flipped
+  FILL block at the next ALIGN block and resyncs, but the flipped lane then
+  resumes one frame (56 blocks) later than the bench expects ("block 393
+  left where block 337 was due"). Widening the bench's tolerance window
+  for the resync did not change that, and it is not yet decided whether
+  the bench or the design is wrong.
 
 Fixes that this bench drove, in order: the register port no longer carries
 out an access while the core domain is in reset (``resets``); a resync
