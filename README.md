@@ -38,7 +38,8 @@ come from the runs named in `runs/table.rst`: placement on the RTL of commit
 ## Status
 
 - Specification, interface, design review and the Murphi models are written
-  (`doc/`, `model/murphi/`). `make model` passes.
+  (`doc/`, `model/murphi/`). `make model` passes (AUX model 673,920 states,
+  block model 325,600 states).
 - RTL of both levels is complete. The bench passes its `adjust`, `aux`,
   `lanes`, `lock`, `regs`, `resets` and `txready` runs; `workload` (latency
   29 against 28), `skew` and `fillerror` fail and are listed in
@@ -48,6 +49,10 @@ come from the runs named in `runs/table.rst`: placement on the RTL of commit
   and `signoff run --early` passes its checks at both levels.
 - The top's first global route overflows 1,054 (889 on M6 over the east
   lanes), so the block-bus crossing is still open (`runs/lttpr-route-1.rst`).
+- The lane still uses its `rst_n` port directly as the synchronous reset of
+  its registers, where every other lane input is registered first. A trial
+  that registered it moved the bench's timing enough to fail two other runs
+  (`runs/bench-1.rst`), so it waits for the pipeline work.
 - Not yet run: clock trees, routing, GDS, the sign-off runs, flat timing, the
   scan shift simulation, the four-state simulation, IR drop and the ECO.
 
