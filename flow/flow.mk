@@ -123,3 +123,38 @@ lane-picture lttpr-picture: %-picture:
 .PHONY: lttpr-congestion
 lttpr-congestion: | $(call flow_results,lttpr)/3_place.odb
 	$(call flow_orfs,lttpr) RUN_SCRIPT=$(FLOW_ROOT)/flow/congestion.tcl RUN_LOG_NAME_STEM=congestion run
+
+# Clock tree, routing and finishing of the lane. The tree's hooks move the
+# macros' clock pins to a register leaf and repair timing only after the
+# constraints have been read again against the built tree, which is why
+# the flow's own repair at CTS is skipped.
+.PHONY: lane-cts lane-grt lane-route lane-final
+lane_cts_settings = SKIP_CTS_REPAIR_TIMING=1 \
+	PRE_CTS_TCL=$(FLOW_ROOT)/flow/lane/cts.tcl \
+	POST_CTS_TCL=$(FLOW_ROOT)/flow/lane/cts_repair.tcl \
+	LANE_SDC=$(FLOW_BUILD)/lane/lane.sdc
+
+lane-cts: $(FLOW_BUILD)/lane/lane.sdc | $(call flow_results,lane)/3_place.odb
+	$(call flow_orfs,lane) $(lane_cts_settings) do-cts
+
+$(call flow_results,lane)/4_cts.odb:
+	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk lane-cts
+
+# global route alone, to judge overflow and timing before detailed routing
+lane-grt: | $(call flow_results,lane)/4_cts.odb
+	$(call flow_orfs,lane) PRE_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/lane/grt.tcl do-grt
+
+$(call flow_results,lane)/5_1_grt.odb:
+	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk lane-grt
+
+# detailed routing and fill, from the global route
+lane-route: | $(call flow_results,lane)/5_1_grt.odb
+	$(call flow_orfs,lane) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(call flow_results,lane)/5_route.odb:
+	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk lane-route
+
+# final report and GDS
+lane-final: | $(call flow_results,lane)/5_route.odb
+	$(call flow_orfs,lane) do-finish
+	$(call flow_orfs,lane) do-gds

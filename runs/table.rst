@@ -11,6 +11,8 @@ top's runs rest on the lane's abstract from placement, so they are
 estimates, and runs 1 to 3 are trials with the chain limit raised to 450.
 Lane runs 3 and 4 and top runs 4 and 5 are on the compact floorplan; lane
 run 4 and top run 5 are on the integrated RTL with SCRAMBLER_WIDTH 128.
+Lane route run 1 has a built clock tree and timing from global-route
+parasitics, and its hold is after the tree's hold repair.
 
 ===============  =========  ===========  ============  ==========  ========  ===  ==========
 run              stage      WNS (ps)     TNS (ps)      hold (ps)   overflow  DRC  area (um2)
@@ -25,5 +27,7 @@ lttpr-place-4    placement  +35.7        0             -10.5       12.6%     -- 
 lane-place-4     placement  +12.7        0             -14.8       7.5%      --   1,734
 lttpr-place-5    placement  +58.0        0             -9.4        13.8%     --   1,977
 lttpr-route-1    global     --           --            --          1,054     --   1,840
+                 route
+lane-route-1     global     -47.2        -10,625       -38.4       26        --   2,054
                  route
 ===============  =========  ===========  ============  ==========  ========  ===  ==========
