@@ -14,8 +14,9 @@ north of the keep-out (orange).
 
 ## Targets and results
 
-The design is **not signed off**. It is placed at both levels; the clock
-tree, routing, GDS and the sign-off runs are still to come. Figures below
+The design is **not signed off**. It is placed at both levels and the
+lane has a first clock tree and global route; detailed routing, GDS and the
+sign-off runs are still to come. Figures below
 come from the runs named in `runs/table.rst`: placement on the RTL of commit
 `37e3789`, the bench on commit `b1f353b`.
 
@@ -53,8 +54,13 @@ come from the runs named in `runs/table.rst`: placement on the RTL of commit
   its registers, where every other lane input is registered first. A trial
   that registered it moved the bench's timing enough to fail two other runs
   (`runs/bench-1.rst`), so it waits for the pipeline work.
-- Not yet run: clock trees, routing, GDS, the sign-off runs, flat timing, the
-  scan shift simulation, the four-state simulation, IR drop and the ECO.
+- The lane's clock tree and global route ran as a first trial
+  (`runs/lane-route-1.rst`): after the tree, -8.9 ps setup and +10 ps hold;
+  at global route, -47.2 ps setup and -38.4 ps hold with 26 overflowed
+  tracks, so detailed routing was not started.
+- Not yet run: the top's clock tree, detailed routing, GDS, the sign-off
+  runs, flat timing, the scan shift simulation, the four-state simulation,
+  IR drop and the ECO.
 
 ## Layout of the repository
 
