@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work, from the requirements and the
 plan alone, by working concrete cases through it. A second review of the plan
-added DR12 to DR16, and later work added DR17 to DR20. Each row gives the
+added DR12 to DR16, and later work added DR17 to DR21. Each row gives the
 failing case, its severity, the fix taken and the test or run that covers it.
 The bench runs are described in Verification.
 
@@ -193,3 +193,18 @@ The bench runs are described in Verification.
      - The flush acts on the elastic buffer only. Released blocks leave in
        their slots on every used lane, and FILL blocks follow.
      - bench run ``resets``, seeds 5 and 12
+   * - DR21
+     - A decision waited until the last pulled block had left the deskew
+       input register, six cycles after its pull, and the next pull may come
+       in that cycle. Three drop requests in a row that ended on pulls six
+       cycles apart were then never acted on. In bench run ``lanes`` with
+       seed 13, on two lanes with the receive side about 0.7% fast, lane 1
+       held one block about two cycles past the drop mark and block 1475
+       took 29 cycles.
+     - high
+     - The block of the last pull counts as arrived while it is in the
+       deskew input register, so a decision can be made five cycles after
+       every pull. A FILL block there is added to the command's FILL number,
+       and an ALIGN block there holds the decision.
+     - bench runs ``lanes`` (seeds 1 to 24), ``workload``, ``adjust`` and
+       ``skew``

@@ -334,6 +334,14 @@ field, which asks the source to retrain. It stays set until
 Rate adaptation
 ---------------
 
+The receive words follow the upstream transmitter's reference and the
+``tx_readyN`` follow the local transmit reference. The rates of the two may
+differ by up to 0.6% either way, and the core absorbs the offset by inserting
+and dropping FILL blocks. Each reference may be spread down by up to 0.5% and
+runs within 300 ppm of its nominal rate, so the two can differ by 0.56%. The
+bound adds 0.04% of margin. It holds at every point of the spread-spectrum
+modulation, not only for the average rates.
+
 Each lane buffers 64 blocks between reception and transmission. The fill of a
 lane is the number of blocks stored in its buffer or on their way into it,
 plus one if its receive gearbox holds at least 80 bits of the next block. The core holds the fill of the lane

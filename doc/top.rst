@@ -173,11 +173,18 @@ Adjustment decision
 -------------------
 
 ``link_control`` decides in ``RUN`` when no command is outstanding, two pulls
-have been made since the last one ended, no pulled block is still on its way to
-the deskew buffers, no ALIGN block waits in them and no pull is made in the same
-cycle. It inserts when any used lane raises ``eb_insert_request``. It drops when
-every used lane has raised ``eb_drop_request`` after each of the last three
-pulls.
+have been made since the last one ended, every pulled block has reached the
+deskew input registers, no ALIGN block is among the blocks there or in the
+buffers, and no pull is made in the same cycle. It inserts when any used lane
+raises ``eb_insert_request``. It drops when every used lane has raised
+``eb_drop_request`` after each of the last three pulls.
+
+The block of a pull made in cycle 0 counts as arrived in cycle 5, while it is
+still in the input register, which is also the first cycle in which the top
+sees the requests that follow the pull. A decision is therefore possible
+between any two pulls, even six cycles apart. A decision that waited one more
+cycle would meet the next pull there and lose the readings of the pull before
+it.
 
 The fill readings jitter by a cycle or two with the gaps in the receive and
 transmit patterns. A drop on a single reading could leave the lane that
@@ -188,7 +195,8 @@ on every lane and the lanes do not split over it.
 
 The command names FILL block ``seq``, which is the FILL count of the current
 frame as the lanes' read side counts it plus the FILL blocks waiting in lane 0's
-deskew buffer. The frame count is kept from the released blocks of lane 0.
+deskew buffer or input register. The frame count is kept from the released
+blocks of lane 0.
 
 .. list-table::
    :header-rows: 1

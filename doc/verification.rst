@@ -193,9 +193,16 @@ and a receive rate of 33 words in 35 cycles unless stated.
        buffer. Both keep lock and resync with no alignment error.
      - DR13
    * - ``adjust``
-     - The transmit reference is held within 1 word of its rate, and lane 2
-       takes its words 3 cycles ahead of the others and one word more, while
-       the others take one word less. Transmit 2% faster, then 1% slower: inserts, then drops, each counted in
+     - Frames of 256 blocks. The transmit reference is held within 1 word of
+       its rate, and lane 2 takes its words 3 cycles ahead of the others.
+       The transmit reference first runs 1.5% faster for 700 blocks. This is
+       beyond the bound of the Interface document, but it asks for an insert
+       every 66 blocks, which no offset within the bound does. Then lane 2
+       takes one word more and the others one word less, and the transmit
+       reference runs 0.6% faster than the receive lanes (the bound) and
+       0.56% faster, then 0.6% and 0.56% slower, for 1,200 blocks each.
+       Every faster offset must give at least four inserts and every slower
+       one four drops, more than of the other kind, each counted in
        ``LANE_ADJUSTn``. ``EB_MARKS.HIGH`` at 6 adds at least four block
        times to the shortest latency, ``LANE_STATUSn`` shows 5 to 8 stored
        blocks and the below-LOW bit for LOW 9 and 0. Back at 1 the latency

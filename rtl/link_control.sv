@@ -320,18 +320,30 @@ module link_control (
 
   assign drop_held = &drop_seen;
 
-  // a decision waits until every pulled block has reached the deskew buffers
-  // and no ALIGN block is among them, so the FILL count is exact
+  // A decision waits until every pulled block has reached the deskew input
+  // register and no ALIGN block is among them, so the FILL count is exact.
+  // The last pulled block counts while it is still in that register, because
+  // the next pull can come in the following cycle.
+  logic arriving_fill;
+  logic arriving_align;
+
+  assign arriving_fill  = arrived && arrived_type == TYPE_FILL;
+  assign arriving_align = arrived && arrived_type == TYPE_ALIGN;
+
   assign decide = run
                && !outstanding
                && pulls_since_done == 2'd2
-               && unarrived == 4'd0
+               && unarrived == {3'd0, arrived}
                && held_aligns == 5'd0
+               && !arriving_align
                && !pull
                && (any_insert || (all_drop && drop_held));
 
   assign decision = any_insert ? COMMAND_INSERT : COMMAND_DROP;
-  assign decision_seq = frame_fills + held_fills[3:0];
+  logic [3:0] fills_counted;
+
+  assign fills_counted = frame_fills + held_fills[3:0];
+  assign decision_seq = arriving_fill ? fills_counted + 4'd1 : fills_counted;
 
   assign released_fill = released && released_type == TYPE_FILL;
   assign released_align = released && released_type == TYPE_ALIGN;

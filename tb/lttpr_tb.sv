@@ -1647,16 +1647,32 @@ module lttpr_tb;
     for (int lane = 0; lane < 4; lane++) if (jumps[lane] == 0) fail("receive paused: no resync seen on the lanes");
   endtask
 
+  // one rate offset of the transmit reference, then back to the receive rate
+  task automatic adjust_offset(input int words, input int cycles, input int blocks, input logic faster,
+                               input string what);
+    int baseline[4];
+
+    lane_adjust_read(baseline);
+    counts_clear();
+    pattern_rate(4, words, cycles);
+    wait_traffic(blocks, what);
+    pattern_rate(4, 33, 35);
+    wait_traffic(150, "transmit at the receive rate");
+    lane_adjust_check(baseline, what);
+    $display("%s: %0d FILL blocks inserted, %0d dropped", what, inserted[0], dropped[0]);
+    if (faster ? inserted[0] < 4 || inserted[0] <= dropped[0] : dropped[0] < 4 || dropped[0] <= inserted[0])
+      fail($sformatf("%s: %0d inserted, %0d dropped", what, inserted[0], dropped[0]));
+  endtask
+
   task automatic test_adjust();
     int skew[4] = '{0, 1, 2, 0};
     int offset[4];
-    int baseline[4];
     int shortest;
     logic [31:0] value;
 
-    watchdog_cycles = 60000;
+    watchdog_cycles = 110000;
     random_offsets(offset);
-    plan_start(100, SINGLE_FILL_GAPS, 8, 11, RESET_SEEDS);
+    plan_start(256, SINGLE_FILL_GAPS, 8, 11, RESET_SEEDS);
     ready_delay = '{3, 3, 0, 3};
     pattern_mode[4] = PATTERN_OFF;
     pattern_band[4] = 1;
@@ -1665,33 +1681,22 @@ module lttpr_tb;
     start_sources(skew, offset);
     bring_up("adjust bring-up");
     latency_check = 1'b1;
+    wait_traffic(120, "adjust settle");
+
+    // Start at 1.5% faster with the lanes in step. This lies beyond the interface's bound, but it asks for an
+    // insert every 66 blocks, which the bound never does.
+    adjust_offset(67, 70, 700, 1'b1, "transmit 1.5% faster");
 
     // lane 2 takes one word more and the others one word less, as in the txready run
     ready_extra_words[2] = 1;
     for (int lane = 0; lane < 4; lane++) if (lane != 2) stall(lane, 1);
-    wait_traffic(120, "adjust settle");
+    wait_traffic(120, "lanes spread");
 
-    // receive slower than transmit: inserts
-    lane_adjust_read(baseline);
-    counts_clear();
-    pattern_rate(4, 101, 105);
-    wait_traffic(700, "transmit 2% faster");
-    pattern_rate(4, 33, 35);
-    wait_traffic(150, "transmit at the receive rate");
-    lane_adjust_check(baseline, "inserts");
-    if (inserted[0] < 4 || inserted[0] <= dropped[0])
-      fail($sformatf("transmit faster: %0d inserted, %0d dropped", inserted[0], dropped[0]));
-
-    // receive faster than transmit: drops
-    lane_adjust_read(baseline);
-    counts_clear();
-    pattern_rate(4, 98, 105);
-    wait_traffic(700, "transmit 1% slower");
-    pattern_rate(4, 33, 35);
-    wait_traffic(150, "transmit at the receive rate");
-    lane_adjust_check(baseline, "drops");
-    if (dropped[0] < 4 || dropped[0] <= inserted[0])
-      fail($sformatf("transmit slower: %0d inserted, %0d dropped", inserted[0], dropped[0]));
+    // inserts, then drops, at the interface's bound and just inside it
+    adjust_offset(16599, 17500, 1200, 1'b1, "transmit 0.6% faster");
+    adjust_offset(41481, 43750, 1200, 1'b1, "transmit 0.56% faster");
+    adjust_offset(16401, 17500, 1200, 1'b0, "transmit 0.6% slower");
+    adjust_offset(41019, 43750, 1200, 1'b0, "transmit 0.56% slower");
 
     // a higher mark holds more blocks and adds their time to the latency
     latency_min = 1 << 30;
