@@ -25,6 +25,19 @@ set_input_delay {*}$scan_reg_outside -min 0 [get_ports {scan_in[43]}]
 set_output_delay {*}$scan_reg_outside -max $scan_reg_budget [get_ports {scan_out[43]}]
 set_output_delay {*}$scan_reg_outside -min 0 [get_ports {scan_out[43]}]
 
-# enable, held by case analysis in shift mode; its reg_clk loads fall under the crossing bound
+# enable, held by case analysis in shift mode
 set_input_delay {*}$scan_core_outside -max $scan_core_budget [get_ports scan_en]
 set_input_delay {*}$scan_core_outside -min 0 [get_ports scan_en]
+# The enable's arrival is given against core_clk and holds the core tree's latency, which the
+# crossing bound cannot leave out. The reg_clk scan flops take it within one reg_clk period
+# instead. They have scan enables only once the chains are stitched.
+set reg_scan_enables {}
+foreach pin [get_pins -quiet -of_objects [all_registers -clock reg_clk -edge_triggered]] {
+  if { [get_property $pin lib_pin_name] == "SE" } {
+    lappend reg_scan_enables $pin
+  }
+}
+if { [llength $reg_scan_enables] > 0 } {
+  set_max_delay [get_property [get_clocks reg_clk] period] -ignore_clock_latency \
+    -from [get_ports scan_en] -to $reg_scan_enables
+}

@@ -38,7 +38,32 @@ if { $source == "3_place" } {
 
 file mkdir $::env(ABSTRACT_DIR)
 write_timing_model -library_name lane_$corner $::env(ABSTRACT_DIR)/lane_$corner.lib
+# M1 to M4 are obstructed in full. The routed lane's M5 is obstructed by
+# its own shapes, bloated by the spacing rule: above an obstruction that
+# covers all of M5 the top's global router halves M6, which it takes for a
+# fat-via layer, and the block buses could not cross the east lanes. From
+# placement M5 holds no wiring yet, so that abstract keeps all of it.
 if { $corner == "slow" } {
-  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/lane.lef
+  set lef_file $::env(ABSTRACT_DIR)/lane.lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+  if { $source == "6_final" } {
+    write_abstract_lef $::env(OBJECTS_DIR)/lane_shapes.lef
+    set stream [open $::env(OBJECTS_DIR)/lane_shapes.lef]
+    set shapes [read $stream]
+    close $stream
+    set obstructions [string range $shapes [string first "\n  OBS" $shapes] end]
+    if { ![regexp {LAYER M5 ;\n((?:\s*RECT [^\n]*\n)+)} $obstructions whole m5_rects] } {
+      utl::error FLW 1104 "no M5 shapes in the lane's obstructions"
+    }
+    set stream [open $lef_file]
+    set text [read $stream]
+    close $stream
+    if { ![regexp {LAYER M5 ;\s*RECT\s+0 0 [0-9.]+ [0-9.]+ ;\n} $text full_m5] } {
+      utl::error FLW 1103 "no full M5 obstruction in $lef_file"
+    }
+    set stream [open $lef_file w]
+    puts -nonewline $stream [string map [list $full_m5 "LAYER M5 ;\n$m5_rects"] $text]
+    close $stream
+  }
 }
 utl::info FLW 1101 "lane_$corner.lib from $source"

@@ -27,8 +27,9 @@ endif
 $(call flow_results,lttpr)/5_1_grt.odb:
 	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk lttpr-grt
 
+# detailed routing alone takes eight threads, and its result depends on them
 lttpr-route: | $(call flow_results,lttpr)/5_1_grt.odb
-	$(call flow_orfs,lttpr) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call flow_orfs,lttpr) NUM_CORES=8 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(call flow_results,lttpr)/5_route.odb:
 	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk lttpr-route
@@ -39,6 +40,13 @@ lttpr-final: | $(call flow_results,lttpr)/5_route.odb
 
 $(call flow_results,lttpr)/6_final.odb:
 	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk lttpr-final
+
+# Sign-off's feed points, a point every 25 um along each M9 strap, written
+# from the final database into the configuration that sign-off includes.
+.PHONY: lttpr-sources
+lttpr-sources: | $(call flow_results,lttpr)/6_final.odb
+	$(call flow_orfs,lttpr) SOURCES_FILE=$(FLOW_ROOT)/signoff/lttpr_sources.toml \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/lttpr/sources.tcl RUN_LOG_NAME_STEM=sources run
 
 # Static drop at SS, fed at points on the M9 straps, of the final
 # database or of an earlier stage named by LTTPR_IR_STAGE.

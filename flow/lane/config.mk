@@ -24,6 +24,12 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/lane/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/lane/spares.tcl
 export PLACE_DENSITY = 0.62
 
+# Repair keeps a fifth of the slew and a tenth of the capacitance limits in
+# hand. Routed, the transmit gearbox's select nets came 22 to 33 pins over
+# the slew limit that repair had met on estimated wires.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
+
 # pins one track apart, so that the outgoing block bus fits the east band
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 

@@ -113,6 +113,8 @@ while { [llength $emptied] > 0 } {
 global_connect
 utl::info FLW 1005 "[llength $gates] clock gate enables on scan_en_gates"
 
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
+
 # Port budgets follow the built tree, so the constraints are read again
 # before repair. The flow's own SDC_FILE is no longer set here.
 set ::clock_tree_built 1

@@ -48,11 +48,41 @@ if { [llength $east] > $tracks } {
 }
 set_io_pin_constraint -pin_names $east -region right:$east_bottom-[expr { $height - 1.08 }]
 
-# channel edge, filled from the east corner at two M5 tracks a pin
+# Channel edge, from the east corner at four M5 tracks a pin. At two
+# tracks the transmit bus left the router no room for its vias to M4, and
+# the placer packs a region's pins at the least distance it is given, so
+# these pins are placed here in the order of their loads' mean x.
 set others [port_names {tx_block[*] tx_block_valid tx_request eb_adjust[*] eb_adjust_seq[*] tx_data[*] tx_ready core_clk rst_n lane_seed[*] eb_high_mark[*] eb_low_mark[*] lane_enable tx_pattern[*] block_lock eb_level[*] eb_low eb_overflow eb_underflow eb_adjust_count[*] header_errors[*] scan_en scan_in[*] scan_out[*]}]
-set span [expr { 1.25 * [llength $others] * 2 * 0.048 }]
+set pitch [expr { 4 * 0.048 }]
+set span [expr { [llength $others] * $pitch }]
 if { $span > $width - 2.16 } {
   utl::error FLW 922 "channel edge needs $span um, lane is $width um wide"
 }
-set west_end [expr { $width - 1.08 - $span }]
-set_io_pin_constraint -pin_names $others -region top:$west_end-[expr { $width - 1.08 }]
+
+set order {}
+foreach name $others {
+  set net [[$block findBTerm $name] getNet]
+  set sum 0.0
+  set count 0
+  if { $net != "NULL" } {
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum [expr { $sum + double($x) / $dbu }]
+      incr count
+    }
+  }
+  set mean [expr { $count > 0 ? $sum / $count : $width / 2 }]
+  lappend order [list $name $mean]
+}
+
+# slot centres on M5 tracks, the last one track in from the corner margin
+set track [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set track_origin [expr { double([lindex [$track getGridPatternX 0] 0]) / $dbu }]
+set track_step [expr { double([lindex [$track getGridPatternX 0] 2]) / $dbu }]
+set east_slot [expr { $track_origin + floor(($width - 1.08 - $track_origin) / $track_step) * $track_step }]
+set slot [expr { $east_slot - ([llength $others] - 1) * $pitch }]
+foreach entry [lsort -real -index 1 $order] {
+  place_pin -pin_name [lindex $entry 0] -layer M5 -location [list $slot $height] \
+    -pin_size {0.024 0.084} -force_to_die_boundary
+  set slot [expr { $slot + $pitch }]
+}
