@@ -43,9 +43,18 @@ export PRE_CTS_TCL = $(FLOW_ROOT)/flow/lttpr/cts.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/lttpr/cts_repair.tcl
 export LTTPR_SDC = $(WORK_HOME)/lttpr.sdc
 
-# routing
+# routing, with the repair after global route in the hook
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/lttpr/grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/lttpr/grt_repair.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Detailed routing stops after three iterations, which bounds the first
+# pass of a top whose global route still overflows. The kit has no
+# antenna rules, so the repair after routing is skipped.
+export DETAILED_ROUTE_END_ITERATION = 2
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # finishing, with the routed lane's layout merged into the GDS
 export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/lttpr/final.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/lane/final_report.tcl
 export ADDITIONAL_GDS = $(FLOW_ROOT)/build/flow/lane/results/asap7/lane/base/6_final.gds

@@ -1,0 +1,72 @@
+# Routing repair on the routed lane. The M5 supply straps ran to the
+# channel edge, where about 30 of the channel-edge pins stand on them and
+# short to a rail. The straps are cut back clear of the pins, and every net
+# that the router left a marker on is routed again from its guides.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_drt.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set top [[$block getDieArea] yMax]
+set m5 [[ord::get_db_tech] findLayer M5]
+
+# The last rail's vias stand at the core edge, 1.08 um below the die edge.
+set strap_end [expr { $top - round(0.48 * $dbu) }]
+set cut 0
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] || [$box getTechLayer] != $m5 || [$box yMax] != $top } {
+        continue
+      }
+      odb::dbSBox_create $swire $m5 [$box xMin] [$box yMin] [$box xMax] $strap_end STRIPE
+      odb::dbSBox_destroy $box
+      incr cut
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set boxes {}
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] \
+          [expr { [$box yMax] == $top && [$box getTechLayer] == $m5 ? $strap_end : [$box yMax] }]]
+      }
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set bpin [odb::dbBPin_create $bterm]
+      foreach box $boxes {
+        odb::dbBox_create $bpin {*}$box
+      }
+      $bpin setPlacementStatus $status
+    }
+  }
+}
+utl::info FLW 1021 "$cut M5 straps cut back to [expr { double($strap_end) / $dbu }] um"
+
+# nets with router markers
+set stream [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+set report [read $stream]
+close $stream
+set names {}
+foreach {whole name} [regexp -all -inline {net:(\S+)} $report] {
+  if { $name != "VDD" && $name != "VSS" } {
+    lappend names $name
+  }
+}
+set rerouted 0
+foreach name [lsort -unique $names] {
+  set net [$block findNet $name]
+  if { $net == "NULL" } {
+    utl::error FLW 1022 "marker names net $name, which is not in the database"
+  }
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::info FLW 1023 "$rerouted nets with markers routed again"
+
+set_propagated_clock [all_clocks]
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+  -verbose 1
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
