@@ -176,7 +176,7 @@ lane-route: | $(call flow_results,lane)/5_1_grt.odb
 .PHONY: lane-eco
 lane-eco:
 	@test -f $(call flow_results,lane)/5_2_route_drt.odb || { echo "FAIL: the lane has no detailed route; run make lane-route" >&2; exit 1; }
-	$(call flow_orfs,lane) NUM_CORES=8 ECO_ROUTE_ITERATIONS=8 \
+	$(call flow_orfs,lane) NUM_CORES=6 ECO_ROUTE_ITERATIONS=8 \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/lane/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco run
 	$(call flow_orfs,lane) do-5_3_fillcell do-5_route do-5_route.sdc
 

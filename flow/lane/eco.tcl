@@ -28,8 +28,11 @@ foreach name {VDD VSS} {
     foreach bpin [$bterm getBPins] {
       set boxes {}
       foreach box [$bpin getBoxes] {
-        lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] \
-          [expr { [$box yMax] == $top && [$box getTechLayer] == $m5 ? $strap_end : [$box yMax] }]]
+        if { [$box getTechLayer] != $m5 || [$box yMax] != $top } {
+          lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } elseif { [$box yMin] < $strap_end } {
+          lappend boxes [list $m5 [$box xMin] [$box yMin] [$box xMax] $strap_end]
+        }
       }
       set status [$bpin getPlacementStatus]
       odb::dbBPin_destroy $bpin
