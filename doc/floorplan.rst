@@ -38,13 +38,13 @@ on the top's tracks and rails.
    * - quantity
      - value
    * - synthesized cell area, scan flops
-     - 1,727.1 um2
+     - 1,826.8 um2
    * - rows at 54%
-     - 3,198.3 um2
+     - 3,383.0 um2
    * - two macros with halos, 2 x 9.44 x 30.16 um
      - 569.4 um2
    * - lane die (core plus 1.08 um margins)
-     - 82.944 x 49.680 um
+     - 86.400 x 49.680 um (4,292.4 um2)
 
 Die
 ~~~
@@ -63,13 +63,13 @@ that the height stays on 2.16 um.
    * - quantity
      - value
    * - width needed by the array
-     - 228.7 um
+     - 237.4 um
    * - width needed by the height
      - 227.7 um
    * - die
-     - 228.96 x 114.48 um (26,211 um2)
+     - 237.60 x 118.80 um (28,226.9 um2)
    * - keep-out, south-east
-     - 45.79 x 38.16 um
+     - 47.52 x 39.60 um
    * - channels between lanes and to the keep-out
      - 8 um (12 um at most)
 

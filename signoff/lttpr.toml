@@ -1,4 +1,4 @@
-include = "signoff/lttpr.limits.toml"
+include = ["signoff/lttpr.limits.toml", "signoff/lttpr_sources.toml"]
 design = "designs/lttpr.json"
 patience = 4
 
