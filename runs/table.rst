@@ -5,8 +5,9 @@ Placement runs at SS with scan flops, clock gates, 5% derates and 28 ps
 of setup uncertainty, ideal clocks. Hold is the worst of SS and FF, before
 hold repair. Overflow is the share of tiles that global placement
 reported over capacity, or for a global route the router's overflowed
-tracks. Only lane route run 4 has been routed in detail, and its DRC
-count is the router's markers after its last iteration.
+tracks. Lane route runs 4 and 5 and top route run 4 have been routed in
+detail, and their DRC count is the router's markers after the last
+iteration.
 Area is the standard-cell area of the level, without macros and
 lanes. The top's runs rest on the lane's abstract from placement, so they
 are estimates, and runs 1 to 3 are trials with the chain limit raised to
@@ -15,7 +16,10 @@ run 4 and top run 5 are on the integrated RTL with SCRAMBLER_WIDTH 128.
 Lane route runs 1 to 3 have a built clock tree and timing from
 global-route parasitics. The hold of run 1 is after the tree's hold repair
 only, those of runs 2 and 3 after the repair at global route. Lane route
-runs 3 and 4 are on the RTL with the registered reset. Top route run 2 is
+runs 3 and 4 are on the RTL with the registered reset, and lane route run 5
+and top route run 4 on the frozen RTL. The lane's area is the flow's
+design area with the macros; the top's is its standard-cell area at the
+end of top route run 4, filler excluded. Top route run 2 is
 the flow's global route after the tree of top route run 3, which is a
 trial on the lane's abstract from placement, with hold repair turned off
 and a global route allowed to end with overflow and without repair.
@@ -45,4 +49,11 @@ lttpr-route-2    global     --           --            --          192       -- 
 lttpr-route-3    global     -350.8       -39,451       -375.4      163       --   2,179
                  route
 lane-route-4     final      -20.5        -1,750        -6.3        --        120  2,574
+lane-route-5     global     +14.7        0             +1.2        0         --   2,622
+                 route
+lane-route-5     final,     +11.4        0             +3.9        --        91   2,654
+                 repaired
+lttpr-route-4    global     -142.6       -49,741       -58.6       434       --   2,802
+                 route
+lttpr-route-4    final      -195.0       -60,829       -59.6       --        5235 2,802
 ===============  =========  ===========  ============  ==========  ========  ===  ==========

@@ -43,6 +43,9 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 
+# The port budgets are set against the built tree's mean arrival, which
+# the constraints measure only with propagated clocks.
+set ::clock_tree_built 1
 foreach sdc $::env(FLAT_SDC) {
   read_sdc $sdc
 }

@@ -8,67 +8,67 @@ levels: `lane`, a hardened partition placed four times, and the top `lttpr`.
 
 ![lane after routing](runs/lane.png)
 
-The lane after detailed routing (run `lane-route-4`): the two elastic-buffer
-macros at its ends, the logic between them, the block buses' pins on the
-east and north edges.
+The lane after detailed routing and its routing repair (run
+`lane-route-5`): the two elastic-buffer macros at its ends, the logic
+between them, the block buses' pins on the east and north edges.
 
 ## Targets and results
 
-The design is **not signed off**. The lane has been taken to GDS once,
-with routing and timing misses; the top has been placed, given a clock
-tree and globally routed as a trial on the lane's placement abstract, and
-has no GDS. Figures name their run in `runs/table.rst` or their record.
-The lane's layout and its sign-off run come from the RTL of commit
-`ae93461`; the bench, coverage and mutant figures from the RTL of commit
-`213586f` onward, which differs only in the transmit queue's flush (DR20).
+The design is **not signed off**. Both levels have been taken to GDS once
+on the frozen RTL (commit `213a2b5`, `runs/rtl-freeze.rst`), the lane with
+91 router markers left in one corner and the top with its global route
+still overflowing and its detailed route stopped after three iterations.
+Both whole sign-off runs end OPEN, every miss listed in `signoff/pending`
+(`runs/signoff-2.rst`). Figures name their run in `runs/table.rst` or
+their record.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps | lane after routing: -20.5 ps setup at SS, -6.3 ps hold at FF (flow); sign-off -23.3 ps setup at SS, -4.8 ps hold at FF; top: not routed | `lane-route-4`, `signoff-1` |
+| core clock | 941 ps | lane: sign-off +9.3 ps setup at SS, +3.9 ps hold at FF; top: sign-off -147.0 ps setup at SS, -59.6 ps hold at FF; flat: -100.4 ps setup at SS, -75.9 ps hold at FF | `signoff-2`, `flat-timing-1` |
 | throughput | one block per 7 cycles | 7.00 cycles per block | bench `workload` |
-| latency | at most 28 cycles | 27 cycles in the sign-off runs; 29 cycles in `lanes` with seed 13, run by hand (miss) | `bench-2-verification` |
-| lane size | about 22,000 cells | 12,895 cells at synthesis | `lane-route-3` |
-| top size | about 14,000 cells of its own | about 14,100 cells at placement | `checks-1` |
-| outline | 2:1 | top 228.96 x 114.48 um on the lane of placement 4; the current lane (84.672 um wide) needs 233.28 um | `lane-route-3` |
-| keep-out | a fifth of the width by a third of the height, south-east | 45.79 x 38.16 um | `checks-1` |
-| utilization | 54% at the start | lane rows 53.5% at placement, 66% after routing; top rows 51.9% | `checks-1`, `lane-route-4` |
-| channels | at most 12 um | 8.0 um | `checks-1` |
-| SLVT share | at most 28% of cells | 0% at placement; the lane's tree and repair use some SLVT buffers, not counted after routing | `checks-1` |
-| scan chains | at most 300 flops, none across the lane boundary | lane 8 chains of 223 or 224 flops, top 11 chains on `core_clk` and one of 88 on `reg_clk`; all shift clean in simulation | `checks-1` |
-| static IR drop | 2% a rail (lane 0.5%, top 1.5%) | lane 1.20% VDD, 1.14% VSS; top deskew column 4.2% (trial) | `signoff-1`, `lttpr-route-3` |
-| DRC | clean | lane 120 router markers, 26 shorts at the transmit bus pins | `lane-route-4`, `signoff-1` |
-| coverage | 90% of lines and branches | top 97.0% and 96.2%, lane 97.9% and 96.3% | `bench-2-verification` |
-| mutants | 26 of 30, 14 of 20 in control | top 26 and 14, lane 27 and 15 | `bench-2-verification` |
+| latency | at most 28 cycles | 27 cycles in the sign-off runs; at most 28 in `lanes` seeds 1 to 24 run by hand | `signoff-2`, DR21 |
+| lane size | about 22,000 cells | 12,994 cells at synthesis, 16,829 after routing | `rtl-freeze` |
+| top size | about 14,000 cells of its own | 12,895 at synthesis, 17,767 after the clock tree and hold repair | `rtl-freeze` |
+| outline | 2:1 | top 237.60 x 118.80 um, lane 86.400 x 49.680 um | `rtl-freeze` |
+| keep-out | a fifth of the width by a third of the height, south-east | 47.52 x 39.60 um | floorplan |
+| utilization | 54% at the start | lane rows 54% by construction, 66% after routing; top rows 40% at the floorplan (DR11) | `lane-route-5` |
+| channels | at most 12 um | 8.0 um | floorplan |
+| scan chains | at most 300 flops, none across the lane boundary | lane 8 chains of 223 or 224 flops, top 11 chains on `core_clk` and one of 88 on `reg_clk` | `checks-1` |
+| static IR drop | 2% a rail (lane 0.5%, top 1.5%) | lane 0.74% VDD, 0.70% VSS; top 3.13% on each rail | `signoff-2` |
+| DRC | clean | lane 89 router markers in its north-east corner; top 5,235 router markers and 288 LVS shorts | `lane-route-5`, `lttpr-route-4` |
+| coverage | 90% of lines and branches | top 97.0% and 96.2%, lane 97.9% and 96.3% | `signoff-2` |
+| mutants | 26 of 30, 14 of 20 in control | top 26 and 14, lane 27 and 15 | `signoff-2` |
 
 ## Status
 
-- Specification, interface, design review (DR1 to DR20) and the Murphi
-  models are written (`doc/`, `model/murphi/`). `make model` passes.
-- The bench's twelve runs pass at both levels, latency 27 cycles, in about
-  12 s of simulation. Coverage and mutants pass their bars at both levels
-  and run in the landing check. Seeds run by hand still find two misses
-  (`adjust` seed 5 with the transmit side 2% fast, which the interface does
-  not bound, and 29 cycles of latency in `lanes` seed 13), listed in
-  `runs/bench-2-verification.rst`.
-- The lane registers `rst_n` at its edge, and two cycles came out of its
-  pipeline (DR19). A resync no longer empties the transmit queue (DR20).
-- The lane reaches GDS (`make lane-cts lane-grt lane-route lane-final`)
-  with its global route free of overflow, 120 DRC markers left where the
-  transmit bus enters on M5 two tracks apart, and setup and hold misses
-  on the scan enable leaves. Its whole sign-off run ends OPEN with each
-  miss in `signoff/pending` (`runs/signoff-1.rst`). Its LEF and Liberty
-  views have been written from the final database, one corner a session.
-- The top's global route overflow fell from 1,054 to 192 tracks (DR8,
-  `runs/lttpr-route-2.rst`), but the flow's global route still stops on
-  it, and the top's detailed route was stopped in a trial. The deskew
-  column drops 4.2% (DR9). The top's whole sign-off run ends OPEN on its
-  missing layout, listed in `signoff/pending`.
+- Specification, interface, design review (DR1 to DR21) and the Murphi
+  models are written (`doc/`, `model/murphi/`). `make model` passes. The
+  interface bounds the rate offset between receive and transmit at 0.6%.
+- The bench's twelve runs pass at both levels, latency 27 cycles. Coverage
+  and mutants pass their bars at both levels and run in the landing check.
+  Seeds 1 to 24 of every run pass by hand (DR21 fixed the 29-cycle case of
+  `lanes` seed 13; `adjust` now tests the interface's bound).
+- The RTL is frozen at `213a2b5` (`runs/rtl-freeze.rst`).
+- Lane (`make lane-synth lane-floorplan lane-place lane-cts lane-grt
+  lane-route lane-final lane-abstract`, `runs/lane-route-5.rst`): channel
+  pins four tracks apart, a scan enable tree of balanced clusters, M5
+  straps every 2.7 um, and a routing repair stage. It meets timing in
+  sign-off. Open: 91 router markers in the north-east corner (LVS shorts
+  and DRC there too), and 0.74% of drop at the east macro against 0.5%.
+- Top (`make lttpr-synth lttpr-place lttpr-cts lttpr-grt lttpr-route
+  lttpr-final`, `runs/lttpr-route-4.rst`): the lane's abstract now
+  obstructs its own M5 shapes, so the global router no longer halves M6
+  over the lanes. The global route still overflows (434 tracks, mostly
+  horizontal where the lanes' buses enter the deskew column), so DR8 is
+  open. The top reached GDS with its detailed route stopped after three iterations, 5,235 markers left. DR9: a new grid (`runs/lttpr-ir-1.rst`) took the
+  column from 4.2% to about 1% in a study, the lanes' pins stay near 2.8%.
 - Own checks (`make checks`, `make checks-bad`): scan shift simulation,
-  four-state run, area, SLVT, outline and channels at both levels, each
-  seen failing on a bad input (`runs/checks-1.rst`). Flat timing in sta
-  is written and fails until the top is routed.
-- The RTL is not frozen: the top has not reached GDS on it, and the lane
-  was built on the RTL before DR20.
+  four-state run, area, SLVT, outline and channels at both levels and flat
+  timing across both levels (`runs/flat-timing-1.rst`: -100.4 ps setup at
+  SS, -75.9 ps hold at FF), each seen failing on a bad input.
+- `signoff` is the project's sign-off; nothing in the project stands in
+  for any of its checks, and no row of `signoff/pending` has a `tool:`
+  reason.
 
 ## Layout of the repository
 
@@ -100,8 +100,10 @@ needs Debian's `rumur`.
 | `make ci` | the landing check, which `.ci/run` calls: lock, design, bench, coverage and mutants at both levels, the lane flow through placement, early sign-off at both levels, the floorplan and scan check, the lane's scan shift, the four-state run, the lane's area check, and the failures of these checks on bad inputs |
 | `make bench` | design and bench at both levels through `signoff` |
 | `make lane-place`, `make lane-abstract`, `make lttpr-place` | the flow through placement (`LANE_ABSTRACT_SOURCE=3_place` writes the lane's abstract from placement) |
-| `make lane-cts lane-grt lane-route lane-final` | the lane's clock tree, global route, detailed route and GDS |
-| `make lttpr-cts lttpr-grt lttpr-route lttpr-final`, `make lttpr-ir` | the top's later stages and its static drop |
+| `make lane-cts lane-grt lane-route lane-final` | the lane's clock tree, global route, detailed route with its routing repair, and GDS |
+| `make lane-eco` | the lane's routing repair alone, rerun on the router's own database |
+| `make lttpr-cts lttpr-grt lttpr-route lttpr-final`, `make lttpr-ir` | the top's later stages and its static drop (`LTTPR_ALLOW_CONGESTION=1` lets the global route end with overflow) |
+| `make lttpr-sources` | writes sign-off's M9 feed points (`signoff/lttpr_sources.toml`) from the top's final database |
 | `make checks`, `make checks-bad` | scan shift, four-state run, area and flat timing, and their bad inputs |
 | `make signoff` | every level from a clean checkout to GDS, then the whole sign-off runs and the checks; outside CI |
 | `make lane-check`, `make lttpr-check` | the floorplan and scan check on a placed level |
