@@ -10,11 +10,12 @@ Lane
 
 ::
 
-    SIGNOFF FAIL lane (not signed off): 21 passed; failed: slack, electrical; open: routing, ir, drc, lvs, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF OPEN lane (not signed off): 23 passed; open: routing, ir, drc, lvs, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-The two failures are pending rows with nothing left under them: the lane
-now meets timing and the slew limit, so those rows were removed and the
-same run ends OPEN. The layout misses sit in the north-east corner.
+The run before it failed slack and electrical only on pending rows with
+nothing left under them, because the lane now meets timing and the slew
+limit. Those rows were removed. The layout misses sit in the north-east
+corner.
 
 =================  ==========================  ====================================
 check              figure                      where

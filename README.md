@@ -16,7 +16,7 @@ between them, the block buses' pins on the east and north edges.
 
 The design is **not signed off**. Both levels have been taken to GDS once
 on the frozen RTL (commit `213a2b5`, `runs/rtl-freeze.rst`), the lane with
-91 router markers left in one corner and the top with its global route
+91 router markers (89 in sign-off) left in one corner and the top with its global route
 still overflowing and its detailed route stopped after three iterations.
 Both whole sign-off runs end OPEN, every miss listed in `signoff/pending`
 (`runs/signoff-2.rst`). Figures name their run in `runs/table.rst` or
@@ -46,7 +46,7 @@ their record.
   interface bounds the rate offset between receive and transmit at 0.6%.
 - The bench's twelve runs pass at both levels, latency 27 cycles. Coverage
   and mutants pass their bars at both levels and run in the landing check.
-  Seeds 1 to 24 of every run pass by hand (DR21 fixed the 29-cycle case of
+  Seeds 1 to 24 of every run pass when run by hand (DR21 fixed the 29-cycle case of
   `lanes` seed 13; `adjust` now tests the interface's bound).
 - The RTL is frozen at `213a2b5` (`runs/rtl-freeze.rst`).
 - Lane (`make lane-synth lane-floorplan lane-place lane-cts lane-grt
@@ -60,8 +60,11 @@ their record.
   obstructs its own M5 shapes, so the global router no longer halves M6
   over the lanes. The global route still overflows (434 tracks, mostly
   horizontal where the lanes' buses enter the deskew column), so DR8 is
-  open. The top reached GDS with its detailed route stopped after three iterations, 5,235 markers left. DR9: a new grid (`runs/lttpr-ir-1.rst`) took the
-  column from 4.2% to about 1% in a study, the lanes' pins stay near 2.8%.
+  open. The top reached GDS with its detailed route stopped after three
+  iterations, 5,235 markers left, and misses setup and hold in sign-off.
+  DR9 is open: a new grid took the deskew column from 4.2% to about 1% in
+  a study (`runs/lttpr-ir-1.rst`), but sign-off reads 3.13% on the routed
+  top, and its stacks over the deskew macros break M6's maximum width.
 - Own checks (`make checks`, `make checks-bad`): scan shift simulation,
   four-state run, area, SLVT, outline and channels at both levels and flat
   timing across both levels (`runs/flat-timing-1.rst`: -100.4 ps setup at
