@@ -42,14 +42,16 @@ with about 30 channel-edge pins shorted to the M5 straps.
 Top
 ---
 
-The top's run read the final database of top route 4, with the lane's
-views and GDS after its routing repair. It was made before the top's
-pending rows and its crossing and unread-input entries were written, so it
-ended FAIL on the placeholder rows that named the missing layout, on 790
-crossings with no entry and on the two low address bits, which the
-register port ignores by design. Those entries are now in
-``signoff/lttpr.toml``, and a run of ``structure`` and ``crossings`` alone
-with them passes both. Every other failure of the run has its row.
+::
+
+    SIGNOFF OPEN lttpr (not signed off): 20 passed; open: macros, routing, ir, drc, lvs, slack, clocks, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+The run read the final database of top route 4, with the lane's views and
+GDS after its routing repair, and followed the lane's run above. A first
+run, made before the top's rows and its crossing and unread-input entries
+were written, ended FAIL on the placeholder rows that named the missing
+layout, on 790 crossings with no entry and on the two low address bits,
+which the register port ignores by design. Its figures were the same.
 
 =================  ==========================  ====================================
 check              figure                      where
@@ -72,10 +74,10 @@ macros             lane LEF differs            the lane's abstract after its
 record             no ``runs/signoff.csv``     --
 =================  ==========================  ====================================
 
-Passed or not applicable on the routed top: lock, design, bench, coverage,
-size, equiv, rtl, placement, grid, power, corners, parasitics, gatesim
-(on the final netlist too), constrained, exceptions, sdc and antenna (the
-kit has no antenna rules), each once its placeholder row was gone.
+Other figures: 12,883 cells at synthesis, cell area 2,707.7 um2, 340,850
+um of wire, 167.5 mW on the workload with the four lanes, 17,703 timed
+endpoints and 14 exceptions. ``levels`` is open because the lane's own run
+ends OPEN.
 
 Not run
 -------
