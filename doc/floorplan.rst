@@ -16,10 +16,13 @@ centred. Receive words enter on the west edge in the band away from the
 channel and pass the west macro through the bands. The outgoing block bus
 and its handshakes leave on the east edge, in the band between the east
 macro and the channel edge, so that the east lanes' buses run straight into
-the deskew column. Every other pin is on the channel edge on M5, four tracks
-apart and filled from the east corner, in the order of the mean x of the
-cells each pin serves. At two tracks apart the transmit block bus left the
-lane's router no room for its vias down to M4.
+the deskew column. Every other pin is on the channel edge on M5, at least
+four tracks apart, on tracks clear of the M5 supply straps and west of the
+east macro by 4.32 um, in the order of the mean x of the cells each pin
+serves. At two tracks apart the transmit block bus left the lane's router
+no room for its vias down to M4, and pins over the east band, where the
+east pins leave on M4 one track apart, left the router's markers of lane
+route 5 in that corner.
 
 Lane size
 ~~~~~~~~~
