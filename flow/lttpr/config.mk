@@ -35,9 +35,10 @@ export ASYNC_INPUTS = core_rst_n reg_rst_n
 export PRE_IO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/lttpr/pins.tcl
 export PLACE_DENSITY = 0.60
 
-# Clock tree. The hooks take the deskew macros off the tree and put them
-# on register leaves, then repair against the built tree after reading
-# the constraints again, so the flow's own repair at CTS is skipped.
+# Clock tree. The hooks take the deskew macros off the tree and give them
+# buffers of their own, rebuild the scan enable's tree, then repair
+# against the built tree after reading the constraints again, so the
+# flow's own repair at CTS is skipped.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/lttpr/cts.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/lttpr/cts_repair.tcl
@@ -48,10 +49,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/lttpr/grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/lttpr/grt_repair.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Detailed routing stops after three iterations, which bounds the first
-# pass of a top whose global route still overflows. The kit has no
-# antenna rules, so the repair after routing is skipped.
-export DETAILED_ROUTE_END_ITERATION = 2
+# Detailed routing stops after ten iterations, where the lane's router
+# had long been clean, and the repair stage routes again what it changes.
+# The kit has no antenna rules, so the repair after routing is skipped.
+export DETAILED_ROUTE_END_ITERATION = 10
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # finishing, with the routed lane's layout merged into the GDS

@@ -1,62 +1,54 @@
-# A leaf qualifies only if buffers alone lead it back to the root, since
-# a leaf behind a clock gate would stop the macro with its registers.
-proc buffered_from_root { net root } {
-  for { set depth 0 } { $depth < 40 } { incr depth } {
-    if { $net == $root } {
-      return 1
-    }
-    set driver [$net getFirstOutput]
-    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-    if { $net == "NULL" } {
-      return 0
-    }
-  }
-  return 0
-}
-
-# register leaves of the core_clk tree
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set root [[$block findBTerm core_clk] getNet]
-set leaves {}
-foreach sink [all_registers -edge_triggered -clock_pins] {
-  set clock [sta::sta_to_db_pin $sink]
-  set net [$clock getNet]
-  if { [[[$clock getInst] getMaster] isBlock] || $net == "NULL" || $net == $root || $net in $leaves } {
-    continue
-  }
-  if { [buffered_from_root $net $root] } {
-    lappend leaves $net
+
+# Each deskew macro gets a clock buffer of its own beside its clock pins,
+# fed from the clock net of its lane's input clock gate, so that the
+# macro takes its clock a buffer after that gate's input while the input
+# registers that drive its write data take theirs through the gate and
+# its tree. On register leaves the macros took their clock 100 to 250 ps
+# after those registers at FF, and hold repair put some twenty buffers on
+# every write data bit.
+set macros {}
+foreach {name pin} $::macro_clock_pins {
+  dict lappend macros $name $pin
+}
+set gates {}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    lappend gates $inst
   }
 }
-
-# deskew macros' clock pins onto the nearest leaf
-foreach {name pin} $::macro_clock_pins {
-  set iterm [[$block findInst $name] findITerm $pin]
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set distance inf
-  foreach net $leaves {
-    foreach load [$net getITerms] {
-      if { [$load isOutputSignal] } {
-        continue
-      }
-      lassign [$load getAvgXY] found load_x load_y
-      set length [expr { abs($load_x - $x) + abs($load_y - $y) }]
-      if { $length < $distance } {
-        set distance $length
-        set best $net
-      }
+set db [ord::get_db]
+dict for {name pins} $macros {
+  if { ![regexp {u_ram_(lo|hi)([0-3])/} $name -> half lane] } {
+    utl::error FLW 1102 "no lane for macro $name"
+  }
+  set gate ""
+  foreach candidate $gates {
+    if { [string map {\\ {}} [$candidate getName]] == "u_deskew/g_input\[$lane\].u_in_gate/u_cell" } {
+      set gate $candidate
     }
   }
-  if { $best == "" } {
-    utl::error FLW 1102 "no register leaf for $name/$pin"
+  if { $gate == "" } {
+    utl::error FLW 1108 "no input clock gate for lane $lane"
   }
-  $iterm connect $best
-  utl::info FLW 1103 [format "%s/%s on %s, %.1f um away" $name $pin [$best getName] [expr { $distance / $dbu }]]
+  set inst [$block findInst $name]
+  lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] found x y
+  set box [$inst getBBox]
+  set side [expr { [$inst getOrient] == "MY" ? [$box xMax] + $dbu : [$box xMin] - 2 * $dbu }]
+  set stem [string map {/ _} [file dirname $name]]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_L] ${stem}_clock]
+  set net [odb::dbNet_create $block ${stem}_clock_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$gate findITerm CLK] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    [$inst findITerm $pin] connect $net
+  }
+  $buffer setLocation $side $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 1103 "$name clocked by [$buffer getName] from [[[$gate findITerm CLK] getNet] getName]"
 }
 
 # The lanes' flops sit behind their own tree, whose delay the lane's slow
@@ -177,6 +169,79 @@ for { set step 0 } { $step < 30 } { incr step } {
   }
   estimate_parasitics -placement
 }
+
+# The clock gates take their clock ahead of the registers, which left the
+# scan enable 147 ps short of the deskew input gates' SE pins through the
+# resizer's tree. They get buffers of their own, one to a cluster of
+# gates under one fed from the port buffer, and the registers' enables
+# get the lane's balanced tree first.
+source [file join [file dirname [info script]] .. lane scan_enable_tree.tcl]
+set port_loads [[[$block findBTerm scan_en] getNet] getITerms]
+if { [llength $port_loads] != 1 } {
+  utl::error FLW 1131 "scan_en has [llength $port_loads] loads, expected its port buffer"
+}
+set enable [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+set gates {}
+set emptied {}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    if { $net == "NULL" || !([string match scan_en_leaf_net_* [$net getName]] || $net == $enable) } {
+      utl::warn FLW 1133 "[$inst getName] has its SE pin off the scan enable tree"
+      continue
+    }
+    lappend emptied [$net getName]
+    $pin disconnect
+    lassign [$pin getAvgXY] found x y
+    lappend gates [list $pin $x $y]
+  }
+}
+
+# The lanes' enable pins take the enable at 65% of the period from the
+# lanes' flops, which left the tree's three levels 111 ps short at the
+# south-west lane. They get a buffer of their own at their centre.
+set lane_pins {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "lane" } {
+    set pin [$inst findITerm scan_en]
+    lappend emptied [[$pin getNet] getName]
+    $pin disconnect
+    lassign [$pin getAvgXY] found x y
+    lappend lane_pins [list $pin $x $y]
+  }
+}
+set db [ord::get_db]
+set lane_buffer [lindex [scan_enable_level $block [list $lane_pins] \
+  [$db findMaster BUFx12f_ASAP7_75t_SL] scan_en_lanes] 0]
+[lindex $lane_buffer 0] connect $enable
+
+set gate_leaves [scan_enable_level $block [scan_enable_split $gates 6] \
+  [$db findMaster BUFx6f_ASAP7_75t_SL] scan_en_gates_leaf]
+set gate_root [lindex [scan_enable_level $block [list $gate_leaves] \
+  [$db findMaster BUFx12f_ASAP7_75t_SL] scan_en_gates] 0]
+[lindex $gate_root 0] connect $enable
+[[lindex $gate_root 0] getInst] rename scan_en_gates_buffer
+
+# tree buffers left without loads
+set emptied [lsort -unique $emptied]
+while { [llength $emptied] > 0 } {
+  set net [$block findNet [lindex $emptied 0]]
+  set emptied [lrange $emptied 1 end]
+  if { $net == "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0 } {
+    continue
+  }
+  set driver [[lindex [$net getITerms] 0] getInst]
+  if { ![string match BUF* [[$driver getMaster] getName]] } {
+    continue
+  }
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  lappend emptied [$input getName]
+}
+global_connect
+utl::info FLW 1132 "[llength $gates] clock gate enables on [llength $gate_leaves] buffers, [llength $lane_pins] lane enables on one"
 
 # Port budgets follow the built tree, so the constraints are read again
 # before repair. The flow's own SDC_FILE is no longer set here.
