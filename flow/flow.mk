@@ -170,13 +170,16 @@ lane-route: | $(call flow_results,lane)/5_1_grt.odb
 	cp $(call flow_results,lane)/5_2_route.odb $(call flow_results,lane)/5_2_route_drt.odb
 	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk lane-eco
 
-# Routing repair (flow/lane/eco.tcl) on the router's own result, which
-# lane-route keeps as 5_2_route_drt.odb, then fill cells. It is rerun on
+# Routing, slew and timing repair (flow/lane/eco.tcl) on the router's own
+# result, which lane-route keeps as 5_2_route_drt.odb, then fill cells. It is rerun on
 # its own after a change to the repair.
 .PHONY: lane-eco
 lane-eco:
 	@test -f $(call flow_results,lane)/5_2_route_drt.odb || { echo "FAIL: the lane has no detailed route; run make lane-route" >&2; exit 1; }
-	$(call flow_orfs,lane) NUM_CORES=6 ECO_ROUTE_ITERATIONS=8 \
+	$(call flow_orfs,lane) EXTRACT_ODB=5_2_route_drt.odb EXTRACT_SPEF=5_2_route_drt.spef \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_route_extract run
+	$(call flow_orfs,lane) NUM_CORES=6 ECO_ROUTE_ITERATIONS=8 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 \
+	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/lane/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco run
 	$(call flow_orfs,lane) do-5_3_fillcell do-5_route do-5_route.sdc
 

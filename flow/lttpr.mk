@@ -29,7 +29,23 @@ $(call flow_results,lttpr)/5_1_grt.odb:
 
 # detailed routing alone takes eight threads, and its result depends on them
 lttpr-route: | $(call flow_results,lttpr)/5_1_grt.odb
-	$(call flow_orfs,lttpr) NUM_CORES=8 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call flow_orfs,lttpr) NUM_CORES=8 do-5_2_route
+	cp $(call flow_results,lttpr)/5_2_route.odb $(call flow_results,lttpr)/5_2_route_drt.odb
+	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk lttpr-eco
+
+# Slew and timing repair (flow/lttpr/eco.tcl) on the router's own result,
+# which lttpr-route keeps as 5_2_route_drt.odb, on parasitics extracted in
+# a session of their own, then fill cells. It is rerun on its own after a
+# change to the repair.
+.PHONY: lttpr-eco
+lttpr-eco:
+	@test -f $(call flow_results,lttpr)/5_2_route_drt.odb || { echo "FAIL: the top has no detailed route; run make lttpr-route" >&2; exit 1; }
+	$(call flow_orfs,lttpr) EXTRACT_ODB=5_2_route_drt.odb EXTRACT_SPEF=5_2_route_drt.spef \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_route_extract run
+	$(call flow_orfs,lttpr) NUM_CORES=8 ECO_ROUTE_ITERATIONS=8 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 \
+	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/lttpr/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco run
+	$(call flow_orfs,lttpr) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(call flow_results,lttpr)/5_route.odb:
 	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk lttpr-route

@@ -1,7 +1,7 @@
-# Routing repair on the routed lane. The M5 supply straps ran to the
-# channel edge, where about 30 of the channel-edge pins stand on them and
-# short to a rail. The straps are cut back clear of the pins, and every net
-# that the router left a marker on is routed again from its guides.
+# Repair of the routed lane. The M5 supply straps run to the channel
+# edge, where pins placed without regard to them stood on them in lane
+# route 5. The straps are cut back clear of the pins, and every net that
+# the router left a marker on is routed again from its guides.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 set block [ord::get_db_block]
@@ -69,7 +69,16 @@ foreach name [lsort -unique $names] {
 }
 utl::info FLW 1023 "$rerouted nets with markers routed again"
 
+# Slew and timing repair on the extracted wires. Routed, about 40 pins of
+# the receive descrambler came out up to 7% over the slew limit that the
+# repair after global route had met with its 20% margin.
+set ::clock_tree_built 1
+source $::env(LANE_SDC)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] .. repair_routed.tcl]
+repair_routed $::env(RESULTS_DIR)/5_2_route_drt.spef $::env(ECO_SLEW_MARGIN) $::env(ECO_CAP_MARGIN) \
+  $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
+
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
   -verbose 1
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

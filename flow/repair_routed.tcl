@@ -1,0 +1,48 @@
+# Repair on a routed database, timed at each corner on the parasitics that
+# flow/extract.tcl wrote for it: slew and capacitance, then setup and
+# hold. New and changed cells are placed and their nets routed again
+# globally, and the caller routes them in detail. The rest of the routing
+# is kept.
+proc repair_routed { spef slew_margin cap_margin setup_margin hold_margin } {
+  set block [ord::get_db_block]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -violators
+
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent 10 -verbose
+  detailed_placement
+  check_placement -verbose
+
+  # every net of a new, resized or moved cell
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if { [dict exists $before $name] && [dict get $before $name] == $now } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 1141 "[expr { [llength [$block getInsts]] - [dict size $before] }] cells added, [dict size $touched] nets routed again"
+  global_route -end_incremental
+}
