@@ -30,20 +30,21 @@ set_input_delay {*}$scan_core_outside -max $scan_core_budget [get_ports scan_en]
 set_input_delay {*}$scan_core_outside -min 0 [get_ports scan_en]
 # The enable's arrival is given against core_clk and holds the core tree's latency, which the
 # crossing bound cannot leave out. The reg_clk scan flops and clock gates take it within one
-# reg_clk period instead. The flops have scan enables only once the chains are stitched.
+# reg_clk period instead. The flops have scan enables only once the chains are stitched, and
+# before that the enable reaches no reg_clk pin in a timed mode.
 set reg_scan_enables {}
 foreach pin [get_pins -quiet -of_objects [all_registers -clock reg_clk -edge_triggered]] {
   if { [get_property $pin lib_pin_name] == "SE" } {
     lappend reg_scan_enables $pin
   }
 }
-foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
-  set gate_clocks [get_property [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] clocks]
-  if { [llength $gate_clocks] == 1 && [get_full_name $gate_clocks] == "reg_clk" } {
-    lappend reg_scan_enables [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
-  }
-}
 if { [llength $reg_scan_enables] > 0 } {
+  foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+    set gate_clocks [get_property [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] clocks]
+    if { [llength $gate_clocks] == 1 && [get_full_name $gate_clocks] == "reg_clk" } {
+      lappend reg_scan_enables [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
+    }
+  }
   set_max_delay [get_property [get_clocks reg_clk] period] -ignore_clock_latency \
     -from [get_ports scan_en] -to $reg_scan_enables
 }

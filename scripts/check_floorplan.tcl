@@ -293,11 +293,15 @@ if { $level == "lane" } {
   if { [llength $lanes] != 4 || [llength $rams] != 8 } {
     fail "the top holds [llength $lanes] lanes and [llength $rams] macros, not 4 and 8"
   }
-  set middle [expr { $die_height / 2 }]
+  # a lane is in the north row when it stands above another lane
+  set south_top $die_height
+  foreach inst $lanes {
+    set south_top [expr { min($south_top, [um [[$inst getBBox] yMax]]) }]
+  }
   set east_edge 0.0
   foreach inst $lanes {
     set box [$inst getBBox]
-    set north [expr { [um [$box yMin]] > $middle - 0.001 }]
+    set north [expr { [um [$box yMin]] > $south_top - 0.001 }]
     set orient [expr { $north ? "MX" : "R0" }]
     set east_edge [expr { max($east_edge, [um [$box xMax]]) }]
     if { [$inst getOrient] != $orient } {
