@@ -79,15 +79,18 @@ The bench runs are described in Verification.
        into the east column over 97 um, about 124% of the horizontal capacity.
      - high
      - The east lanes' buses enter the top column from their own east edges.
-       Only the west lanes' buses cross over the east lanes on M6. Fallback: two
-       66-bit beats a block.
-     - the top's first global route, recorded in the run records
+       Only the west lanes' buses cross over the east lanes on M6. Each deskew
+       macro takes its clock from a buffer fed beside its lane's input clock
+       gate, which keeps the hold buffers of its write data out of the
+       crossing. The fallback of two 66-bit beats a block was not needed.
+     - the top's global route, which ends without overflow (top route 5)
    * - DR9
      - Eight deskew macros put 3.9 W/mm2 into the column above the keep-out,
        and at a 50 um feed pitch the top's drop reaches about 3.2%.
      - high
      - M9 feed points at most 25 um apart for each rail, set from an IR run of
-       that column.
+       that column. Open: the top reads 3.51% on VDD and 2.02% on VSS at the
+       east column's macros (top route 5).
      - sign-off ``ir`` at the top; IR run record
    * - DR10
      - The lane scan ports had no width, and over 1,000 lane flops need more

@@ -87,22 +87,21 @@ Top utilization
 ~~~~~~~~~~~~~~~
 
 The 54% binds the lane's rows, which set the die. The top's rows are the
-core less the lanes and macros with their halos and less the keep-out. The
-top's cells fill 53.7% of them at placement, close to 54%, because the die
-cannot shrink further without moving the array into the keep-out.
+core less the lanes and macros with their halos and less the keep-out.
+The top's cells fill only about 41% of them, because the die cannot
+shrink further without moving the array into the keep-out (DR11).
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - value
-   * - top's rows, as the floorplan estimates them
-     - 3,631 um2
-   * - top's cells at synthesis
-     - 1,893 um2
+   * - top's cells at placement
+     - 1,958.6 um2
+   * - top's rows, the cells divided by the utilization
+     - about 4,770 um2
    * - top's utilization at placement, from the floorplan check
-     - 53.7%
+     - 41.1%
 
-These sizes come from the lane's synthesis and from lane placement 4
-and top placement 5 in the run records. The top's figures rest on the
-lane's abstract from placement, so they are estimates.
+These sizes come from the lane's synthesis, from lane placement 4 and
+from top route 5 in the run records.

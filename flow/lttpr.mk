@@ -27,16 +27,19 @@ endif
 $(call flow_results,lttpr)/5_1_grt.odb:
 	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk lttpr-grt
 
-# detailed routing alone takes eight threads, and its result depends on them
+# Detailed routing alone takes eight threads, and its result depends on
+# them. The router's own result is kept as 5_2_route_drt.odb for the
+# repair stage.
 lttpr-route: | $(call flow_results,lttpr)/5_1_grt.odb
 	$(call flow_orfs,lttpr) NUM_CORES=8 do-5_2_route
 	cp $(call flow_results,lttpr)/5_2_route.odb $(call flow_results,lttpr)/5_2_route_drt.odb
-	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk lttpr-eco
+	$(call flow_orfs,lttpr) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Slew and timing repair (flow/lttpr/eco.tcl) on the router's own result,
-# which lttpr-route keeps as 5_2_route_drt.odb, on parasitics extracted in
-# a session of their own, then fill cells. It is rerun on its own after a
-# change to the repair.
+# on parasitics extracted in a session of their own, then fill cells. It
+# is not yet part of lttpr-route: in top route 5 its router took over
+# 45 minutes for three iterations (12884, 1302, then 939 at 70%) on the
+# 1,588 nets it changed, and was stopped.
 .PHONY: lttpr-eco
 lttpr-eco:
 	@test -f $(call flow_results,lttpr)/5_2_route_drt.odb || { echo "FAIL: the top has no detailed route; run make lttpr-route" >&2; exit 1; }
