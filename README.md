@@ -8,36 +8,38 @@ levels: `lane`, a hardened partition placed four times, and the top `lttpr`.
 
 ![lane after routing](runs/lane.png)
 
-The lane after detailed routing and its routing repair (run
-`lane-route-5`): the two elastic-buffer macros at its ends, the logic
-between them, the block buses' pins on the east and north edges.
+The lane after detailed routing and its repair stage (run `lane-route-6`):
+the two elastic-buffer macros at its ends, the logic between them, the
+block buses' pins on the east and north edges.
 
 ## Targets and results
 
-The design is **not signed off**. Both levels have been taken to GDS once
-on the frozen RTL (commit `213a2b5`, `runs/rtl-freeze.rst`), the lane with
-91 router markers (89 in sign-off) left in one corner and the top with its global route
-still overflowing and its detailed route stopped after three iterations.
-Both whole sign-off runs end OPEN, every miss listed in `signoff/pending`
-(`runs/signoff-2.rst`). Figures name their run in `runs/table.rst` or
-their record.
+The lane is **signed off**: its whole sign-off run on lane route 6 ends
+SIGNOFF PASS (27 checks, `runs/signoff-3.rst`), and `runs/signoff.csv`
+holds the figures that run recorded. The top is **not signed off**: it is
+routed on that lane with its global route free of overflow (DR8 closed),
+and its whole run ends OPEN with every miss listed in `signoff/pending`
+(`runs/signoff-3.rst`: -28.8 ps setup at SS, -7.6 ps hold at FF, slew and clock misses, 3.51% drop, one router marker, 4 deck violations and 3 LVS shorts). Both levels are on the frozen RTL (commit `213a2b5`,
+`runs/rtl-freeze.rst`), and the layouts behind the figures were built by
+the flow as committed at `91cfdc2`. Figures name their run in
+`runs/table.rst` or their record.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps | lane: sign-off +9.3 ps setup at SS, +3.9 ps hold at FF; top: sign-off -147.0 ps setup at SS, -59.6 ps hold at FF; flat: -100.4 ps setup at SS, -75.9 ps hold at FF | `signoff-2`, `flat-timing-1` |
+| core clock | 941 ps | lane: sign-off +13.7 ps setup at SS, +7.6 ps hold at FF; top: sign-off -28.8 ps setup at SS, -7.6 ps hold at FF; flat (top route 4): -100.4 ps setup at SS, -75.9 ps hold at FF | `signoff-3`, `flat-timing-1` |
 | throughput | one block per 7 cycles | 7.00 cycles per block | bench `workload` |
-| latency | at most 28 cycles | 27 cycles in the sign-off runs; at most 28 in `lanes` seeds 1 to 24 run by hand | `signoff-2`, DR21 |
-| lane size | about 22,000 cells | 12,994 cells at synthesis, 16,829 after routing | `rtl-freeze` |
-| top size | about 14,000 cells of its own | 12,895 at synthesis, 17,767 after the clock tree and hold repair | `rtl-freeze` |
+| latency | at most 28 cycles | 27 cycles in the sign-off runs; at most 28 in `lanes` seeds 1 to 24 run by hand | `signoff-3`, DR21 |
+| lane size | about 22,000 cells | 12,994 cells at synthesis, 16,232 after routing and repair | `rtl-freeze`, `signoff-3` |
+| top size | about 14,000 cells of its own | 12,895 at synthesis, 17,106 after routing | `rtl-freeze`, `signoff-3` |
 | outline | 2:1 | top 237.60 x 118.80 um, lane 86.400 x 49.680 um | `rtl-freeze` |
 | keep-out | a fifth of the width by a third of the height, south-east | 47.52 x 39.60 um | floorplan |
-| utilization | 54% at the start | lane rows 54% by construction, 66% after routing; top rows 40% at the floorplan (DR11) | `lane-route-5` |
+| utilization | 54% at the start | lane rows 54% by construction, 66.2% after routing; top rows 41.1% at placement (DR11) | `lane-route-6`, `lttpr-route-5` |
 | channels | at most 12 um | 8.0 um | floorplan |
-| scan chains | at most 300 flops, none across the lane boundary | lane 8 chains of 223 or 224 flops, top 11 chains on `core_clk` and one of 88 on `reg_clk` | `checks-1` |
-| static IR drop | 2% a rail (lane 0.5%, top 1.5%) | lane 0.74% VDD, 0.70% VSS; top 3.13% on each rail | `signoff-2` |
-| DRC | clean | lane 89 router markers in its north-east corner; top 5,235 router markers and 288 LVS shorts | `lane-route-5`, `lttpr-route-4` |
-| coverage | 90% of lines and branches | top 97.0% and 96.2%, lane 97.9% and 96.3% | `signoff-2` |
-| mutants | 26 of 30, 14 of 20 in control | top 26 and 14, lane 27 and 15 | `signoff-2` |
+| scan chains | at most 300 flops, none across the lane boundary | lane 8 chains of 223 or 224 flops, top 11 chains on `core_clk` and one of 88 on `reg_clk` | `checks-1`, `lttpr-route-5` |
+| static IR drop | 2% a rail (lane 0.5%, top 1.5%) | lane 0.43% VDD, 0.33% VSS; top 3.51% VDD, 2.02% VSS | `signoff-3` |
+| DRC | clean | lane clean (router, deck and LVS); top one router marker, 4 deck violations on M5 and 3 LVS shorts | `signoff-3` |
+| coverage | 90% of lines and branches | top 97.0% and 96.2%, lane 97.9% and 96.3% | `signoff-3` |
+| mutants | 26 of 30, 14 of 20 in control | top 26 and 14, lane 28 and 15 | `signoff-3` |
 
 ## Status
 
@@ -50,28 +52,31 @@ their record.
   `lanes` seed 13; `adjust` now tests the interface's bound).
 - The RTL is frozen at `213a2b5` (`runs/rtl-freeze.rst`).
 - Lane (`make lane-synth lane-floorplan lane-place lane-cts lane-grt
-  lane-route lane-final lane-abstract`, `runs/lane-route-5.rst`): channel
-  pins four tracks apart, a scan enable tree of balanced clusters, M5
-  straps every 2.7 um, and a routing repair stage. It meets timing in
-  sign-off. Open: 91 router markers in the north-east corner (LVS shorts
-  and DRC there too), and 0.74% of drop at the east macro against 0.5%.
+  lane-route lane-final lane-abstract`, `runs/lane-route-6.rst`): channel
+  pins on tracks clear of the supply straps and west of the east band, M5
+  straps every 1.35 um, and a repair stage after detailed routing that cuts
+  the straps back from the channel edge and repairs slew and timing on
+  parasitics extracted in a session of their own. Signed off.
 - Top (`make lttpr-synth lttpr-place lttpr-cts lttpr-grt lttpr-route
-  lttpr-final`, `runs/lttpr-route-4.rst`): the lane's abstract now
-  obstructs its own M5 shapes, so the global router no longer halves M6
-  over the lanes. The global route still overflows (434 tracks, mostly
-  horizontal where the lanes' buses enter the deskew column), so DR8 is
-  open. The top reached GDS with its detailed route stopped after three
-  iterations, 5,235 markers left, and misses setup and hold in sign-off.
-  DR9 is open: a new grid took the deskew column from 4.2% to about 1% in
-  a study (`runs/lttpr-ir-1.rst`), but sign-off reads 3.13% on the routed
-  top, and its stacks over the deskew macros break M6's maximum width.
+  lttpr-final`, `runs/lttpr-route-5.rst`): each deskew macro is clocked by
+  a buffer of its own fed beside its lane's input clock gate, which halved
+  the tree's hold buffers and ended the global route's overflow at the
+  deskew column. The clock gates and the lanes' scan enable pins have
+  branches of their own. It is routed in detail with one marker left, and
+  its whole sign-off run ends OPEN on slack, signal slew, the clocks' port
+  skew and slew, drop, DRC, LVS and the lane's rewritten abstract. The repair stage after
+  detailed routing (`make lttpr-eco`) fixed slew and hold on the extracted
+  wires, but its router was too slow to finish in this pass, so it is not
+  yet part of `lttpr-route`. DR9 is open: 3.51% of drop at the east
+  column's macros against 1.5%.
 - Own checks (`make checks`, `make checks-bad`): scan shift simulation,
   four-state run, area, SLVT, outline and channels at both levels and flat
-  timing across both levels (`runs/flat-timing-1.rst`: -100.4 ps setup at
-  SS, -75.9 ps hold at FF), each seen failing on a bad input.
+  timing across both levels (`runs/flat-timing-1.rst`, on top route 4 and
+  lane route 5; not rerun on the current layouts), each seen failing on a
+  bad input.
 - `signoff` is the project's sign-off; nothing in the project stands in
   for any of its checks, and no row of `signoff/pending` has a `tool:`
-  reason.
+  reason. `runs/signoff.csv` is written by `signoff run --record`.
 
 ## Layout of the repository
 
@@ -104,7 +109,7 @@ needs Debian's `rumur`.
 | `make bench` | design and bench at both levels through `signoff` |
 | `make lane-place`, `make lane-abstract`, `make lttpr-place` | the flow through placement (`LANE_ABSTRACT_SOURCE=3_place` writes the lane's abstract from placement) |
 | `make lane-cts lane-grt lane-route lane-final` | the lane's clock tree, global route, detailed route with its routing repair, and GDS |
-| `make lane-eco` | the lane's routing repair alone, rerun on the router's own database |
+| `make lane-eco`, `make lttpr-eco` | a level's repair stage alone (routing, slew and timing), rerun on the router's own database; the top's is not yet part of `lttpr-route` |
 | `make lttpr-cts lttpr-grt lttpr-route lttpr-final`, `make lttpr-ir` | the top's later stages and its static drop (`LTTPR_ALLOW_CONGESTION=1` lets the global route end with overflow) |
 | `make lttpr-sources` | writes sign-off's M9 feed points (`signoff/lttpr_sources.toml`) from the top's final database |
 | `make checks`, `make checks-bad` | scan shift, four-state run, area and flat timing, and their bad inputs |
