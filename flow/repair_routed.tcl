@@ -2,8 +2,10 @@
 # flow/extract.tcl wrote for it: slew and capacitance, then setup and
 # hold. New and changed cells are placed and their nets routed again
 # globally, and the caller routes them in detail. The rest of the routing
-# is kept.
-proc repair_routed { spef slew_margin cap_margin setup_margin hold_margin } {
+# is kept. With lock_unchanged set, the cells that the repair neither added
+# nor resized are locked while the new and resized ones are legalized, so
+# that no neighbour moves and only the repaired nets are routed again.
+proc repair_routed { spef slew_margin cap_margin setup_margin hold_margin { lock_unchanged 0 } } {
   set block [ord::get_db_block]
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
@@ -20,7 +22,22 @@ proc repair_routed { spef slew_margin cap_margin setup_margin hold_margin } {
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
   repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent 10 -verbose
+  set locked {}
+  if { $lock_unchanged } {
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName]
+           && [$inst getPlacementStatus] == "PLACED" } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    utl::info FLW 1142 "[llength $locked] unchanged cells locked for legalization"
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
 
   # every net of a new, resized or moved cell

@@ -1,6 +1,6 @@
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 RTL_DIR ?= $(FLOW_ROOT)/rtl
-LANE_ABSTRACT = $(FLOW_ROOT)/build/flow/lane/abstract
+LANE_ABSTRACT ?= $(FLOW_ROOT)/build/flow/lane/abstract
 
 export DESIGN_NAME = lttpr
 export DESIGN_NICKNAME = lttpr

@@ -51,6 +51,11 @@ dict for {name pins} $macros {
   utl::info FLW 1103 "$name clocked by [$buffer getName] from [[[$gate findITerm CLK] getNet] getName]"
 }
 
+# leaves that span the die, cut before the lanes are balanced
+source [file join [file dirname [info script]] clock_leaves.tcl]
+split_clock_leaves $clock_leaf_span $clock_leaf_group
+estimate_parasitics -placement
+
 # The lanes' flops sit behind their own tree, whose delay the lane's slow
 # Liberty view gives as max_clock_tree_path.
 set library [lsearch -inline $::env(SLOW_LIB_FILES) */lane_slow.lib]

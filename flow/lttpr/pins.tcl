@@ -45,5 +45,14 @@ foreach lane {0 1 2 3} {
 set_io_pin_constraint -pin_names core_clk -region bottom:[expr { $keepout_x - 8 }]-[expr { $keepout_x - 2 }]
 
 # aux, register port, resets and scan on the north edge
-set north [port_names {aux_* reg_* core_rst_n scan_en scan_in[*] scan_out[*]}]
+set north [port_names {aux_* reg_* core_rst_n scan_in[*] scan_out[*]}]
 set_io_pin_constraint -pin_names $north -region top:1.08-[expr { $die_width - 1.08 }]
+
+# The scan enable reaches every scan flop of the top and the four lanes'
+# enable pins. Placed freely with the other north pins it went to the
+# north-east corner, and the wire from its port buffer to the first tree
+# buffer alone took 110 ps at SS in a trial placement. Sign-off read the
+# enable 28.8 ps short at lane_seed_out (top route 5). It enters at the
+# middle of the north edge.
+set_io_pin_constraint -pin_names scan_en \
+  -region top:[expr { $die_width / 2 - 4 }]-[expr { $die_width / 2 + 4 }]
