@@ -28,18 +28,19 @@ $(call flow_results,lttpr)/5_1_grt.odb:
 	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk lttpr-grt
 
 # Detailed routing alone takes eight threads, and its result depends on
-# them. The router's own result is kept as 5_2_route_drt.odb for the
-# repair stage.
+# them. The router's own result is kept as 5_2_route_drt.odb, and the
+# repair stage runs on it.
 lttpr-route: | $(call flow_results,lttpr)/5_1_grt.odb
 	$(call flow_orfs,lttpr) NUM_CORES=8 do-5_2_route
 	cp $(call flow_results,lttpr)/5_2_route.odb $(call flow_results,lttpr)/5_2_route_drt.odb
-	$(call flow_orfs,lttpr) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk lttpr-eco
 
-# Slew and timing repair (flow/lttpr/eco.tcl) on the router's own result,
-# on parasitics extracted in a session of their own, then fill cells. It
-# is not yet part of lttpr-route: in top route 5 its router took over
-# 45 minutes for three iterations (12884, 1302, then 939 at 70%) on the
-# 1,588 nets it changed, and was stopped.
+# Routing, slew and timing repair (flow/lttpr/eco.tcl) on the router's own
+# result, on parasitics extracted in a session of their own, then fill
+# cells. It is rerun on its own after a change to the repair. Only new and
+# resized cells move: in top route 5, where the legalization moved their
+# neighbours too, its router took over 45 minutes for three iterations on
+# the 1,588 nets it changed.
 .PHONY: lttpr-eco
 lttpr-eco:
 	@test -f $(call flow_results,lttpr)/5_2_route_drt.odb || { echo "FAIL: the top has no detailed route; run make lttpr-route" >&2; exit 1; }

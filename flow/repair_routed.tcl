@@ -63,3 +63,30 @@ proc repair_routed { spef slew_margin cap_margin setup_margin hold_margin { lock
   utl::info FLW 1141 "[expr { [llength [$block getInsts]] - [dict size $before] }] cells added, [dict size $touched] nets routed again"
   global_route -end_incremental
 }
+
+# Every net that the router left a marker on is routed again from its
+# guides.
+proc reroute_marker_nets { report_file } {
+  set block [ord::get_db_block]
+  set stream [open $report_file]
+  set report [read $stream]
+  close $stream
+  set names {}
+  foreach {whole name} [regexp -all -inline {net:(\S+)} $report] {
+    if { $name != "VDD" && $name != "VSS" } {
+      lappend names $name
+    }
+  }
+  set rerouted 0
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      utl::error FLW 1022 "marker names net $name, which is not in the database"
+    }
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  utl::info FLW 1023 "$rerouted nets with markers routed again"
+}

@@ -47,27 +47,8 @@ foreach name {VDD VSS} {
 utl::info FLW 1021 "$cut M5 straps cut back to [expr { double($strap_end) / $dbu }] um"
 
 # nets with router markers
-set stream [open $::env(REPORTS_DIR)/5_route_drc.rpt]
-set report [read $stream]
-close $stream
-set names {}
-foreach {whole name} [regexp -all -inline {net:(\S+)} $report] {
-  if { $name != "VDD" && $name != "VSS" } {
-    lappend names $name
-  }
-}
-set rerouted 0
-foreach name [lsort -unique $names] {
-  set net [$block findNet $name]
-  if { $net == "NULL" } {
-    utl::error FLW 1022 "marker names net $name, which is not in the database"
-  }
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-utl::info FLW 1023 "$rerouted nets with markers routed again"
+source [file join [file dirname [info script]] .. repair_routed.tcl]
+reroute_marker_nets $::env(REPORTS_DIR)/5_route_drc.rpt
 
 # Slew and timing repair on the extracted wires. Routed, about 40 pins of
 # the receive descrambler came out up to 7% over the slew limit that the
@@ -75,7 +56,6 @@ utl::info FLW 1023 "$rerouted nets with markers routed again"
 set ::clock_tree_built 1
 source $::env(LANE_SDC)
 set_propagated_clock [all_clocks]
-source [file join [file dirname [info script]] .. repair_routed.tcl]
 repair_routed $::env(RESULTS_DIR)/5_2_route_drt.spef $::env(ECO_SLEW_MARGIN) $::env(ECO_CAP_MARGIN) \
   $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
 

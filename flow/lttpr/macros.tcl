@@ -21,6 +21,14 @@ foreach layer [$tech getLayers] {
   }
 }
 
+# No cell stands within two rows of the keep-out. In top route 5 the router
+# left an M5 spacing marker against the keep-out's obstruction on a net of
+# a cell in the row 0.09 um above it.
+set clear [expr { round(0.54 * $dbu) }]
+odb::dbBlockage_create $block [expr { [lindex $keepout 0] - $clear }] [lindex $keepout 3] \
+  [lindex $keepout 2] [expr { [lindex $keepout 3] + $clear }]
+odb::dbBlockage_create $block [expr { [lindex $keepout 0] - $clear }] 0 [lindex $keepout 0] [lindex $keepout 3]
+
 # rows stop at the keep-out
 foreach row [$block getRows] {
   set box [$row getBBox]
