@@ -83,6 +83,14 @@ lanes' pairs. The east lanes' pairs take the two west columns, nearest
 their bus pins, and the west lanes' buses cross over the east lanes on M6
 and along the central channel to the two east columns.
 
+The top's receive words enter on the west edge beside their lane's row,
+and its transmit words leave on the east edge above the keep-out, lane 0
+northmost. ``core_clk`` enters on the south edge beside the keep-out. The
+AUX, register port, reset and scan pins are on the north edge, with
+``scan_en`` at the middle of it, from where its tree reaches the lanes and
+the deskew column alike. No row comes within 0.54 um (two rows) of the
+keep-out, so that no cell's wiring runs against its obstruction.
+
 Top utilization
 ~~~~~~~~~~~~~~~
 

@@ -21,22 +21,17 @@ foreach layer [$tech getLayers] {
   }
 }
 
-# No cell stands within two rows of the keep-out. In top route 5 the router
-# left an M5 spacing marker against the keep-out's obstruction on a net of
-# a cell in the row 0.09 um above it.
+# Rows stop at the keep-out, and no row comes within 0.54 um (two rows) of
+# it. In top route 5 the router left an M5 spacing marker against the
+# keep-out's obstruction on a net of a cell 0.09 um above it.
 set clear [expr { round(0.54 * $dbu) }]
-odb::dbBlockage_create $block [expr { [lindex $keepout 0] - $clear }] [lindex $keepout 3] \
-  [lindex $keepout 2] [expr { [lindex $keepout 3] + $clear }]
-odb::dbBlockage_create $block [expr { [lindex $keepout 0] - $clear }] 0 [lindex $keepout 0] [lindex $keepout 3]
-
-# rows stop at the keep-out
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if { [$box yMin] >= [lindex $keepout 3] || [$box xMax] <= [lindex $keepout 0] } {
+  if { [$box yMin] >= [lindex $keepout 3] + $clear || [$box xMax] <= [lindex $keepout 0] - $clear } {
     continue
   }
   set site [$row getSite]
-  set sites [expr { ([lindex $keepout 0] - [$box xMin]) / [$site getWidth] }]
+  set sites [expr { ([lindex $keepout 0] - $clear - [$box xMin]) / [$site getWidth] }]
   set name [$row getName]
   set origin [$row getOrigin]
   set orient [$row getOrient]
