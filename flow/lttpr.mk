@@ -36,19 +36,27 @@ lttpr-route: | $(call flow_results,lttpr)/5_1_grt.odb
 	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk lttpr-eco
 
 # Routing, slew and timing repair (flow/lttpr/eco.tcl) on the router's own
-# result, on parasitics extracted in a session of their own, then fill
-# cells. It is rerun on its own after a change to the repair. Only new and
-# resized cells move: in top route 5, where the legalization moved their
-# neighbours too, its router took over 45 minutes for three iterations on
-# the 1,588 nets it changed.
+# result, on parasitics extracted in a session of their own, in two
+# rounds, then fill cells. It is rerun on its own after a change to the
+# repair. Only new and resized cells move: in top route 5, where the
+# legalization moved their neighbours too, its router took over 45 minutes
+# for three iterations on the 1,588 nets it changed. The second round
+# works on a new extraction of the first one's result: in top route 6 the
+# first left -22.9 ps of setup at SS, and the second met setup and hold.
+lttpr_eco_round = \
+	$(call flow_orfs,lttpr) EXTRACT_ODB=$(1).odb EXTRACT_SPEF=$(1).spef \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=$(1)_extract run && \
+	$(call flow_orfs,lttpr) NUM_CORES=8 ECO_ROUTE_ITERATIONS=8 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 \
+	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_ODB=$(1).odb ECO_SPEF=$(1).spef \
+	  ECO_MARKERS=$(2) ECO_REPORT=$(3) \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/lttpr/eco.tcl RUN_LOG_NAME_STEM=$(1)_eco run
+
 .PHONY: lttpr-eco
 lttpr-eco:
 	@test -f $(call flow_results,lttpr)/5_2_route_drt.odb || { echo "FAIL: the top has no detailed route; run make lttpr-route" >&2; exit 1; }
-	$(call flow_orfs,lttpr) EXTRACT_ODB=5_2_route_drt.odb EXTRACT_SPEF=5_2_route_drt.spef \
-	  RUN_SCRIPT=$(FLOW_ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_route_extract run
-	$(call flow_orfs,lttpr) NUM_CORES=8 ECO_ROUTE_ITERATIONS=8 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 \
-	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
-	  RUN_SCRIPT=$(FLOW_ROOT)/flow/lttpr/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco run
+	$(call lttpr_eco_round,5_2_route_drt,5_route_drc.rpt,5_route_eco1_drc.rpt)
+	cp $(call flow_results,lttpr)/5_2_route.odb $(call flow_results,lttpr)/5_2_route_eco1.odb
+	$(call lttpr_eco_round,5_2_route_eco1,5_route_eco1_drc.rpt,5_route_eco2_drc.rpt)
 	$(call flow_orfs,lttpr) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(call flow_results,lttpr)/5_route.odb:
