@@ -89,8 +89,9 @@ The bench runs are described in Verification.
        and at a 50 um feed pitch the top's drop reaches about 3.2%.
      - high
      - M9 feed points at most 25 um apart for each rail, set from an IR run of
-       that column. Open: the top reads 3.51% on VDD and 2.02% on VSS at the
-       east column's macros (top route 5).
+       that column, each feed pad-wide (5 um along its strap). Open: the top
+       reads 1.55% on VDD and 1.68% on VSS at the east column's macros
+       (top route 6); with single feed points it read 3.51% and 2.02%.
      - sign-off ``ir`` at the top; IR run record
    * - DR10
      - The lane scan ports had no width, and over 1,000 lane flops need more

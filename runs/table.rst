@@ -5,9 +5,9 @@ Placement runs at SS with scan flops, clock gates, 5% derates and 28 ps
 of setup uncertainty, ideal clocks. Hold is the worst of SS and FF, before
 hold repair. Overflow is the share of tiles that global placement
 reported over capacity, or for a global route the router's overflowed
-tracks. Lane route runs 4 to 6 and top route runs 4 and 5 have been
+tracks. Lane route runs 4 to 6 and top route runs 4 to 6 have been
 routed in detail, and their DRC count is the router's markers after the
-last iteration (for lane route 6, after its repair stage).
+last iteration (for lane route 6 and top route 6, after the repair stage).
 Area is the standard-cell area of the level, without macros and
 lanes. The top's runs rest on the lane's abstract from placement, so they
 are estimates, and runs 1 to 3 are trials with the chain limit raised to
@@ -19,8 +19,8 @@ only, those of runs 2 and 3 after the repair at global route. Lane route
 runs 3 and 4 are on the RTL with the registered reset, and lane route run 5
 and top route run 4 on the frozen RTL. The lane's area is the flow's
 design area with the macros; the top's is its standard-cell area at the
-end of top route runs 4 and 5, filler excluded (for run 5, sign-off's
-cell area). Top route run 2 is
+end of top route runs 4 to 6, filler excluded (for runs 5 and 6, sign-off's
+cell area). The final figures of top route 6 are sign-off's. Top route run 2 is
 the flow's global route after the tree of top route run 3, which is a
 trial on the lane's abstract from placement, with hold repair turned off
 and a global route allowed to end with overflow and without repair.
@@ -65,4 +65,8 @@ lane-route-6     final,     +15.5        0             +7.6        --        0  
 lttpr-route-5    global     -4.7         -9.1          -2.9        0         --   --
                  route
 lttpr-route-5    final      -37.9        -255.5        -7.6        --        1    2,382
+lttpr-route-6    global     -4.6         -4.6          -4.8        0         --   --
+                 route
+lttpr-route-6    final,     +10.2        0             +5.4        --        0    2,447
+                 repaired
 ===============  =========  ===========  ============  ==========  ========  ===  ==========
