@@ -104,8 +104,13 @@ area (sign-off), 49.5% of its free core, and 305,169 um of wire. Sign-off
 slew (117.1 ps), and three pins up to 0.340 ns of slew at SS against
 0.32 ns, which the repair rounds do not see at their 20% margin: a third
 round on the same settings added 6 cells, routed 12 nets again and left
-the three pins as they were. A second round with a 30% margin was
-started from the first round's result at the end of this pass.
+the three pins as they were. A second round with a 30% margin in place
+of the recorded one, from the same first round, fixed slew on 188 nets
+(118 buffers, 76 cells resized) and routed without a marker, but the
+final report then read -37.0 ps of setup at SS at
+``u_deskew/g_output[1].block[107]``: more nets changed by the slew repair
+were timed without wires in that round. It was not kept, and sign-off's
+electrical check was not run on it.
 
 Clock tree
 ----------
