@@ -33,7 +33,7 @@ record.
 |---|---|---|---|
 | core clock | 941 ps | lane: sign-off +13.7 ps setup at SS, +7.6 ps hold at FF; top: sign-off +10.2 ps setup at SS, +5.4 ps hold at FF; flat: +10.2 ps setup at SS, -14.2 ps hold at FF | `signoff-4`, `flat-timing-2` |
 | throughput | one block per 7 cycles | 7.00 cycles per block | bench `workload` |
-| latency | at most 28 cycles | 27 cycles in the sign-off runs; at most 28 in `lanes` seeds 1 to 24 run by hand | `signoff-3`, DR21 |
+| latency | at most 28 cycles | 27 cycles in the sign-off runs; at most 28 in `lanes` seeds 1 to 24 run by hand | `signoff-4`, DR21 |
 | lane size | about 22,000 cells | 12,994 cells at synthesis, 16,232 after routing and repair | `rtl-freeze`, `signoff-3` |
 | top size | about 14,000 cells of its own | 12,883 at synthesis, 17,782 after routing and repair | `rtl-freeze`, `lttpr-route-6` |
 | outline | 2:1 | top 237.60 x 118.80 um, lane 86.400 x 49.680 um | `rtl-freeze` |
@@ -43,8 +43,8 @@ record.
 | scan chains | at most 300 flops, none across the lane boundary | lane 8 chains of 223 or 224 flops, top 11 chains on `core_clk` and one of 88 on `reg_clk` | `checks-1`, `lttpr-route-5` |
 | static IR drop | 2% a rail (lane 0.5%, top 1.5%) | lane 0.43% VDD, 0.33% VSS; top 1.55% VDD, 1.68% VSS with pad-wide feeds | `signoff-4` |
 | DRC | clean | lane and top clean (router, deck on sign-off's windows, and LVS) | `signoff-4` |
-| coverage | 90% of lines and branches | top 97.0% and 96.2%, lane 97.9% and 96.3% | `signoff-3` |
-| mutants | 26 of 30, 14 of 20 in control | top 26 and 14, lane 28 and 15 | `signoff-3` |
+| coverage | 90% of lines and branches | top 97.0% and 96.2%, lane 97.9% and 96.3% | `signoff-3`, `signoff-4` |
+| mutants | 26 of 30, 14 of 20 in control | top 26 and 14, lane 28 and 15 | `signoff-3`, `signoff-4` |
 
 ## Status
 
