@@ -27,3 +27,8 @@ top_layer = "M5"
 [power]
 corner = "SS"
 macro_mw.fakeregfile_64x64 = 3.0
+
+# outline at the frozen RTL: rows at 54% of the synthesized cells, scan flops counted, and the two macros with halos
+[[goal]]
+figure = "die_area_um2"
+max = 4292.4

@@ -70,3 +70,8 @@ max = 7.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 28
+
+# outline at the frozen RTL: a 2:1 die whose rows outside lanes, macros and keep-out hold the top's own cells at 54%
+[[goal]]
+figure = "die_area_um2"
+max = 27100
