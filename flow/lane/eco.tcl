@@ -53,6 +53,9 @@ reroute_marker_nets $::env(REPORTS_DIR)/5_route_drc.rpt
 # Slew and timing repair on the extracted wires. Routed, about 40 pins of
 # the receive descrambler came out up to 7% over the slew limit that the
 # repair after global route had met with its 20% margin.
+# load_design sets no dont-use list, and without it lane route 6 took
+# seven HB4xp67 hold buffers that every other stage bars.
+set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 source $::env(LANE_SDC)
 set_propagated_clock [all_clocks]
