@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work, from the requirements and the
 plan alone, by working concrete cases through it. A second review of the plan
-added DR12 to DR16, and later work added DR17 to DR21. Each row gives the
+added DR12 to DR16, and later work added DR17 to DR22. The changed top
+outline (DR22) was reviewed in the same way, which added DR23 to DR27.
+Each row gives the
 failing case, its severity, the fix taken and the test or run that covers it.
 The bench runs are described in Verification.
 
@@ -108,6 +110,7 @@ The bench runs are described in Verification.
      - medium
      - The die follows from the lane array and the keep-out. The
        specification states which rows the 54% applies to at each level.
+       Superseded by DR22.
      - the floorplan check of utilization per level; die area at RTL freeze
    * - DR12
      - With a two-block transmit queue kept full, a block waits two slots
@@ -212,3 +215,54 @@ The bench runs are described in Verification.
        and an ALIGN block there holds the decision.
      - bench runs ``lanes`` (seeds 1 to 24), ``workload``, ``adjust`` and
        ``skew``
+   * - DR22
+     - At 237.60 by 118.80 um the top's rows were 41.1% used at placement
+       against the specification's 54%. The array stood 8 um from the
+       keep-out, which no channel rule asks for, and the width was rounded
+       to 4.32 um.
+     - medium
+     - The array ends 4 um west of the keep-out and the width is rounded to
+       0.54 um, which gives 232.74 by 116.37 um and the top's rows 52.9%
+       used at placement. The floorplan check holds both levels between
+       48% and 66%.
+     - the floorplan check; top place 5
+   * - DR23
+     - The plan gave no power grid and no share of the 2% drop between the
+       levels. Signed off against 2% each, a lane cell could see 4%, and the
+       deskew macros' M4 stripes cannot be reached from M8 and M9 alone.
+     - high
+     - The floorplan states the grid of each level, the stacks to the
+       lanes' M5 and the macros' M4, and the shares (lane 0.5%, top 1.5%).
+     - sign-off ``ir`` at each level against its share
+   * - DR24
+     - The plan kept only rows out of the keep-out. A core clock route from
+       the south edge to the column could run 76 um inside it, and a
+       die-wide grid would cross it.
+     - high
+     - The keep-out is a placement blockage and an obstruction on M1 to M9,
+       which also cuts the grid, and no pin is placed beside it.
+     - the floorplan check (keep-out, pin sides); sign-off ``routing`` and
+       ``grid`` on the routed top
+   * - DR25
+     - The lane's 54% is taken on synthesized area and the top's on placed
+       area. On the synthesized base the top starts at 50.8%, and the check
+       would pass 48.1%.
+     - medium
+     - No change. The die is set by the array and the keep-out, and only
+       core left without rows would raise the top's share. Both bases are
+       stated, and the check holds both levels to the same band.
+     - the floorplan check; top place 5
+   * - DR26
+     - The lane origins (1.08 and 95.48 um across, 1.08 and 58.76 um up)
+       are not on the top's M4 and M5 track pitch, so the lanes' channel
+       pins can stand half a track off the top's tracks.
+     - medium
+     - No change. The router reaches pins off its tracks, and the origins
+       are those of top route 6, which ended without a router marker.
+     - the top's detailed route and sign-off ``routing``
+   * - DR27
+     - The Memories table had both elastic buffer macros facing east, while
+       the floorplan places ``u_ram_hi`` in R0, pins facing west.
+     - low
+     - The table gives each macro's orientation as placed.
+     - the floorplan check of macro orientation

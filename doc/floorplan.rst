@@ -52,13 +52,16 @@ on the top's tracks and rails.
 Die
 ~~~
 
-With lane width w, lane height h, channel c = 8 um, margin m = 1.08 um and
-a north band n of at least 4.32 um, the array needs a die width of
-(m + 2w + 2c) / 0.8, because it must end one channel west of the
+The die is as small as the lane array and the keep-out allow. With lane
+width w, lane height h, a channel c = 8 um between the lane columns and
+between the rows, a gap g = 4 um from the array to the keep-out, a margin
+m = 1.08 um and a north band n of at least 4.32 um, the array needs a die
+width of (m + 2w + c + g) / 0.8, because it must end g west of the
 keep-out, and the 2:1 outline needs a width of 2 (2m + 2h + c + n). The
-lane's aspect is chosen so that the first bound, which grows with the lane
-width, is just above the second. The width is rounded up to 4.32 um, so
-that the height stays on 2.16 um.
+first bound is the larger. The width is rounded up to 0.54 um, so that
+the height is a whole number of 0.27 um rows. The gap g is not a channel
+between partitions. It holds the rows beside lane 3 and the core clock's
+entry, and the 12 um channel rule does not bind it.
 
 .. list-table::
    :header-rows: 1
@@ -66,18 +69,23 @@ that the height stays on 2.16 um.
    * - quantity
      - value
    * - width needed by the array
-     - 237.4 um
+     - 232.4 um
    * - width needed by the height
      - 227.7 um
    * - die
-     - 237.60 x 118.80 um (28,226.9 um2)
+     - 232.74 x 116.37 um (27,083.9 um2)
    * - keep-out, south-east
-     - 47.52 x 39.60 um
-   * - channels between lanes and to the keep-out
+     - 46.55 x 38.79 um
+   * - channels between lane columns and rows
      - 8 um (12 um at most)
+   * - gap from the array to the keep-out
+     - 4.31 um
+   * - north band above the array
+     - 6.85 um
 
 The deskew macros stand in two rows of four in the column, pins facing
-west, with a gap between the rows for the release logic.
+west, spread over its width (4.0 um apart), with an 8.64 um gap between
+the rows for the release logic.
 The north row holds the north lanes' pairs and the south row the south
 lanes' pairs. The east lanes' pairs take the two west columns, nearest
 their bus pins, and the west lanes' buses cross over the east lanes on M6
@@ -85,31 +93,78 @@ and along the central channel to the two east columns.
 
 The top's receive words enter on the west edge beside their lane's row,
 and its transmit words leave on the east edge above the keep-out, lane 0
-northmost. ``core_clk`` enters on the south edge beside the keep-out. The
-AUX, register port, reset and scan pins are on the north edge, with
+northmost. ``core_clk`` enters on the south edge in the gap between lane 3 and the
+keep-out. The AUX, register port, reset and scan pins are on the north edge, with
 ``scan_en`` at the middle of it, from where its tree reaches the lanes and
-the deskew column alike. No row comes within 0.54 um (two rows) of the
-keep-out, so that no cell's wiring runs against its obstruction.
+the deskew column alike. The keep-out is a placement blockage and an obstruction on every routing
+layer, M1 to M9, so that no cell, wire, strap or via enters it, and no
+pin is placed on the south edge east of lane 3 or on the east edge below
+its north side. No row comes within 0.54 um (two rows) of the keep-out,
+so that no cell's wiring runs against its obstruction.
+
+Power grid
+~~~~~~~~~~
+
+The static drop of 2% per rail is shared between the levels: 0.5% for
+the lane and 1.5% for the top, measured from the top's M9 feeds. The
+chip above the block feeds each rail on the top's M9 straps at a feed
+5 um long every 25 um along every strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - grid
+   * - lane
+     - M1, M2
+     - follow-pin rails
+   * - lane
+     - M5
+     - straps every 1.35 um; the supply pins that the top reaches
+   * - top
+     - M1, M2
+     - follow-pin rails
+   * - top
+     - M5
+     - straps every 5.4 um over the rows, every 0.54 um over each deskew
+       macro, where they meet the macro's M4 supply stripes
+   * - top
+     - M8
+     - pairs of 1.98 um straps every 12.96 um, clear of the central
+       channel, with via stacks down to the top's and the lanes' M5
+   * - top
+     - M9
+     - straps of 1.592 um every 5.184 um for each rail, the block's supply
+       pins
+
+Stacks from M5 to M8 take four cuts a layer over the rows and the lanes
+and six over the deskew macros, where the macros' current comes down.
+M6 is the only horizontal layer over the lanes and the macros, so the
+stacks are kept short along the M8 strap. The keep-out's obstructions
+cut every layer of the grid.
 
 Top utilization
 ~~~~~~~~~~~~~~~
 
-The 54% binds the lane's rows, which set the die. The top's rows are the
-core less the lanes and macros with their halos and less the keep-out.
-The top's cells fill only about 41% of them, because the die cannot
-shrink further without moving the array into the keep-out (DR11).
+The top's rows are the core less the lanes and macros with their halos
+and less the keep-out. They are sized by the die above, which puts the
+top's own cells at about 53% of them at placement. The
+floorplan check holds both levels between 48% and 66%.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - value
+   * - top's cells at synthesis, scan flops
+     - 1,890 um2
+   * - top's rows
+     - about 3,718 um2
    * - top's cells at placement
-     - 1,958.6 um2
-   * - top's rows, the cells divided by the utilization
-     - about 4,770 um2
+     - 1,969.0 um2
    * - top's utilization at placement, from the floorplan check
-     - 41.1%
+     - 52.9%
 
 These sizes come from the lane's synthesis, from lane placement 4 and
-from top route 5 in the run records.
+from top place 5 in the run records.

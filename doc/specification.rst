@@ -216,7 +216,9 @@ Memories
      - orientation
    * - elastic buffer payload, bits 63:0 and 127:64
      - ``u_eb/u_ram_lo``, ``u_eb/u_ram_hi`` in each lane
-     - pins facing east, toward the receive logic
+     - ``u_ram_lo`` at the west end, mirrored (MY) so that its pins face
+       east; ``u_ram_hi`` at the east end (R0), pins facing west; both
+       face the lane's logic between them
    * - deskew payload, two per lane
      - ``u_deskew/u_ram_lo0`` to ``u_ram_lo3`` and ``u_ram_hi0`` to
        ``u_ram_hi3`` in the top

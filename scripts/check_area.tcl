@@ -94,7 +94,7 @@ if { $keepout != {} } {
   set free_area [expr { $free_area - [area [clip $keepout $core]] }]
 }
 set utilization [expr { $cell_area / $free_area }]
-set limits [dict create lane {0.48 0.66} lttpr {0.40 0.66}]
+set limits [dict create lane {0.48 0.66} lttpr {0.48 0.66}]
 lassign [dict get $limits $level] low high
 set line [format "utilization %.1f%%: %.1f um2 of cells (%.1f of them taps) in %.1f um2 of free core, halo %.2f um" \
   [expr { 100 * $utilization }] $cell_area $tap_area $free_area $halo_x]
@@ -125,8 +125,8 @@ if { $level == "lane" } {
 } else {
   if { abs($die_width / $die_height - 2.0) > 0.01 } {
     fail "$line, not 2:1"
-  } elseif { ![on_grid $die_width 4.32] } {
-    fail "$line, width not on 4.32 um"
+  } elseif { ![on_grid $die_width 0.54] } {
+    fail "$line, width not on 0.54 um"
   } else {
     puts "ok: $line, 2:1"
   }

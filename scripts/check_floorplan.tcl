@@ -59,9 +59,8 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr { $row_area > 0 ? $cell_area / $row_area : 1.0 }]
-# The lane starts at 54% of its rows. The top's rows are what the lane
-# array leaves, about 48% used at placement, so its band is wider.
-set limits [dict create lane {0.48 0.66} lttpr {0.40 0.66}]
+# both levels start at 54% of their rows
+set limits [dict create lane {0.48 0.66} lttpr {0.48 0.66}]
 lassign [dict get $limits $level] low high
 if { $utilization < $low || $utilization > $high } {
   fail [format "utilization of the %s rows is %.1f%%, outside %.0f%% to %.0f%%" $level \

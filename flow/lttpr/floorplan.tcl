@@ -1,8 +1,9 @@
 # The die is set by the lane array and the keep-out. A 2 by 2 array of
-# lanes with 8 um channels ends one channel west of the keep-out, which
-# takes the east fifth of a 2:1 outline, and the height holds the array,
-# a north band and the margins. The lane's aspect was chosen for this, so
-# both bounds come out close.
+# lanes with an 8 um channel between columns ends 4 um west of the
+# keep-out, which takes the east fifth of a 2:1 outline, and the height
+# holds the array, a north band and the margins. The gap to the keep-out
+# holds only the rows beside lane 3, since the channel rule binds between
+# partitions alone.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -14,21 +15,23 @@ set lane_width [expr { double([$lane getWidth]) / $dbu }]
 set lane_height [expr { double([$lane getHeight]) / $dbu }]
 set margin 1.08
 set channel 8.0
+set keepout_gap 4.0
 set north_band 4.32
 
-set by_width [expr { ($margin + 2 * $lane_width + 2 * $channel) / 0.8 }]
+# The width is kept on 0.54 um, so that the height is a whole number of
+# rows.
+set by_width [expr { ($margin + 2 * $lane_width + $channel + $keepout_gap) / 0.8 }]
 set by_height [expr { 2 * (2 * $margin + 2 * $lane_height + $channel + $north_band) }]
-set die_width [expr { ceil(max($by_width, $by_height) / 4.32 - 0.001) * 4.32 }]
+set die_width [expr { ceil(max($by_width, $by_height) / 0.54 - 0.001) * 0.54 }]
 set die_height [expr { $die_width / 2 }]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr { $die_width - $margin }] [expr { $die_height - $margin }]]
 
-# The 54% binds the lane's rows, which set the die. The top's own cells,
-# each flop counted as its scan twin, are measured against its rows
-# outside lanes and macros with their halos and the keep-out. Their share
-# follows from the array and comes out below 54%.
+# The top's own cells, each flop counted as its scan twin, are measured
+# against its rows outside lanes and macros with their halos and the
+# keep-out.
 set halo_x $::env(MACRO_ROWS_HALO_X)
 set halo_y $::env(MACRO_ROWS_HALO_Y)
 set cell_area 0.0

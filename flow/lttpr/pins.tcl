@@ -41,8 +41,9 @@ foreach lane {0 1 2 3} {
     -region right:[expr { $top - $slice + 0.5 }]-$top
 }
 
-# the core clock enters on the south edge beside the keep-out
-set_io_pin_constraint -pin_names core_clk -region bottom:[expr { $keepout_x - 8 }]-[expr { $keepout_x - 2 }]
+# the core clock enters on the south edge in the gap between lane 3 and the keep-out
+set lane3_east [expr { double([[[$block findInst u_lane3] getBBox] xMax]) / $dbu }]
+set_io_pin_constraint -pin_names core_clk -region bottom:[expr { $lane3_east + 0.5 }]-[expr { $keepout_x - 1 }]
 
 # aux, register port, resets and scan on the north edge
 set north [port_names {aux_* reg_* core_rst_n scan_in[*] scan_out[*]}]
