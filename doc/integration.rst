@@ -1,0 +1,436 @@
+Integration
+===========
+
+The core is handed to chip integration as one hard block, ``lttpr``, which
+contains four placements of the hardened lane partition ``lane``. The receive
+PHYs sit to its west, the transmit PHYs to its east, and the AUX transceiver
+and the local controller to its north. The transmit PLL's inductor lies over
+its south-east corner. Both levels are built by the project's flow to GDS.
+The lane is signed off. The top is not: sign-off 4 leaves its static drop,
+the clock tree's port skew and slew, and three pins over the slew limit
+open. Timing figures below rest on the ``fakeregfile_64x64`` macro, which
+has a typical Liberty view only, and are estimates.
+
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - area (um2)
+     - signal routing
+     - signal pins
+     - supply pins
+   * - ``lane``
+     - 86.400 x 49.680
+     - 4,292.4
+     - M1 to M5
+     - M4 on the east and west edges, M5 on the north edge
+     - M5 straps
+   * - ``lttpr``
+     - 232.74 x 116.37
+     - 27,083.9
+     - M1 to M7
+     - M4 on the east and west edges, M5 on the north and south edges
+     - M9 straps
+
+The outlines, the keep-out and the grids are derived in the Floorplan
+section of the Specification. Sign-off 4 was run on the earlier top outline
+of 237.60 by 118.80 um (DR22).
+
+The keep-out takes the south-east corner of the top, a fifth of the width by
+a third of the height (46.55 by 38.79 um). It lies over the transmit PLL's
+inductor. It is a placement blockage and an obstruction on M1 to M9, so it
+holds no cell, wire or supply shape of the top, no row of the top comes
+within 0.54 um of it, and no pin stands beside it. For the same reason the
+chip's own wiring, grid and feed points must stay out of it.
+
+The four lanes stand in a 2 by 2 array at the west of the top's core, 8 um
+apart, and the array ends 4.31 um west of the keep-out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - position
+     - orientation
+   * - ``u_lane0``
+     - north-west
+     - MX
+   * - ``u_lane1``
+     - north-east
+     - MX
+   * - ``u_lane2``
+     - south-west
+     - R0
+   * - ``u_lane3``
+     - south-east
+     - R0
+
+The north row is mirrored about the x axis, so the lane's north edge, which
+holds its channel pins, faces the central channel in every placement. Nothing
+in the lane depends on its position.
+
+
+Routing layers and supply
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - ``lane``
+     - ``lttpr``
+   * - M1, M2
+     - follow-pin rails and signals
+     - follow-pin rails and signals
+   * - M3, M4
+     - signals
+     - signals
+   * - M5
+     - signals, and supply straps that are the lane's supply pins
+     - signals and supply straps
+   * - M6, M7
+     - none
+     - signals
+   * - M8
+     - none
+     - supply straps
+   * - M9
+     - none
+     - supply straps, the top's supply pins (``VDD`` and ``VSS``)
+
+The top reaches each lane's M5 straps with via stacks from its M8 straps.
+The M9 straps run north to south. The chip grid must feed every M9 strap of
+each rail as the Power grid section of the Floorplan gives it, a feed 5 um
+long every 25 um along the strap. This is the feed model of the top's
+sign-off (written by ``make lttpr-sources``) and the basis of the drop
+figures below.
+
+The static drop limit of 2% per rail is shared between the levels, because
+their drops add. The lane has 0.5% and the top 1.5%, as the specification's
+limits give them. The chip's own drop above the feed points is not part of
+either share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share of the 2%
+     - drop at SS, VDD / VSS
+     - run
+   * - ``lane``
+     - 0.5%
+     - 0.43% / 0.33%
+     - lane route 6
+   * - ``lttpr``, lanes included
+     - 1.5%
+     - 1.55% / 1.68%, open
+     - sign-off 4
+
+Each macro is counted at 3 mW for the drop. On the bench's workload at SS,
+sign-off 4 reads 22.8 mW for the lane and 167.3 mW for the top with each lane
+at that figure. Both are estimates, because the macros' power comes from their
+typical view, and the top's figure is more than twice that of sign-off 3
+(75.9 mW) for a cause that was not looked into.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port and edge
+     - period in ``func``
+     - period in ``shift``
+   * - ``core_clk``
+     - ``core_clk``, south edge, between lane 3 and the keep-out
+     - 941 ps (1.0625 GHz)
+     - 10 ns
+   * - ``reg_clk``
+     - ``reg_clk``, north edge
+     - 10 ns (100 MHz), asynchronous to ``core_clk``
+     - 10 ns
+
+There is no generated or divided clock, and the lanes take ``core_clk`` from
+the top's tree. The constraints carry 28 ps of setup and 8 ps of hold
+uncertainty on both clocks in both modes. Every port budget below is counted
+from the mean arrival of its clock at the block's registers, not from the
+clock pin, so the chip must balance its clock to that arrival. In top route 6
+the top's registers had a mean ``core_clk`` latency of 408.9 ps at SS.
+
+The register port crosses between the clocks through a four-phase handshake
+with two-flop synchronizers. Each crossing is bounded to one ``core_clk``
+period by ``set_max_delay -ignore_clock_latency``, with no hold requirement.
+
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - edge
+     - active
+     - domain
+     - timing
+   * - ``core_rst_n``
+     - north
+     - low
+     - ``core_clk`` and the lanes
+     - asynchronous, at most 941 ps from the pin, no hold requirement
+   * - ``reg_rst_n``
+     - north
+     - low
+     - ``reg_clk``
+     - asynchronous, at most 941 ps from the pin, no hold requirement
+
+Each reset enters a two-flop reset synchronizer in its own domain and may be
+asserted and released on its own, while the other domain keeps running. The
+core reset is stretched to 64 ``core_clk`` cycles, and the lanes leave reset
+two cycles after the top's logic. What each port does during a reset is given
+in the Resets section of the Interface.
+
+
+Scan
+----
+
+The block has full scan with muxed scan flops, 44 chains and one enable.
+In ``shift`` both clocks run at 10 ns and ``scan_en`` is held at 1. In
+``func`` it must be held at 0. ``scan_en`` enters at the middle of the north
+edge, and every scan pin is on the north edge. No chain crosses the lane
+boundary, and each chain runs on one clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in``, ``scan_out`` bits
+     - level
+     - clock
+     - flops a chain
+     - inverting
+   * - 8n to 8n+2
+     - ``u_laneN`` (lane chains 0 to 2)
+     - ``core_clk``
+     - 224
+     - no
+   * - 8n+3 to 8n+7
+     - ``u_laneN`` (lane chains 3 to 7)
+     - ``core_clk``
+     - 223
+     - yes
+   * - 32 to 35
+     - top
+     - ``core_clk``
+     - 253
+     - yes
+   * - 36 to 42
+     - top
+     - ``core_clk``
+     - 252
+     - no
+   * - 43
+     - top
+     - ``reg_clk``
+     - 88
+     - no
+
+The chains are stitched by location after placement, so their order follows
+the layout. The lengths and inversions are those of the level checks (level
+checks 1), which shift a random pattern through every chain of each level's
+netlist.
+
+
+Port budgets
+------------
+
+Top
+~~~
+
+The top's budgets are the external input and output delays of its
+constraints, each with 0 as the minimum. Inputs are driven by a
+``BUFx4_ASAP7_75t_L`` and outputs drive 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - clock
+     - outside the block in ``func``
+     - outside the block in ``shift``
+   * - ``rx_dataN``, ``rx_validN``
+     - west
+     - ``core_clk``
+     - 330 ps
+     - 470 ps
+   * - ``tx_dataN``, ``tx_readyN``, ``eq_presetN``
+     - east
+     - ``core_clk``
+     - 330 ps
+     - 470 ps
+   * - ``aux_in_*``, ``aux_out_*``
+     - north
+     - ``core_clk``
+     - 470 ps
+     - 470 ps
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+       ``reg_rdata``
+     - north
+     - ``reg_clk``
+     - 4.5 ns
+     - 4.5 ns
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - north
+     - ``core_clk`` (bit 43 ``reg_clk``)
+     - 376.4 ps (40% of the period)
+     - 4.0 ns (40% of the period)
+   * - ``core_rst_n``, ``reg_rst_n``
+     - north
+     - none
+     - at most 941 ps to the synchronizer
+     - at most 941 ps to the synchronizer
+
+The top keeps 60% of the period for the scan pins, because a scan path runs
+across the top to a lane's own scan pins.
+
+Lane
+~~~~
+
+One set of lane budgets serves all four placements. A path between a lane
+register and a top register gets 35% of the period inside the lane and 65%
+(611.7 ps) outside it, which covers the longest route in the top: a west
+lane's bus across the east lane and the channel to the deskew column. The PHY
+ports get the top's 330 ps plus 130 ps for about 180 um of buffered top
+wiring to the farthest lane pin. These are the budgets of the lane's
+sign-off configuration and constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside the lane in ``func``
+     - outside the lane in ``shift``
+   * - ``rx_data``, ``rx_valid``, ``tx_ready``, ``tx_data``
+     - 460 ps
+     - 6.5 ns
+   * - ``eb_*``, ``tx_request``, ``tx_block``, ``tx_block_valid``
+     - 611.7 ps
+     - 6.5 ns
+   * - ``rst_n``, ``lane_seed``, ``lane_enable``, ``tx_pattern``
+     - 611.7 ps
+     - 6.5 ns
+   * - ``block_lock``, ``header_errors``
+     - 611.7 ps
+     - 6.5 ns
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - 611.7 ps
+     - 6.5 ns
+
+The proof that this one set holds in every placement is flat timing across
+both levels: the top's netlist with each lane's netlist and parasitics in its
+place, at SS and FF in both modes, as recorded in flat timing 3. In the run
+before it (flat timing 2) setup met at SS with +10.2 ps, and hold missed at FF
+by 14.2 ps on four paths from a lane's flops into the top's first flops. The
+levels' own sign-off runs met hold at FF (sign-off 4: lane +7.6 ps, top
++5.4 ps).
+
+
+Pin order
+---------
+
+The tables below are generated from each level's final database by
+``scripts/pin_order.tcl`` (``make pin-tables``). Each edge lists its signal
+pins in order, west to east on the north and south edges and south to north
+on the east and west edges. Positions are pin centres in um from the level's
+lower-left corner, in the level's own orientation, so in the north-row lanes
+(MX) the north edge faces south. Consecutive bits of one bus that stand next
+to each other on one layer are folded into one row, named from the bit at
+the first position to the bit at the last. The pin placer orders the lane's
+channel pins and the top's pins within each edge's region by the cells that
+they serve, so most buses are split into single bits.
+
+.. include:: pins_lane.rst
+
+.. include:: pins_lttpr.rst
+
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each level as released into
+``build/handoff/lane`` and ``build/handoff/lttpr``. The released folders are
+``LANE_RELEASE_RESULTS`` and ``LTTPR_RELEASE_RESULTS``, by default the flow's
+results of each level. The target fails when any input is missing, reads
+every view back, and ends with a list of the files and their sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - how it is written
+   * - ``LEVEL.gds``
+     - layout
+     - the flow's final GDS
+   * - ``LEVEL.lef``
+     - abstract, with pins and with every used layer obstructed
+     - ``write_abstract_lef -bloat_occupied_layers``, in the SS session
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing model at SS, TT and FF
+     - ``write_timing_model``, one corner a session
+   * - ``LEVEL.v``
+     - netlist without physical-only cells
+     - the flow's final netlist
+   * - ``LEVEL.spef``
+     - parasitics of the level's own nets
+     - the flow's final extraction
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode
+     - the mode's constraints followed by the scan constraints
+
+The timing models are written from the final database with its SPEF and the
+functional constraints, with clocks propagated and without
+``set_driving_cell``, because the model would count the driving cell into
+every arc. Each corner has a session of its own, because with several corners
+loaded every view gets the slow corner's clock-to-output. The lane's views are
+written by the same script as the abstract that the top reads, and the top's
+views link the lane's released views. The lane's abstract obstructs its M5
+only where the lane has shapes, so that the top can route its buses over the
+lanes on M5. Paths through the macros rest on their typical view in every
+corner, so those arcs are estimates.
+
+The SPEF is extracted by OpenRCX with the PDK's rules file, with the via
+resistances of the platform's RC settings. The PDK has one set of extraction
+rules, so this one SPEF serves the slow corner's maximum RC, the typical
+corner and the fast corner's minimum RC alike, as it does in sign-off. The
+top's SPEF holds the top's nets only. For flat timing each lane's SPEF is read
+for its instance with ``read_spef -path``.
+
+The constraints source the sign-off tool's ``sdc.tcl`` for
+``at_mean_arrival``, which counts the port budgets from the mean clock
+arrival.
+
+A read-back session of each level links the netlist, reads the SPEF and
+requires every driver with a load to be annotated, reads both modes'
+constraints, and requires the abstract and the three timing models to have
+exactly the netlist's signal ports. The top's GDS holds the lane's layout as
+it was merged when the top was finished, so the target also requires the
+lane cell in the top's GDS to have the released lane's own shapes and cell
+placements. The top must be finished again whenever the released lane
+changes.
+
+
+ECO
+---
+
+The late change to the elastic buffer's thresholds is applied to the
+signed-off lane database as an ECO, described in "Late change: elastic buffer
+window" and in the ECO's run record. Its result is the released lane, so
+``LANE_RELEASE_RESULTS`` names the ECO's results folder for the hand-off.
