@@ -29,3 +29,5 @@ cases:
 include flow/flow.mk
 include model/murphi/model.mk
 include scripts/checks.mk
+include flow/handoff.mk
+include eco/eco.mk

@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work, from the requirements and the
 plan alone, by working concrete cases through it. A second review of the plan
 added DR12 to DR16, and later work added DR17 to DR22. The changed top
-outline (DR22) was reviewed in the same way, which added DR23 to DR27.
+outline (DR22) was reviewed in the same way, which added DR23 to DR27,
+and so was the late change's specification (Late change: elastic buffer
+window), which added DR28 to DR33.
 Each row gives the
 failing case, its severity, the fix taken and the test or run that covers it.
 The bench runs are described in Verification.
@@ -222,10 +224,10 @@ The bench runs are described in Verification.
        to 4.32 um.
      - medium
      - The array ends 4 um west of the keep-out and the width is rounded to
-       0.54 um, which gives 232.74 by 116.37 um and the top's rows 52.9%
+       0.54 um, which gives 232.74 by 116.37 um and the top's rows 53.1%
        used at placement. The floorplan check holds both levels between
        48% and 66%.
-     - the floorplan check; top place 5
+     - the floorplan check; top route 7
    * - DR23
      - The plan gave no power grid and no share of the 2% drop between the
        levels. Signed off against 2% each, a lane cell could see 4%, and the
@@ -251,7 +253,7 @@ The bench runs are described in Verification.
      - No change. The die is set by the array and the keep-out, and only
        core left without rows would raise the top's share. Both bases are
        stated, and the check holds both levels to the same band.
-     - the floorplan check; top place 5
+     - the floorplan check; top route 7
    * - DR26
      - The lane origins (1.08 and 95.48 um across, 1.08 and 58.76 um up)
        are not on the top's M4 and M5 track pitch, so the lanes' channel
@@ -266,3 +268,51 @@ The bench runs are described in Verification.
      - low
      - The table gives each macro's orientation as placed.
      - the floorplan check of macro orientation
+   * - DR28
+     - The change's text put the drop reading two cycles before the pull,
+       while the lane takes it one cycle before the pull at the lane port.
+       With the fill at the high mark in r - 2 and a block arriving in
+       r - 1, the lane asks for a drop and a bench written from the text
+       predicts none.
+     - low
+     - The reading is stated once, one cycle before the pull at the lane
+       port (two cycles before the read cycle), in every section.
+     - ECO bench run ``window``
+   * - DR29
+     - A high mark of 0 stops every insert, since the fill is never below
+       0, and the mark table did not say so. With LOW 5, HIGH 0 and the
+       transmit side 0.6% fast, a lane runs empty and resyncs repeat.
+     - low
+     - The mark table has a row for LOW or HIGH at 0 (no insert), and
+       normal operation needs both marks at 1 or more.
+     - ECO bench run ``window``
+   * - DR30
+     - A mark write can reach the lane after the readings behind the next
+       decision were taken, so all of them, not two, can rest on the old
+       marks.
+     - low
+     - The text states from which pull each request uses the new marks.
+     - ECO bench run ``window``, the mark write swept over one pull period
+   * - DR31
+     - A resync written while a round is open can pull once more, so the
+       lane's read cycle comes one cycle, not two, before its flush. The
+       counts are still cleared, and no adjustment is lost.
+     - low
+     - The spacing is stated as it is, with the reason why the two never
+       meet.
+     - ECO bench run ``window``, a resync while a drop is pending
+   * - DR32
+     - The counts and the resync count are read in separate accesses, so
+       a read that straddles a flush counts adjustments twice or loses
+       them.
+     - low
+     - The register map gives the read order and a minimum read rate (once
+       every 255 adjustments).
+     - ECO bench run ``window``, reads around a forced resync
+   * - DR33
+     - The change's list of edited interface and lane rows left out the
+       register rows and would have dropped the ``eb_low`` timing rule.
+     - low
+     - Every changed row is listed, and the rule and the margin reasoning
+       are kept.
+     - ECO bench run ``regs`` and ``window``
