@@ -29,6 +29,13 @@ set outside [at_mean_arrival core_clk]
 set channel_budget [expr {0.65 * 941}]
 set phy_budget [expr {330 + 130}]
 
+# Outputs to the top hold 45 ps past the lanes' mean clock arrival, which
+# covers the top registers that capture them, balanced to within about
+# 35 ps of that mean. The transmit words get 260 ps of top wiring, since
+# lane 0's route to the east edge took 218 ps in flat timing 3.
+set channel_hold 45
+set phy_output_budget [expr {330 + 260}]
+
 # receive words
 set_input_delay {*}$outside -max $phy_budget [get_ports {rx_data[*] rx_valid}]
 set_input_delay {*}$outside -min 0 [get_ports {rx_data[*] rx_valid}]
@@ -36,18 +43,18 @@ set_input_delay {*}$outside -min 0 [get_ports {rx_data[*] rx_valid}]
 # transmit words; tx_ready enables the output register directly
 set_input_delay {*}$outside -max $phy_budget [get_ports tx_ready]
 set_input_delay {*}$outside -min 0 [get_ports tx_ready]
-set_output_delay {*}$outside -max $phy_budget [get_ports {tx_data[*]}]
+set_output_delay {*}$outside -max $phy_output_budget [get_ports {tx_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {tx_data[*]}]
 
 # elastic buffer to deskew
 set_output_delay {*}$outside -max $channel_budget [get_ports {eb_block[*] eb_valid eb_drop_request eb_insert_request}]
-set_output_delay {*}$outside -min 0 [get_ports {eb_block[*] eb_valid eb_drop_request eb_insert_request}]
+set_output_delay {*}$outside -min -$channel_hold [get_ports {eb_block[*] eb_valid eb_drop_request eb_insert_request}]
 set_input_delay {*}$outside -max $channel_budget [get_ports {eb_read eb_adjust[*] eb_adjust_seq[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {eb_read eb_adjust[*] eb_adjust_seq[*]}]
 
 # deskew to transmit
 set_output_delay {*}$outside -max $channel_budget [get_ports tx_request]
-set_output_delay {*}$outside -min 0 [get_ports tx_request]
+set_output_delay {*}$outside -min -$channel_hold [get_ports tx_request]
 set_input_delay {*}$outside -max $channel_budget [get_ports {tx_block[*] tx_block_valid}]
 set_input_delay {*}$outside -min 0 [get_ports {tx_block[*] tx_block_valid}]
 
@@ -57,4 +64,4 @@ set_input_delay {*}$outside -min 0 [get_ports {rst_n lane_seed[*] eb_high_mark[*
 
 # status
 set_output_delay {*}$outside -max $channel_budget [get_ports {block_lock eb_level[*] eb_low eb_overflow eb_underflow eb_adjust_count[*] header_errors[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {block_lock eb_level[*] eb_low eb_overflow eb_underflow eb_adjust_count[*] header_errors[*]}]
+set_output_delay {*}$outside -min -$channel_hold [get_ports {block_lock eb_level[*] eb_low eb_overflow eb_underflow eb_adjust_count[*] header_errors[*]}]

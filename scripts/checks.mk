@@ -6,7 +6,7 @@ CHECK_THREADS ?= 2
 level_odb = $(firstword $(wildcard $(call flow_results,$(1))/6_final.odb) $(call flow_results,$(1))/3_place.odb)
 
 .PHONY: checks checks-bad lane-scan lttpr-scan scan-bad fourstate fourstate-bad
-.PHONY: lane-area lttpr-area area-bad flat-timing flat-timing-bad signoff
+.PHONY: lane-area lttpr-area area-bad flat-timing flat-timing-eco flat-timing-bad signoff
 
 checks: lane-scan lttpr-scan fourstate lane-area lttpr-area flat-timing
 
@@ -115,8 +115,9 @@ area-bad:
 	grep -q "FAIL: channel between lane columns" $(CHECKS)/area/bad.log
 
 # Flat timing of the routed top with every lane copy inside it, one corner
-# and mode a session. The flow writes one extraction a level, which is
-# read at both corners.
+# and mode a session, on sign-off's own netlist and extraction of each
+# level. Each corner reads that corner's SPEFs, stitched so that a net
+# across a lane's edge is one RC network.
 kit_libs = $(wildcard $(PLATFORM_LIBS)/asap7sc7p5t_*_LVT_$(1)_nldm_2*.lib* $(PLATFORM_LIBS)/asap7sc7p5t_*_SLVT_$(1)_nldm_2*.lib*)
 flat_libs = $(foreach lib,$(call kit_libs,$(1)),$(if $(findstring _SEQ_,$(lib)),$(CHECKS)/liberty/$(notdir $(lib)),$(lib))) \
 	$(PLATFORM_LIBS)/fakeregfile_64x64.lib
@@ -132,37 +133,73 @@ $(CHECKS)/liberty/%.lib: $(PLATFORM_LIBS)/%.lib
 
 flat_sdc_func = $(FLOW_ROOT)/constraints/lttpr_func.sdc $(FLOW_ROOT)/constraints/lttpr_scan.sdc
 flat_sdc_shift = $(FLOW_ROOT)/constraints/lttpr_shift.sdc $(FLOW_ROOT)/constraints/lttpr_scan.sdc
-FLAT_LANE_RESULTS ?= $(call flow_results,lane)
-FLAT_TOP_RESULTS ?= $(call flow_results,lttpr)
+FLAT_LANE_OUT ?= $(FLOW_ROOT)/build/signoff/lane
+FLAT_TOP_OUT ?= $(FLOW_ROOT)/build/signoff/lttpr
+FLAT_LANE_NETLIST ?= $(FLAT_LANE_OUT)/layout/final.v
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_OUT)/layout/final.v
+FLAT_LANE_SPEF_SS ?= $(FLAT_LANE_OUT)/parasitics/SS.spef
+FLAT_LANE_SPEF_FF ?= $(FLAT_LANE_OUT)/parasitics/FF.spef
+FLAT_TOP_SPEF_SS ?= $(FLAT_TOP_OUT)/parasitics/SS.spef
+FLAT_TOP_SPEF_FF ?= $(FLAT_TOP_OUT)/parasitics/FF.spef
+FLAT_LANES ?= u_lane0 u_lane1 u_lane2 u_lane3
+FLAT_BUDGETS ?= $(FLOW_ROOT)/signoff/lane_common.toml
 FLAT_DIR ?= $(CHECKS)/flat
+flat_lines = "^(ok|FAIL|note|budget|Error)"
+
+# corner, folder
+flat_stitch = python3 $(FLOW_ROOT)/scripts/stitch_spef.py --top $(FLAT_TOP_SPEF_$(1)) \
+	$(foreach lane,$(FLAT_LANES),--block $(lane)=$(FLAT_LANE_SPEF_$(1))) --output $(2)/$(1).spef
+
+# corner, mode, folder
+flat_session = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SPEF=$(3)/$(1).spef FLAT_REPORTS=$(3) \
+	FLAT_LIBS="$(call flat_libs,$(1))" FLAT_SDC="$(flat_sdc_$(2))" FLAT_BUDGETS=$(3)/lane_budgets.txt \
+	FLAT_NETLISTS="$(FLAT_LANE_NETLIST) $(FLAT_TOP_NETLIST)" FLAT_LANES="$(FLAT_LANES)" \
+	sta -threads $(CHECK_THREADS) -no_splash -exit $(FLOW_ROOT)/scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1
 
 flat-timing: $(mended_libs)
 	rm -rf $(FLAT_DIR)
 	mkdir -p $(FLAT_DIR)
 	status=0; \
-	for session in slow:SS:func slow:SS:shift fast:FF:func fast:FF:shift; do \
-	  IFS=: read corner kit_corner mode <<< "$$session"; \
-	  case $$kit_corner in SS) libs="$(call flat_libs,SS)" ;; FF) libs="$(call flat_libs,FF)" ;; esac; \
-	  case $$mode in func) sdc="$(flat_sdc_func)" ;; shift) sdc="$(flat_sdc_shift)" ;; esac; \
-	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORTS=$(FLAT_DIR) FLAT_LIBS="$$libs" FLAT_SDC="$$sdc" \
-	    FLAT_NETLISTS="$(FLAT_LANE_RESULTS)/6_final.v $(FLAT_TOP_RESULTS)/6_final.v" \
-	    FLAT_LANE_SPEF=$(FLAT_LANE_RESULTS)/6_final.spef FLAT_TOP_SPEF=$(FLAT_TOP_RESULTS)/6_final.spef \
-	    sta -threads $(CHECK_THREADS) -no_splash -exit $(FLOW_ROOT)/scripts/flat_timing.tcl \
-	    > $(FLAT_DIR)/$${corner}_$$mode.log 2>&1 || status=1; \
-	  grep -E "^(ok|FAIL|note|Error)" $(FLAT_DIR)/$${corner}_$$mode.log; \
-	done; \
+	python3 $(FLOW_ROOT)/scripts/port_budgets.py $(FLAT_BUDGETS) > $(FLAT_DIR)/lane_budgets.txt \
+	  || { cat $(FLAT_DIR)/lane_budgets.txt; status=1; }; \
+	$(foreach corner,SS FF,$(call flat_stitch,$(corner),$(FLAT_DIR)) > $(FLAT_DIR)/$(corner)_stitch.log 2>&1 || status=1; \
+	  cat $(FLAT_DIR)/$(corner)_stitch.log; \
+	  $(foreach mode,func shift,$(call flat_session,$(corner),$(mode),$(FLAT_DIR)) || status=1; \
+	    grep -E $(flat_lines) $(FLAT_DIR)/$(corner)_$(mode).log; )) \
 	exit $$status
 
-# With the lane's parasitics named at a path that does not exist, every
-# session must fail rather than time the lanes without wires.
-flat-timing-bad:
-	mkdir -p $(CHECKS)
-	! $(MAKE) --no-print-directory flat-timing FLAT_LANE_RESULTS=$(CHECKS)/missing FLAT_DIR=$(CHECKS)/flat-bad \
-	  > $(CHECKS)/flat-bad.log 2>&1
-	grep -E "^(ok|FAIL|note|Error)" $(CHECKS)/flat-bad.log
-	test $$(grep -c "FAIL: missing $(CHECKS)/missing/6_final.spef" $(CHECKS)/flat-bad.log) -eq 4
+# the same on the ECO's lanes inside the unchanged top
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing FLAT_LANE_OUT=$(FLOW_ROOT)/build/signoff/lane_eco \
+	  FLAT_TOP_OUT=$(FLOW_ROOT)/build/signoff/lttpr_eco FLAT_DIR=$(CHECKS)/flat-eco
 
-# Every level is rebuilt to GDS before both sign-off runs and the checks
-# above. This takes hours and runs outside CI.
+# With the lane's layout and extraction named at a folder that does not
+# exist, both stitches and every session must fail rather than time the
+# lanes without wires. With the first net that crosses a lane's edge taken
+# out of the stitched SPEF, the annotation count must fail.
+flat-timing-bad: $(mended_libs)
+	mkdir -p $(CHECKS)
+	! $(MAKE) --no-print-directory flat-timing FLAT_LANE_OUT=$(CHECKS)/missing FLAT_DIR=$(CHECKS)/flat-bad \
+	  > $(CHECKS)/flat-bad.log 2>&1
+	grep -E $(flat_lines) $(CHECKS)/flat-bad.log
+	test $$(grep -c "FAIL: missing $(CHECKS)/missing/parasitics/[SF][SF].spef" $(CHECKS)/flat-bad.log) -eq 2
+	test $$(grep -c "FAIL: missing $(CHECKS)/missing/layout/final.v" $(CHECKS)/flat-bad.log) -eq 4
+	rm -rf $(CHECKS)/flat-bad-net
+	mkdir -p $(CHECKS)/flat-bad-net
+	python3 $(FLOW_ROOT)/scripts/port_budgets.py $(FLAT_BUDGETS) > $(CHECKS)/flat-bad-net/lane_budgets.txt
+	$(call flat_stitch,FF,$(CHECKS)/flat-bad-net)
+	awk '/^\*D_NET/ { block = $$0 "\n"; inside = 1; next } \
+	  inside { block = block $$0 "\n"; if (!/^\*END/) next; inside = 0; \
+	    if (!dropped && block ~ / \*D lane\n/) { dropped = 1; split(block, words, " "); print "dropped net " words[2] > "/dev/stderr"; next } \
+	    printf "%s", block; next } \
+	  { print } END { exit !dropped }' $(CHECKS)/flat-bad-net/FF.spef > $(CHECKS)/flat-bad-net/FF.spef.new
+	mv $(CHECKS)/flat-bad-net/FF.spef.new $(CHECKS)/flat-bad-net/FF.spef
+	! $(call flat_session,FF,func,$(CHECKS)/flat-bad-net)
+	grep -E $(flat_lines) $(CHECKS)/flat-bad-net/FF_func.log
+	grep -q "FAIL: FF func annotation: [1-9]" $(CHECKS)/flat-bad-net/FF_func.log
+
+# Every level and the ECO are rebuilt to GDS before the four sign-off runs
+# and the checks above. This takes hours and runs outside CI. With
+# SIGNOFF_RELEASE=1 sign-off runs with --release.
 signoff:
 	CHECK_THREADS=$(CHECK_THREADS) $(FLOW_ROOT)/scripts/signoff.sh
