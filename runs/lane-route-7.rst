@@ -62,6 +62,7 @@ marker, and the lane's whole sign-off run ends::
 
    SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-with +13.8 ps of setup at SS and +0.2 ps of hold at FF. The hold figure
-is the lane's scan path ``u_tx_gearbox/queue_block[1][40]`` in the flow's
-report and a channel output in sign-off.
+with +13.8 ps of setup at SS and +0.2 ps of hold at FF. That hold figure
+is the output hold of ``eb_block[35]`` against the 45 ps budget; between
+registers hold is +5.2 ps at FF. The repair stage keeps 5 ps of hold in
+hand on its own extraction, and sign-off read that output 4.8 ps lower.
