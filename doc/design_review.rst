@@ -6,7 +6,8 @@ plan alone, by working concrete cases through it. A second review of the plan
 added DR12 to DR16, and later work added DR17 to DR22. The changed top
 outline (DR22) was reviewed in the same way, which added DR23 to DR27,
 and so was the late change's specification (Late change: elastic buffer
-window), which added DR28 to DR33.
+window), which added DR28 to DR33. DR34 was found by the late change's
+bench.
 Each row gives the
 failing case, its severity, the fix taken and the test or run that covers it.
 The bench runs are described in Verification.
@@ -316,3 +317,14 @@ The bench runs are described in Verification.
      - Every changed row is listed, and the rule and the margin reasoning
        are kept.
      - ECO bench run ``regs`` and ``window``
+   * - DR34
+     - A RESYNC written while lane 3 has requested a transmit slot and lanes
+       0 to 2 have not yet requested the same slot starts RUN between the
+       two, so the first round misses lane 3 and ends in a link error,
+       although the lanes' ``tx_ready`` phases lie within 3 cycles. On the
+       frozen RTL 1 in 160 and 3 in 480 RESYNC writes hit it, and bench run
+       ``window`` fails with seeds 2 and 10 of 32.
+     - medium
+     - Open. The fix belongs in the top's link control, which would change
+       the frozen top and its layout.
+     - ECO bench run ``window``, seeds 2 and 10
