@@ -278,7 +278,8 @@ The bench runs are described in Verification.
      - low
      - The reading is stated once, one cycle before the pull at the lane
        port (two cycles before the read cycle), in every section.
-     - ECO bench run ``window``
+     - The text alone: bench run ``window`` measures the thresholds and
+       does not check the reading cycle
    * - DR29
      - A high mark of 0 stops every insert, since the fill is never below
        0, and the mark table did not say so. With LOW 5, HIGH 0 and the
@@ -293,7 +294,8 @@ The bench runs are described in Verification.
        marks.
      - low
      - The text states from which pull each request uses the new marks.
-     - ECO bench run ``window``, the mark write swept over one pull period
+     - ECO bench run ``window``, in part: a mark write swept over one pull
+       period while a command is outstanding
    * - DR31
      - A resync written while a round is open can pull once more, so the
        lane's read cycle comes one cycle, not two, before its flush. The
@@ -309,7 +311,8 @@ The bench runs are described in Verification.
      - low
      - The register map gives the read order and a minimum read rate (once
        every 255 adjustments).
-     - ECO bench run ``window``, reads around a forced resync
+     - ECO bench run ``window``, in part: the read order in its LOW 0 and
+       HIGH 0 steps
    * - DR33
      - The change's list of edited interface and lane rows left out the
        register rows and would have dropped the ``eb_low`` timing rule.

@@ -101,6 +101,12 @@ the old marks. An insert is decided on new marks alone from the requests of
 the first pull whose comparison is made in C + 2 or later, and a drop from
 those of the third such pull.
 
+Cycle C cannot be seen at the ports. The write is executed in the core domain
+at least two ``reg_clk`` cycles before its ``reg_ack``, so every comparison
+made after ``reg_ack`` uses the new marks. A test at the ports takes the marks
+to be in force from ``reg_ack`` and allows commands decided earlier to be
+applied up to the FILL block that they name.
+
 
 Adjustment counts
 -----------------
@@ -228,6 +234,10 @@ flush clears their ``LANE_ADJUSTn``. The adjustments counted since the last
 read before the flush are lost. The resync count of ``LINK_ERRORS`` rises
 with the flush, three cycles before ``LANE_ADJUSTn`` reads the cleared count.
 An unused lane keeps the count of the last period in which it was used.
+When a ``LANE_COUNT`` write leaves a lane unused, an adjustment applied at one
+of its last pulls before the flush is counted although it never shows in the
+lane's transmitted stream. The kept count can then be one higher than the
+adjustments seen on that lane's transmit side.
 
 Software that keeps running totals reads ``LINK_ERRORS``, then
 ``LANE_ADJUSTn``, then ``LINK_ERRORS`` again, and repeats the three reads
@@ -371,10 +381,15 @@ keeps the existing compare with ``high_mark`` and adds one with
 Models
 ------
 
-The Python reference model needs no change, because it holds ``EB_MARKS`` as
-a plain read-write register (reset 0x0101, writable bits 0x3F3F) and treats
-``LANE_ADJUSTn`` as status that depends on traffic, of which the register
-script checks only the reset value 0.
+The Python reference model gains the window rule (``lane_requests``), which
+gives a lane's insert and drop requests from its fill and the two marks.
+``model/make_cases.py`` writes from it the window rule table
+``tests/cases/window_rule.hex``. For 16 pairs of LOW and HIGH (equal marks, a
+window, LOW above HIGH, either mark at 0, and the ends of the range) the table
+gives the fills from 0 to 63 that ask for an insert and for a drop. The
+register script still holds ``EB_MARKS`` as a plain read-write register (reset
+0x0101, writable bits 0x3F3F) and checks only the reset value 0 of
+``LANE_ADJUSTn``, which depends on traffic.
 
 The Murphi block model gains a ``low`` mark, chosen with ``high`` in the
 start state (all four pairs of 1 and 2), and sets ``insert_request`` when the
@@ -413,53 +428,86 @@ reading, since it compares the level after the pull for both requests. It
 also leaves out what the frozen block model leaves out.
 
 
-Testbench cases
----------------
+Testbench
+---------
+
+The change is checked by the top-level testbench on the patched copy, whose
+run list is given in the verification document, section "ECO bench". In every
+run that reads ``LANE_ADJUSTn`` the bench compares bits 7 to 0 with the
+inserts and bits 15 to 8 with the drops that it counted on the lane, each
+modulo 256, and bits 31 to 16 must read 0. The run ``window``
+(``+test=window``) checks the window itself on four lanes, in the steps below.
+
+Every adjustment on lane 0 is judged by the latencies of the blocks that left
+just before it (the last 6 blocks, or 16 while FILL blocks are 15 apart). An
+insert needs one of them at or below the insert threshold and a drop one at
+or above the drop threshold. Both thresholds are the ones measured with marks
+1 and 1, moved by 7 cycles for each step of the lower mark (insert) or of HIGH
+(drop), with 4 cycles of margin. Judging starts 200 cycles after each
+``EB_MARKS`` write. A mean latency is taken over the second half of a step and
+must lie within 3.5 cycles of the mean with marks 1 and 1 plus 7 cycles for
+each mark step.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 40 60
 
-   * - case
-     - expected
-   * - LOW 2 and HIGH 6, fill rising through LOW and HIGH, then falling back
-       through both
-     - inserts only below LOW, drops only above HIGH, none while the fill is
-       inside the window, and both fields of ``LANE_ADJUSTn`` equal to the
-       bench's own insert and drop counts
-   * - more than 256 inserts and more than 256 drops in one ``RUN``
-     - each field wraps without changing the other, with no resync and no
-       alignment error
-   * - LOW equal to HIGH, at 1 and at 6
-     - the adjustments and latencies of the single mark
-   * - LOW 9 and HIGH 6, then LOW 0
-     - the requests of LOW = HIGH = 6 and the below-LOW bit following LOW,
-       then no insert
-   * - LOW 5 and HIGH 0, transmit 0.6% faster than receive
-     - no insert command, ``eb_underflow`` on the lane that receives last,
-       and the resync counted in ``LINK_ERRORS``
-   * - fill less the pulled block first above HIGH in r - 1 (for example
-       when the receive gearbox reaches 80 bits), and in a second case first
-       in r
-     - ``eb_drop_request`` set from r + 3 in the first case, and not before
-       the next pull in the second
-   * - ``EB_MARKS`` written while an insert is outstanding, and in a second
-       run while a drop is
-     - the command applied once on every used lane and no alignment error
-   * - ``EB_MARKS`` writes placed across one pull period (7 cycles)
-     - every request following the marks in force in its comparison cycle
-       (see Mark changes)
-   * - a resync with nonzero counts
-     - ``LANE_ADJUSTn`` of the used lanes cleared and of the unused lanes kept
-   * - ``LINK_CONTROL.RESYNC`` written while a round is open and a drop is
-       pending at the head FILL block
-     - counts of 0 in ``RUN`` and no alignment error
-   * - register reads of ``LINK_ERRORS`` and ``LANE_ADJUSTn`` around a
-       resync, and a resync requested while one used lane is out of lock
-     - ``LANE_ADJUSTn`` cleared only at the flush, after every used lane
-       holds lock, and running totals kept exactly by the read order of
-       section Registers
-   * - ``LANE_COUNT`` 1 with at least one insert on lane 0, then 4
-     - no alignment error from the count comparison
-   * - one lane cancels a drop that the others apply
-     - a resync with one alignment error
+   * - step
+     - checked
+   * - start
+     - the bench's window rule against the model's window rule table, for
+       all 16 mark pairs and fills 0 to 63
+   * - marks 1 and 1, transmit reference at 34, then 32 words in 35 cycles
+     - at least 5 inserts and 5 drops on lane 0, and the latencies at which
+       they come 4 to 12 cycles apart. These latencies and the mean
+       latencies are the reference for the later steps.
+   * - LOW 2 and HIGH 6, transmit faster, slower, then faster
+     - the fill rising through LOW to HIGH and back, with mean latencies of
+       +7 and +35 cycles, at least 3 drops and 3 inserts, the below-LOW bit
+       clear at HIGH, and both fields of ``LANE_ADJUSTn``
+   * - marks 6 and 6, then LOW 9 and HIGH 6, transmit faster and slower
+     - mean latency +35 cycles both ways, so LOW above HIGH inserts at HIGH.
+       The below-LOW bit of ``LANE_STATUSn`` is set for a lane storing 3 or
+       more blocks fewer than LOW and clear for one storing more than LOW.
+       No resync and no alignment error.
+   * - LOW 0 and HIGH 6, then LOW 5 and HIGH 0, transmit reference at 35
+       words in 35 cycles
+     - A resync within 8,000 cycles. The insert field of ``LANE_ADJUST0``
+       must not change in any read made before the resync count rises,
+       because the flush then clears it. Each read lies between two reads of
+       ``LINK_ERRORS``, as in section Registers. The below-LOW bit reads
+       clear with LOW at 0.
+   * - seven rounds of marks 40 and 40, then 1 and 1, in one ``RUN``
+     - more than 256 inserts and 256 drops, both fields checked after the
+       fourth round (past 128) and at the end, no resync and no alignment
+       error
+   * - FILL blocks 15 apart, LOW 1 and HIGH 6 written while an insert is
+       outstanding, then while a drop is, 8 trials each
+     - The writes are placed 8 cycles apart after a FILL block leaves, so
+       they fall in every phase of the 7-cycle pull period. At least 2
+       trials of each kind must land while the command is outstanding, no
+       adjustment may come more than 200 cycles after ``reg_ack``, and the
+       counts and the link state are checked as above.
+   * - transmit reference at 32 words in 35 cycles, ``RESYNC`` written 7
+       times with drops due, 13 cycles apart within a transmit slot
+     - the used lanes' counts starting from 0 after each flush, one or two
+       resyncs per write, no alignment error, and the lanes compared block
+       by block throughout
+   * - ``LANE_COUNT`` 1, then 4, each written with the fill one block inside
+       the window
+     - Lanes 1 to 3 keep their nonzero counts while lane 0 inserts alone and
+       counts its inserts. After ``LANE_COUNT`` 4 all lanes start from 0 and
+       insert together with no alignment error.
+   * - end
+     - ``LINK_STATUS`` 0x1F
+
+The ``LANE_COUNT`` writes are placed inside the window because a lane that a
+write leaves unused can count an adjustment that its transmit side never
+shows (section Registers). The ``RESYNC`` step can meet a fault of the
+unchanged top, which the verification document lists under "Not covered".
+
+The thresholds are measured with marks 1 and 1, not predicted, so the run
+checks how the marks move them and not the reading cycles of section Window.
+It does not check each request in the cycles around a mark change, or a
+resync requested while a used lane is out of lock. A lane that cancels a drop
+which the others apply is the case of bench run ``fillerror``.

@@ -336,6 +336,83 @@ The runs are ``+test=`` ``workload``, ``lock``, ``adjust``, ``skew``,
 cycle N. Each run stops with ``BENCH FAIL`` at its watchdog.
 
 
+ECO bench
+---------
+
+The late change (Late change: elastic buffer window) is checked by the same
+bench on a patched copy. ``make eco-src`` applies the patches in ``eco/`` to a
+copy of the RTL, bench, model and case data in ``build/eco/src``, and the
+ECO's sign-off configurations run the bench from there. The patched bench adds
+the run ``window``, which the late change document describes in section
+Testbench, and reads its case data from the directory given by ``+cases=``
+(``tests/cases`` by default). The patched model and ``make_cases.py`` add the
+window rule table ``window_rule.hex``.
+
+The ECO's run list is the frozen one with ``+test=window
++cases=build/eco/src/tests/cases`` in place of ``workload +seed=2``. Sign-off
+allows twelve runs, and ``resets +seed=5`` stays because it is the only run
+that catches DR20.
+
+The patched bench checks ``LANE_ADJUSTn`` as two fields. In every run that
+reads it, bits 7 to 0 must equal the inserts and bits 15 to 8 the drops that
+the bench counted on the lane, each modulo 256 and bracketed as for the frozen
+check, and bits 31 to 16 must read 0. An unused lane must keep its value, and
+a ``LINK_CONTROL`` write starts the counts of the lanes used after it from 0.
+
+The lane's ECO configuration keeps these modules free of mutants:
+``sram_64x64``, ``clock_gate``, ``rx_gearbox``, ``block_lock``,
+``descrambler``, ``scrambler``, ``tx_gearbox`` and ``lane_status``. The change
+leaves their RTL as it is, and the lane's own sign-off draws their mutants, so
+the ECO's draw falls in ``elastic_buffer`` and ``lane``, where the change
+lies. The top's ECO configuration keeps no module.
+
+The figures below come from one run of every entry of the ECO's list, made
+outside sign-off (ECO bench, real patch, Verilator). Every run ended with
+``BENCH PASS``. ``workload +seed=2`` was run by hand on the same copy and also
+passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30
+
+   * - run
+     - simulated time (us)
+   * - ``workload``
+     - 44
+   * - ``window``
+     - 102
+   * - ``lock``
+     - 23
+   * - ``adjust``
+     - 61
+   * - ``skew``
+     - 17
+   * - ``lanes``
+     - 19
+   * - ``txready``
+     - 16
+   * - ``aux``
+     - 8
+   * - ``regs``
+     - 50
+   * - ``resets``
+     - 20
+   * - ``resets +seed=5``
+     - 19
+   * - ``fillerror``
+     - 10
+
+In the same run the count wrap step of ``window`` made 273 inserts and 273
+drops in one ``RUN``. A run of the coverage and mutant checks on the lane's
+ECO configuration, also outside sign-off, reached 99.5% of lines and branches
+and caught 26 of 30 mutants over all modules and 15 of 20 in control logic
+(bars 26 and 14). All three mutants on changed lines were caught, each by
+``window`` alone, and so were 17 mutants made by hand on the changed lines.
+The draws with ``--seed 2`` and ``--seed 3`` miss a bar, with 13 of 20 and 24
+of 30 caught. Their survivors lie in unchanged ``u_eb`` logic for a block
+admitted in its read cycle, which no run reaches.
+
+
 Not covered
 -----------
 
@@ -352,7 +429,8 @@ Not covered
   under a high mark. Runs that overflow or empty a buffer on purpose check
   the resync, because the flags clear with it.
 * Counter saturation and wrap (``LINK_ERRORS``, header errors,
-  ``LANE_ADJUSTn``) are not reached.
+  ``LANE_ADJUSTn``) are not reached, except the wrap of both
+  ``LANE_ADJUSTn`` fields in the ECO bench's run ``window``.
 * What leaves while a training pattern is sent, and the received blocks
   lost then, are not checked beyond the order rules after it.
 * Lock is checked for gain and loss, and for no gain on seven valid headers,
@@ -361,3 +439,12 @@ Not covered
   cycle, and the deskew buffers are never written.
 * Each run has one seed in the sign-off list. Further seeds are run by hand,
   and their failures are recorded with the runs.
+* A ``RESYNC`` write can end in a link error on the frozen top although the
+  lanes' ``tx_ready`` phases lie within 3 cycles (DR34). When ``RUN`` starts
+  in the cycle between lane 3's request for a transmit slot and the requests
+  of lanes 0 to 2 for the same slot, the first round misses lane 3. The fault
+  is open in the frozen top RTL, and the late change neither causes nor fixes
+  it. Outside sign-off, 1 in 160 and 3 in 480 ``RESYNC`` writes hit it on the
+  unchanged RTL, and run ``window`` fails this way with seeds 2 and 10 of 32
+  (ECO bench, real patch, Verilator). The sign-off list runs ``window`` with
+  seed 1, which passes.
