@@ -118,11 +118,13 @@ check-floorplan-bad:
 .PHONY: lane-picture lttpr-picture
 lane-picture: PICTURE_SIZE = -rd width=700 -rd height=410
 lttpr-picture: PICTURE_SIZE = -rd width=800 -rd height=400
-lttpr-picture: %-picture:
-	PICTURE_ODB=$(call flow_results,$*)/3_place.odb PICTURE_BOXES=$(FLOW_BUILD)/$*/picture.txt \
+lttpr-picture: PICTURE_ODB = $(call flow_results,lttpr)/3_place.odb
+lttpr-picture: PICTURE_DRAW = klayout -b -r $(FLOW_ROOT)/flow/picture.py
+lttpr-picture:
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_BOXES=$(FLOW_BUILD)/lttpr/picture.txt \
 	  openroad -no_splash -exit -threads 1 $(FLOW_ROOT)/flow/picture.tcl
-	klayout -b -r $(FLOW_ROOT)/flow/picture.py -rd boxes=$(FLOW_BUILD)/$*/picture.txt \
-	  -rd image=$(FLOW_ROOT)/runs/$*.png $(PICTURE_SIZE)
+	$(PICTURE_DRAW) -rd boxes=$(FLOW_BUILD)/lttpr/picture.txt \
+	  -rd image=$(FLOW_ROOT)/runs/lttpr.png $(PICTURE_SIZE)
 
 lane-picture:
 	if [ -f $(call flow_results,lane)/6_final.gds ]; then \
@@ -205,3 +207,4 @@ $(call flow_results,lane)/6_final.odb:
 	@exit 1
 
 include $(FLOW_ROOT)/flow/lttpr.mk
+include $(FLOW_ROOT)/flow/lane_eco.mk
