@@ -162,9 +162,9 @@ floorplan check holds both levels between 48% and 66%.
    * - top's rows
      - about 3,718 um2
    * - top's cells at placement
-     - 1,969.0 um2
+     - 1,976.8 um2
    * - top's utilization at placement, from the floorplan check
-     - 52.9%
+     - 53.1%
 
 These sizes come from the lane's synthesis, from lane placement 4 and
-from top place 5 in the run records.
+from top route 7 in the run records.

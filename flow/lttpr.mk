@@ -48,15 +48,15 @@ lttpr_eco_round = \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=$(1)_extract run && \
 	$(call flow_orfs,lttpr) NUM_CORES=8 ECO_ROUTE_ITERATIONS=8 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 \
 	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_ODB=$(1).odb ECO_SPEF=$(1).spef \
-	  ECO_MARKERS=$(2) ECO_REPORT=$(3) \
+	  ECO_MARKERS=$(2) ECO_REPORT=$(3) ECO_CLOCK_BALANCE=$(4) \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/lttpr/eco.tcl RUN_LOG_NAME_STEM=$(1)_eco run
 
 .PHONY: lttpr-eco
 lttpr-eco:
 	@test -f $(call flow_results,lttpr)/5_2_route_drt.odb || { echo "FAIL: the top has no detailed route; run make lttpr-route" >&2; exit 1; }
-	$(call lttpr_eco_round,5_2_route_drt,5_route_drc.rpt,5_route_eco1_drc.rpt)
+	$(call lttpr_eco_round,5_2_route_drt,5_route_drc.rpt,5_route_eco1_drc.rpt,1)
 	cp $(call flow_results,lttpr)/5_2_route.odb $(call flow_results,lttpr)/5_2_route_eco1.odb
-	$(call lttpr_eco_round,5_2_route_eco1,5_route_eco1_drc.rpt,5_route_eco2_drc.rpt)
+	$(call lttpr_eco_round,5_2_route_eco1,5_route_eco1_drc.rpt,5_route_eco2_drc.rpt,0)
 	$(call flow_orfs,lttpr) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(call flow_results,lttpr)/5_route.odb:
@@ -84,15 +84,27 @@ lttpr-ir: | $(call flow_results,lttpr)/$(LTTPR_IR_STAGE).odb
 	$(call flow_orfs,lttpr) IR_STAGE=$(LTTPR_IR_STAGE) LANE_LOGS=$(FLOW_BUILD)/lane/logs/asap7/lane/base \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/lttpr/ir.tcl RUN_LOG_NAME_STEM=ir run
 
-# The picture shows the routed top once there is one. The common picture
-# rule reads 3_place.odb from the results folder, so it is pointed at a
-# folder that holds a link to the final database under that name.
-lttpr_picture_results = $(FLOW_BUILD)/lttpr/picture
-ifneq ($(wildcard $(call flow_results,lttpr)/6_final.odb),)
-lttpr-picture: flow_results = $(lttpr_picture_results)
-lttpr-picture: $(lttpr_picture_results)/3_place.odb
+# The picture of the routed top is drawn from its GDS, with the deskew
+# macros, which have no layout, and the keep-out from the final
+# database's boxes.
+ifneq ($(wildcard $(call flow_results,lttpr)/6_final.gds),)
+lttpr-picture: PICTURE_ODB = $(call flow_results,lttpr)/6_final.odb
+lttpr-picture: PICTURE_DRAW = klayout -b -r $(FLOW_ROOT)/flow/lttpr/picture.py \
+	  -rd gds=$(call flow_results,lttpr)/6_final.gds -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 endif
 
-$(lttpr_picture_results)/3_place.odb: $(call flow_results,lttpr)/6_final.odb
-	mkdir -p $(dir $@)
-	ln -sf $< $@
+# The top with the ECO's lane: the signed-off top's DEF streamed again with
+# the ECO lane's layout merged in. The top's own database is only read.
+LTTPR_ECO_HOME := $(FLOW_BUILD)/lttpr_eco
+.PHONY: lttpr-eco-gds
+lttpr-eco-gds:
+	@for file in $(call flow_results,lttpr)/6_final.def $(FLOW_BUILD)/lane_eco/results/asap7/lane/base/6_final.gds \
+	  $(FLOW_BUILD)/lane_eco/abstract/lane.lef; do \
+	  test -f $$file || { echo "FAIL: $$file is missing" >&2; exit 1; }; done
+	rm -rf $(LTTPR_ECO_HOME)
+	mkdir -p $(foreach folder,results logs objects reports,$(LTTPR_ECO_HOME)/$(folder)/asap7/lttpr/base)
+	cp $(call flow_results,lttpr)/6_final.def $(LTTPR_ECO_HOME)/results/asap7/lttpr/base/
+	env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(FLOW_ROOT)/flow/lttpr/config.mk WORK_HOME=$(LTTPR_ECO_HOME) RTL_DIR=$(RTL_DIR) \
+	  NUM_CORES=4 DONT_USE_CELLS="$(FLOW_DONT_USE)" LANE_ABSTRACT=$(FLOW_BUILD)/lane_eco/abstract \
+	  ADDITIONAL_GDS=$(FLOW_BUILD)/lane_eco/results/asap7/lane/base/6_final.gds do-gds

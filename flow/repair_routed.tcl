@@ -4,8 +4,9 @@
 # globally, and the caller routes them in detail. The rest of the routing
 # is kept. With lock_unchanged set, the cells that the repair neither added
 # nor resized are locked while the new and resized ones are legalized, so
-# that no neighbour moves and only the repaired nets are routed again.
-proc repair_routed { spef slew_margin cap_margin setup_margin hold_margin { lock_unchanged 0 } } {
+# that no neighbour moves and only the repaired nets are routed again. A
+# script given as first runs before the repair, on the same terms.
+proc repair_routed { spef slew_margin cap_margin setup_margin hold_margin { lock_unchanged 0 } { first "" } } {
   set block [ord::get_db_block]
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
@@ -20,6 +21,9 @@ proc repair_routed { spef slew_margin cap_margin setup_margin hold_margin { lock
   }
 
   global_route -start_incremental
+  if { $first != "" } {
+    uplevel #0 $first
+  }
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
   repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent 10 -verbose
   set locked {}

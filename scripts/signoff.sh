@@ -7,8 +7,13 @@ threads=${CHECK_THREADS:-2}
 logs=build/checks/signoff
 mkdir -p $logs
 
+# SIGNOFF_RELEASE=1 runs sign-off with --release
+release=""
+[ "${SIGNOFF_RELEASE:-0}" = 1 ] && release="--release"
+
 stages="lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-abstract
-        lttpr-synth lttpr-place lttpr-cts lttpr-grt lttpr-route lttpr-final"
+        lttpr-synth lttpr-place lttpr-cts lttpr-grt lttpr-route lttpr-final
+        eco-src lane-eco-synth lane-eco-apply lane-eco-abstract lttpr-eco-gds"
 
 # Every stage target must exist before hours go into the ones ahead of it.
 # The data base is printed for a goal that does not exist, so nothing runs.
@@ -61,14 +66,14 @@ verdict() {
     [ $status -eq 0 ] && tail -n 1 $log | grep -q '^SIGNOFF PASS'
 }
 
-# The lane runs first and into its default folder, where the top's levels
+# Each lane runs first and into its default folder, where the top's levels
 # check looks for it.
-step lane-signoff verdict $logs/lane-signoff.log \
-    signoff run signoff/lane.toml -j $threads --out build/signoff/lane
-step lttpr-signoff verdict $logs/lttpr-signoff.log \
-    signoff run signoff/lttpr.toml -j $threads --out build/signoff/lttpr
+for config in lane lttpr lane_eco lttpr_eco; do
+    step $config-signoff verdict $logs/$config-signoff.log \
+        signoff run signoff/$config.toml -j $threads $release --out build/signoff/$config
+done
 
-for check in lane-scan lttpr-scan fourstate lane-area lttpr-area flat-timing; do
+for check in lane-scan lttpr-scan fourstate lane-area lttpr-area flat-timing flat-timing-eco; do
     step $check make --no-print-directory $check
 done
 

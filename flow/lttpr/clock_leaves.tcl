@@ -9,8 +9,12 @@
 # copy of the buffer at its own centre, fed from the leaf buffer's input
 # net, so that the long wire moves to the net above, where it ends at one
 # buffer input. The tree builder's dummy loads stay on the leaf buffer.
+# A leaf buffer that stands more than clock_leaf_reach um from the centre
+# of its sinks moves to that centre: in top route 6 one stood about 100 um
+# from its 19 deskew registers and gave them 117 ps of clock slew at TT.
 set clock_leaf_span 40.0
 set clock_leaf_group 25.0
+set clock_leaf_reach 15.0
 
 # half perimeter of a list of {iterm x y}, in um
 proc clock_leaf_hpwl { points } {
@@ -42,9 +46,11 @@ proc clock_leaf_groups { points limit } {
     [clock_leaf_groups [lrange $sorted $cut end] $limit]]
 }
 
-proc split_clock_leaves { span limit } {
+proc split_clock_leaves { span limit reach } {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set leaves {}
+  set moved 0
   foreach net [$block getNets] {
     if { [$net getSigType] != "CLOCK" } {
       continue
@@ -67,8 +73,31 @@ proc split_clock_leaves { span limit } {
       lassign [$iterm getAvgXY] found x y
       lappend points [list $iterm $x $y]
     }
-    if { $leaf && [llength $points] > 1 && [clock_leaf_hpwl $points] > $span } {
+    if { !$leaf || [llength $points] == 0 } {
+      continue
+    }
+    if { [llength $points] > 1 && [clock_leaf_hpwl $points] > $span } {
       lappend leaves [list $net $driver $points]
+      continue
+    }
+
+    # far from its sinks
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+      set sum_x [expr { $sum_x + [lindex $point 1] }]
+      set sum_y [expr { $sum_y + [lindex $point 2] }]
+    }
+    set x [expr { round(double($sum_x) / [llength $points]) }]
+    set y [expr { round(double($sum_y) / [llength $points]) }]
+    set buffer [$driver getInst]
+    lassign [$driver getAvgXY] found bx by
+    if { abs($x - $bx) + abs($y - $by) > $reach * $dbu } {
+      set master [$buffer getMaster]
+      $buffer setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
+      utl::info FLW 1153 [format "clock leaf %s: buffer moved %.1f um to its %d sinks" [$net getName] \
+        [expr { double(abs($x - $bx) + abs($y - $by)) / $dbu }] [llength $points]]
+      incr moved
     }
   }
 
@@ -117,5 +146,5 @@ proc split_clock_leaves { span limit } {
       [llength $points] [clock_leaf_hpwl $points] [llength $groups]]
   }
   global_connect
-  utl::info FLW 1152 "[llength $leaves] clock leaves over $span um cut, $added buffers added"
+  utl::info FLW 1152 "[llength $leaves] clock leaves over $span um cut, $added buffers added, $moved buffers moved to their sinks"
 }

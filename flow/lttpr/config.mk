@@ -49,6 +49,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/lttpr/grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/lttpr/grt_repair.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# On the 54% outline the router needed 23 to 30 rounds to clear the
+# overflow over the east lanes' M6, and in top route 8 it ended 30 rounds
+# with 122 overflowed tracks, so it gets 60.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
+
 # Detailed routing stops after ten iterations, where the lane's router
 # had long been clean, and the repair stage routes again what it changes.
 # The kit has no antenna rules, so the repair after routing is skipped.

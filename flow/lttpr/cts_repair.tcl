@@ -53,7 +53,7 @@ dict for {name pins} $macros {
 
 # leaves that span the die, cut before the lanes are balanced
 source [file join [file dirname [info script]] clock_leaves.tcl]
-split_clock_leaves $clock_leaf_span $clock_leaf_group
+split_clock_leaves $clock_leaf_span $clock_leaf_group $clock_leaf_reach
 estimate_parasitics -placement
 
 # The lanes' flops sit behind their own tree, whose delay the lane's slow

@@ -19,8 +19,14 @@ source $::env(LTTPR_SDC)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] .. repair_routed.tcl]
 reroute_marker_nets $::env(REPORTS_DIR)/$::env(ECO_MARKERS)
+# the first round also balances the clock tree on the extracted wires
+set first ""
+if { $::env(ECO_CLOCK_BALANCE) } {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  set first {balance_clock_routed 20.0 20.0 BUFx2_ASAP7_75t_L clock_balance}
+}
 repair_routed $::env(RESULTS_DIR)/$::env(ECO_SPEF) $::env(ECO_SLEW_MARGIN) $::env(ECO_CAP_MARGIN) \
-  $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 1
+  $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 1 $first
 
 detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_REPORT) -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
   -verbose 1

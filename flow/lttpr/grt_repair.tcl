@@ -1,14 +1,15 @@
-# Repair on the global route's parasitics, then route again in full. The
-# flow's incremental route after repair ran for 38 minutes in maze routing
-# on a top that was not yet free of overflow, while a full route takes a
-# few minutes.
+# Repair on the global route's parasitics, then route the changed nets
+# incrementally. On the 54% outline a full route after the repair did not
+# clear its overflow in 60 rounds (top route 9: 98, 128 and 125 congested
+# gcells after 10, 20 and 30), while the first route had cleared it.
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 
 estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -55,14 +55,16 @@ add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 4
 
 # The deskew macros' supply stripes are on M4, 0.1 um wide across the
 # macro, each reached by single V4 cuts. M5 straps every 0.54 um over
-# each macro double those cuts. Their stacks up to M8 take four cuts a
-# layer as elsewhere: stacks the full width of the M8 strap merged their
-# M6 pads beyond the deck's 0.64 um maximum width and blocked M6, the
-# only horizontal layer over the macros.
+# each macro double those cuts. Their stacks up to M8 take six cuts a
+# layer, 0.48 um of the strap: stacks the full width of the M8 strap
+# merged their M6 pads beyond the deck's 0.64 um maximum width and
+# blocked M6, the only horizontal layer over the macros. In sign-off 4
+# each macro's current came down about 14 stacks at its M8 crossings, up
+# to 0.70 mA a stack, most of the drop at the macros.
 # The grid has no halo above the macros. With one, the row just above
 # the south macros lost its M5 straps and reached 1.8% on VDD.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {1.08 1.08 1.08 0}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 0.54 -offset 0.15
 add_pdn_connect -grid macros -layers {M2 M5}
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 4
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
