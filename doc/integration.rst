@@ -6,10 +6,16 @@ contains four placements of the hardened lane partition ``lane``. The receive
 PHYs sit to its west, the transmit PHYs to its east, and the AUX transceiver
 and the local controller to its north. The transmit PLL's inductor lies over
 its south-east corner. Both levels are built by the project's flow to GDS.
-The lane is signed off. The top is not: sign-off 4 leaves its static drop,
-the clock tree's port skew and slew, and three pins over the slew limit
-open. Timing figures below rest on the ``fakeregfile_64x64`` macro, which
-has a typical Liberty view only, and are estimates.
+The released lane is the lane after the ECO (section ECO), which has the
+pins, outline and budgets of the signed-off lane of lane route 7.
+
+The top is not signed off on its present outline. The top's figures in
+these notes come from its latest sign-off record and are marked with the
+run that made them. That record is sign-off 4, which was run on the earlier
+top outline of 237.60 by 118.80 um (DR22) and left the static drop, the
+clock tree's port skew and slew, and three pins over the slew limit open.
+Timing figures below rest on the ``fakeregfile_64x64`` macro, which has a
+typical Liberty view only, and are estimates.
 
 
 Outline and placement
@@ -38,8 +44,7 @@ Outline and placement
      - M9 straps
 
 The outlines, the keep-out and the grids are derived in the Floorplan
-section of the Specification. Sign-off 4 was run on the earlier top outline
-of 237.60 by 118.80 um (DR22).
+section of the Specification.
 
 The keep-out takes the south-east corner of the top, a fifth of the width by
 a third of the height (46.55 by 38.79 um). It lies over the transmit PLL's
@@ -125,17 +130,49 @@ either share.
    * - ``lane``
      - 0.5%
      - 0.43% / 0.33%
-     - lane route 6
-   * - ``lttpr``, lanes included
+     - ECO 1
+   * - ``lttpr``, lanes included (top figure)
      - 1.5%
      - 1.55% / 1.68%, open
      - sign-off 4
 
-Each macro is counted at 3 mW for the drop. On the bench's workload at SS,
-sign-off 4 reads 22.8 mW for the lane and 167.3 mW for the top with each lane
-at that figure. Both are estimates, because the macros' power comes from their
-typical view, and the top's figure is more than twice that of sign-off 3
-(75.9 mW) for a cause that was not looked into.
+Power is read on the bench's workload at SS. Sign-off counts each of the
+top's eight deskew macros at 8.84 mW, the macro's own Liberty power on the
+workload (5.84 mW) plus the 3 mW per macro that the limits add, because the
+specification gives 3 mW per macro for the drop analysis. Each lane copy is
+counted at the 22.8 mW of the lane's own run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - count
+     - each
+     - total
+     - run
+   * - lane
+     - 4
+     - 22.8 mW
+     - 91.2 mW
+     - ECO 1 (lane route 7 reads the same)
+   * - deskew macro
+     - 8
+     - 8.84 mW
+     - 70.7 mW
+     - sign-off 4 (top figure)
+   * - top's own cells
+     - --
+     - --
+     - about 5.4 mW
+     - sign-off 4 (top figure)
+   * - ``lttpr``
+     - --
+     - --
+     - 167.3 mW
+     - sign-off 4 (top figure)
+
+All these figures are estimates, because the macros' power comes from their
+typical view.
 
 
 Clocks
@@ -161,8 +198,9 @@ There is no generated or divided clock, and the lanes take ``core_clk`` from
 the top's tree. The constraints carry 28 ps of setup and 8 ps of hold
 uncertainty on both clocks in both modes. Every port budget below is counted
 from the mean arrival of its clock at the block's registers, not from the
-clock pin, so the chip must balance its clock to that arrival. In top route 6
-the top's registers had a mean ``core_clk`` latency of 408.9 ps at SS.
+clock pin, so the chip must balance its clock to that arrival. As a top
+figure, the top's registers had a mean ``core_clk`` latency of 408.9 ps at SS
+in top route 6.
 
 The register port crosses between the clocks through a four-phase handshake
 with two-flop synchronizers. Each crossing is bounded to one ``core_clk``
@@ -303,49 +341,90 @@ across the top to a lane's own scan pins.
 Lane
 ~~~~
 
-One set of lane budgets serves all four placements. A path between a lane
-register and a top register gets 35% of the period inside the lane and 65%
-(611.7 ps) outside it, which covers the longest route in the top: a west
-lane's bus across the east lane and the channel to the deskew column. The PHY
-ports get the top's 330 ps plus 130 ps for about 180 um of buffered top
-wiring to the farthest lane pin. These are the budgets of the lane's
-sign-off configuration and constraints.
+One set of lane budgets serves all four placements. The lane's functional
+constraints and its shared sign-off settings carry the same set, and the ECO
+did not change it. Every budget is counted from the lane's mean
+``core_clk`` arrival.
+
+A path between a lane register and a top register gets 35% of the period
+inside the lane and 65% (611.7 ps) outside it, which covers the longest
+route in the top: a west lane's bus across the east lane and the channel to
+the deskew column. The lane holds every channel output 45 ps past its mean
+clock arrival, so the top's registers that capture these outputs must be
+clocked within about 35 ps of that mean. The receive words and ``tx_ready``
+get the top's 330 ps plus 130 ps for about 180 um of buffered top wiring to
+the farthest lane pin. The transmit words get 260 ps of top wiring instead,
+because the route from lane 0 to the east edge took 218 ps at SS in flat
+timing 3. Every input has a hold budget of 0, so the top must hold it until
+the lane's mean clock arrival.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
+     - direction
      - outside the lane in ``func``
-     - outside the lane in ``shift``
-   * - ``rx_data``, ``rx_valid``, ``tx_ready``, ``tx_data``
+     - held past the mean arrival in ``func``
+   * - ``rx_data``, ``rx_valid``, ``tx_ready``
+     - in
      - 460 ps
-     - 6.5 ns
-   * - ``eb_*``, ``tx_request``, ``tx_block``, ``tx_block_valid``
+     - 0
+   * - ``tx_data``
+     - out
+     - 590 ps
+     - 0
+   * - ``eb_read``, ``eb_adjust``, ``eb_adjust_seq``, ``tx_block``,
+       ``tx_block_valid``
+     - in
      - 611.7 ps
-     - 6.5 ns
-   * - ``rst_n``, ``lane_seed``, ``lane_enable``, ``tx_pattern``
+     - 0
+   * - ``rst_n``, ``lane_seed``, ``lane_enable``, ``tx_pattern``,
+       ``eb_high_mark``, ``eb_low_mark``
+     - in
      - 611.7 ps
-     - 6.5 ns
-   * - ``block_lock``, ``header_errors``
+     - 0
+   * - ``eb_block``, ``eb_valid``, ``eb_insert_request``,
+       ``eb_drop_request``, ``tx_request``
+     - out
      - 611.7 ps
-     - 6.5 ns
-   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - 45 ps
+   * - ``block_lock``, ``eb_level``, ``eb_low``, ``eb_overflow``,
+       ``eb_underflow``, ``eb_adjust_count``, ``header_errors``
+     - out
      - 611.7 ps
-     - 6.5 ns
+     - 45 ps
+   * - ``scan_in``, ``scan_en``
+     - in
+     - 611.7 ps
+     - 0
+   * - ``scan_out``
+     - out
+     - 611.7 ps
+     - 0
 
-The proof that this one set holds in every placement is flat timing across
-both levels: the top's netlist with each lane's netlist and parasitics in its
-place, at SS and FF in both modes, as recorded in flat timing 3. In the run
-before it (flat timing 2) setup met at SS with +10.2 ps, and hold missed at FF
-by 14.2 ps on four paths from a lane's flops into the top's first flops. The
-levels' own sign-off runs met hold at FF (sign-off 4: lane +7.6 ps, top
-+5.4 ps).
+In ``shift`` every port gets 6.5 ns outside the lane and a hold budget
+of 0.
+
+The released lane meets these budgets in its own sign-off, with the slacks
+given in section ECO. In lane route 7 the worst hold at FF was the output
+hold of ``eb_block[35]`` against the 45 ps, at +0.2 ps, and hold between
+registers was +5.2 ps. As top figures, sign-off 4 read +10.2 ps of setup at
+SS and +5.4 ps of hold at FF.
+
+Whether the one set holds in every placement is checked by flat timing
+across both levels. The check times the top's netlist with each lane's netlist and
+parasitics in its place, stitched into one SPEF a corner, at SS and FF in
+both modes, and prints each lane port group's margin against its budget.
+Flat timing 3 found the earlier budgets short at the channel outputs' hold
+and at the west lanes' transmit words, which led to the present ones. For
+the released lane this check is flat timing on the released top, recorded
+as flat timing 4.
 
 
 Pin order
 ---------
 
-The tables below are generated from each level's final database by
+The tables below are generated from each level's released database by
 ``scripts/pin_order.tcl`` (``make pin-tables``). Each edge lists its signal
 pins in order, west to east on the north and south edges and south to north
 on the east and west edges. Positions are pin centres in um from the level's
@@ -365,10 +444,13 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of each level as released into
-``build/handoff/lane`` and ``build/handoff/lttpr``. The released folders are
-``LANE_RELEASE_RESULTS`` and ``LTTPR_RELEASE_RESULTS``, by default the flow's
-results of each level. The target fails when any input is missing, reads
-every view back, and ends with a list of the files and their sizes.
+``build/handoff/lane`` and ``build/handoff/lttpr``. It reads them from the
+folders named by ``LANE_RELEASE_RESULTS`` and ``LTTPR_RELEASE_RESULTS``.
+For the release ``LANE_RELEASE_RESULTS`` must name the ECO lane's results,
+``build/flow/lane_eco/results/asap7/lane/base``, which is its default, and
+``LTTPR_RELEASE_RESULTS`` names the top whose GDS holds that lane's layout.
+The target fails when any input is missing, reads every view back, and ends
+with a list of the files and their sizes.
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +512,51 @@ changes.
 ECO
 ---
 
-The late change to the elastic buffer's thresholds is applied to the
-signed-off lane database as an ECO, described in "Late change: elastic buffer
-window" and in the ECO's run record. Its result is the released lane, so
-``LANE_RELEASE_RESULTS`` names the ECO's results folder for the hand-off.
+The late change to the elastic buffer's thresholds ("Late change: elastic
+buffer window") is applied as an ECO to the signed-off lane database of lane
+route 7, and its run is recorded as ECO 1. The ECO lane is the released
+lane, so its views are the lane's hand-off views. It is built by ``make
+eco-src lane-eco-synth lane-eco-apply lane-eco-abstract`` into
+``build/flow/lane_eco`` and signed off by its own configuration with the
+lane's limits unchanged.
+
+Nothing changes at the lane's ports. They keep their names, widths,
+directions, pins and budgets, and only the content of ``eb_adjust_count``
+changes. The ECO's sign-off holds the ports, pins, pin order, outline, clock
+tree and placement to those of lane route 7 and found no change to them
+beyond the 53 dead cells that the ECO removes. The pin tables above are
+written from the ECO lane and equal those of lane route 7. Inside each lane
+17 registers of ``u_eb`` change their next-state function, and the top is
+not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane route 7
+     - ECO 1
+   * - setup at SS
+     - +13.8 ps
+     - +13.9 ps
+   * - hold at FF
+     - +0.2 ps
+     - +0.6 ps
+   * - cells added, removed
+     - --
+     - 61, 53
+   * - cell area
+     - 2,168.2 um2
+     - 2,169.0 um2
+   * - power on the workload
+     - 22.8 mW
+     - 22.8 mW
+   * - drop, VDD / VSS
+     - 0.43% / 0.33%
+     - 0.43% / 0.33%
+
+Software sees the change in two registers. ``EB_MARKS.LOW`` becomes the
+insert threshold as well as the limit of the below-LOW status bit, and
+``LANE_ADJUSTn`` holds two 8-bit counts, FILL blocks inserted in bits 7 to 0
+and dropped in bits 15 to 8. Each count wraps, and the flush of a resync
+clears both. The read order and the read interval that keep running totals
+are given in "Late change: elastic buffer window", section Registers.

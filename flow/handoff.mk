@@ -1,8 +1,8 @@
-# The released lane will be the ECO's, so each level's results folder can
-# be given.
+# The released lane is the ECO's, and the released top is the signed-off
+# top with that lane's layout in its GDS.
 HANDOFF := $(FLOW_ROOT)/build/handoff
-LANE_RELEASE_RESULTS ?= $(call flow_results,lane)
-LTTPR_RELEASE_RESULTS ?= $(call flow_results,lttpr)
+LANE_RELEASE_RESULTS ?= $(FLOW_BUILD)/lane_eco/results/asap7/lane/base
+LTTPR_RELEASE_RESULTS ?= $(FLOW_BUILD)/lttpr_eco/results/asap7/lttpr/base
 HANDOFF_THREADS ?= 2
 
 release_results = $(abspath $(if $(filter lane,$(1)),$(LANE_RELEASE_RESULTS),$(LTTPR_RELEASE_RESULTS)))

@@ -94,7 +94,8 @@ lttpr-picture: PICTURE_DRAW = klayout -b -r $(FLOW_ROOT)/flow/lttpr/picture.py \
 endif
 
 # The top with the ECO's lane: the signed-off top's DEF streamed again with
-# the ECO lane's layout merged in. The top's own database is only read.
+# the ECO lane's layout merged in, beside copies of the top's own final
+# database, netlist and parasitics, which are only read.
 LTTPR_ECO_HOME := $(FLOW_BUILD)/lttpr_eco
 .PHONY: lttpr-eco-gds
 lttpr-eco-gds:
@@ -103,7 +104,7 @@ lttpr-eco-gds:
 	  test -f $$file || { echo "FAIL: $$file is missing" >&2; exit 1; }; done
 	rm -rf $(LTTPR_ECO_HOME)
 	mkdir -p $(foreach folder,results logs objects reports,$(LTTPR_ECO_HOME)/$(folder)/asap7/lttpr/base)
-	cp $(call flow_results,lttpr)/6_final.def $(LTTPR_ECO_HOME)/results/asap7/lttpr/base/
+	cp $(addprefix $(call flow_results,lttpr)/6_final.,def odb v spef sdc) $(LTTPR_ECO_HOME)/results/asap7/lttpr/base/
 	env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	  DESIGN_CONFIG=$(FLOW_ROOT)/flow/lttpr/config.mk WORK_HOME=$(LTTPR_ECO_HOME) RTL_DIR=$(RTL_DIR) \
 	  NUM_CORES=4 DONT_USE_CELLS="$(FLOW_DONT_USE)" LANE_ABSTRACT=$(FLOW_BUILD)/lane_eco/abstract \
