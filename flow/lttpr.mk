@@ -43,18 +43,26 @@ lttpr-route: | $(call flow_results,lttpr)/5_1_grt.odb
 # for three iterations on the 1,588 nets it changed. The second round
 # works on a new extraction of the first one's result: in top route 6 the
 # first left -22.9 ps of setup at SS, and the second met setup and hold.
+# The fourth argument turns on the clock balance in a round; in top route
+# 9 its hold repair put in 1,698 buffers and the round did not route in
+# time, so neither round uses it. A round whose router stops on DRT-1231
+# routes again from its repaired database (flow/lttpr/eco_route.tcl).
 lttpr_eco_round = \
 	$(call flow_orfs,lttpr) EXTRACT_ODB=$(1).odb EXTRACT_SPEF=$(1).spef \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=$(1)_extract run && \
 	$(call flow_orfs,lttpr) NUM_CORES=8 ECO_ROUTE_ITERATIONS=8 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 \
 	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_ODB=$(1).odb ECO_SPEF=$(1).spef \
 	  ECO_MARKERS=$(2) ECO_REPORT=$(3) ECO_CLOCK_BALANCE=$(4) \
-	  RUN_SCRIPT=$(FLOW_ROOT)/flow/lttpr/eco.tcl RUN_LOG_NAME_STEM=$(1)_eco run
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/lttpr/eco.tcl RUN_LOG_NAME_STEM=$(1)_eco run || { \
+	  grep -q DRT-1231 $(FLOW_BUILD)/lttpr/logs/asap7/lttpr/base/$(1)_eco.log && \
+	  $(call flow_orfs,lttpr) NUM_CORES=8 ECO_ROUTE_ITERATIONS=8 ECO_REPORT=$(3) \
+	    ECO_FAILED_LOG=$(FLOW_BUILD)/lttpr/logs/asap7/lttpr/base/$(1)_eco.log \
+	    RUN_SCRIPT=$(FLOW_ROOT)/flow/lttpr/eco_route.tcl RUN_LOG_NAME_STEM=$(1)_eco_route run; }
 
 .PHONY: lttpr-eco
 lttpr-eco:
 	@test -f $(call flow_results,lttpr)/5_2_route_drt.odb || { echo "FAIL: the top has no detailed route; run make lttpr-route" >&2; exit 1; }
-	$(call lttpr_eco_round,5_2_route_drt,5_route_drc.rpt,5_route_eco1_drc.rpt,1)
+	$(call lttpr_eco_round,5_2_route_drt,5_route_drc.rpt,5_route_eco1_drc.rpt,0)
 	cp $(call flow_results,lttpr)/5_2_route.odb $(call flow_results,lttpr)/5_2_route_eco1.odb
 	$(call lttpr_eco_round,5_2_route_eco1,5_route_eco1_drc.rpt,5_route_eco2_drc.rpt,0)
 	$(call flow_orfs,lttpr) do-5_3_fillcell do-5_route do-5_route.sdc

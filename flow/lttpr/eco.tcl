@@ -19,7 +19,7 @@ source $::env(LTTPR_SDC)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] .. repair_routed.tcl]
 reroute_marker_nets $::env(REPORTS_DIR)/$::env(ECO_MARKERS)
-# the first round also balances the clock tree on the extracted wires
+# the clock balance on the extracted wires, where the round asks for it
 set first ""
 if { $::env(ECO_CLOCK_BALANCE) } {
   source [file join [file dirname [info script]] clock_balance.tcl]
@@ -27,6 +27,9 @@ if { $::env(ECO_CLOCK_BALANCE) } {
 }
 repair_routed $::env(RESULTS_DIR)/$::env(ECO_SPEF) $::env(ECO_SLEW_MARGIN) $::env(ECO_CAP_MARGIN) \
   $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 1 $first
+
+# kept for a second detailed route after DRT-1231 (flow/lttpr/eco_route.tcl)
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_repaired.odb
 
 detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_REPORT) -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
   -verbose 1
