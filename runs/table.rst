@@ -20,53 +20,68 @@ runs 3 and 4 are on the RTL with the registered reset, and lane route run 5
 and top route run 4 on the frozen RTL. The lane's area is the flow's
 design area with the macros; the top's is its standard-cell area at the
 end of top route runs 4 to 6, filler excluded (for runs 5 and 6, sign-off's
-cell area). The final figures of top route 6 are sign-off's. Top route run 2 is
+cell area). The final figures of top route 6 and of lane route 7 and ECO 1 are
+sign-off's; lane route 7's hold is an output against its 45 ps budget.
+Top routes 7 to 9 are on the 54% outline; the global route figures of
+top route 7 are those of its repair's first iteration, before it was
+stopped, and top route 8 ended its global route with overflow. Top route run 2 is
 the flow's global route after the tree of top route run 3, which is a
 trial on the lane's abstract from placement, with hold repair turned off
 and a global route allowed to end with overflow and without repair.
 
-===============  =========  ===========  ============  ==========  ========  ===  ==========
-run              stage      WNS (ps)     TNS (ps)      hold (ps)   overflow  DRC  area (um2)
-===============  =========  ===========  ============  ==========  ========  ===  ==========
-lane-place-1     placement  +2.9         0             -14.7       5.8%      --   1,659
-lane-place-2     placement  -5.9         -5.9          -14.7       7.7%      --   1,626
-lttpr-place-1    placement  -3,521.9     -9,173,693    not read    7.1%      --   not read
-lttpr-place-2    placement  -8.8         -283.8        -0.4        8.4%      --   1,939
-lttpr-place-3    placement  +36.0        0             -0.4        8.3%      --   1,939
-lane-place-3     placement  +16.3        0             -13.8       9.1%      --   1,635
-lttpr-place-4    placement  +35.7        0             -10.5       12.6%     --   1,840
-lane-place-4     placement  +12.7        0             -14.8       7.5%      --   1,734
-lttpr-place-5    placement  +58.0        0             -9.4        13.8%     --   1,977
-lttpr-route-1    global     --           --            --          1,054     --   1,840
+===============  =========  ===========  ============  ==========  ========  =====  ==========
+run              stage      WNS (ps)     TNS (ps)      hold (ps)   overflow  DRC    area (um2)
+===============  =========  ===========  ============  ==========  ========  =====  ==========
+lane-place-1     placement  +2.9         0             -14.7       5.8%      --     1,659
+lane-place-2     placement  -5.9         -5.9          -14.7       7.7%      --     1,626
+lttpr-place-1    placement  -3,521.9     -9,173,693    not read    7.1%      --     not read
+lttpr-place-2    placement  -8.8         -283.8        -0.4        8.4%      --     1,939
+lttpr-place-3    placement  +36.0        0             -0.4        8.3%      --     1,939
+lane-place-3     placement  +16.3        0             -13.8       9.1%      --     1,635
+lttpr-place-4    placement  +35.7        0             -10.5       12.6%     --     1,840
+lane-place-4     placement  +12.7        0             -14.8       7.5%      --     1,734
+lttpr-place-5    placement  +58.0        0             -9.4        13.8%     --     1,977
+lttpr-route-1    global     --           --            --          1,054     --     1,840
                  route
-lane-route-1     global     -47.2        -10,625       -38.4       26        --   2,054
+lane-route-1     global     -47.2        -10,625       -38.4       26        --     2,054
                  route
-lane-route-2     global     -32.5        -2,613        -0.7        0         --   2,075
+lane-route-2     global     -32.5        -2,613        -0.7        0         --     2,075
                  route
-lane-route-3     global     -12.4        -121          -1.3        0         --   2,090
+lane-route-3     global     -12.4        -121          -1.3        0         --     2,090
                  route
-lttpr-route-2    global     --           --            --          192       --   --
+lttpr-route-2    global     --           --            --          192       --     --
                  route
-lttpr-route-3    global     -350.8       -39,451       -375.4      163       --   2,179
+lttpr-route-3    global     -350.8       -39,451       -375.4      163       --     2,179
                  route
-lane-route-4     final      -20.5        -1,750        -6.3        --        120  2,574
-lane-route-5     global     +14.7        0             +1.2        0         --   2,622
+lane-route-4     final      -20.5        -1,750        -6.3        --        120    2,574
+lane-route-5     global     +14.7        0             +1.2        0         --     2,622
                  route
-lane-route-5     final,     +11.4        0             +3.9        --        91   2,654
+lane-route-5     final,     +11.4        0             +3.9        --        91     2,654
                  repaired
-lttpr-route-4    global     -142.6       -49,741       -58.6       434       --   2,802
+lttpr-route-4    global     -142.6       -49,741       -58.6       434       --     2,802
                  route
-lttpr-route-4    final      -195.0       -60,829       -59.6       --        5235 2,802
+lttpr-route-4    final      -195.0       -60,829       -59.6       --        5235   2,802
                  route
-lane-route-6     global     +29.1        0             +9.7        0         --   2,641
+lane-route-6     global     +29.1        0             +9.7        0         --     2,641
                  route
-lane-route-6     final,     +15.5        0             +7.6        --        0    2,651
+lane-route-6     final,     +15.5        0             +7.6        --        0      2,651
                  repaired
-lttpr-route-5    global     -4.7         -9.1          -2.9        0         --   --
+lttpr-route-5    global     -4.7         -9.1          -2.9        0         --     --
                  route
-lttpr-route-5    final      -37.9        -255.5        -7.6        --        1    2,382
-lttpr-route-6    global     -4.6         -4.6          -4.8        0         --   --
+lttpr-route-5    final      -37.9        -255.5        -7.6        --        1      2,382
+lttpr-route-6    global     -4.6         -4.6          -4.8        0         --     --
                  route
-lttpr-route-6    final,     +10.2        0             +5.4        --        0    2,447
+lttpr-route-6    final,     +10.2        0             +5.4        --        0      2,447
                  repaired
-===============  =========  ===========  ============  ==========  ========  ===  ==========
+lane-route-7     final,     +13.8        0             +0.2        --        0      2,168
+                 repaired
+lttpr-route-7    global     -192.9       -10,275       -143.6      0         --     --
+                 route
+lttpr-route-8    global     --           --            --          122       --     --
+                 route
+lttpr-route-9    global     -19.8        -36.8         -34.8       0         --     --
+                 route
+eco-1            final      +13.9        0             +0.6        --        0      2,169
+lttpr-route-9    detailed   --           --            --          --        18     --
+                 route
+===============  =========  ===========  ============  ==========  ========  =====  ==========

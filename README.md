@@ -6,84 +6,81 @@ offset in an elastic buffer and rescrambles. The top aligns the lanes, snoops
 AUX, trains both link segments and holds the registers. The design has two
 levels: `lane`, a hardened partition placed four times, and the top `lttpr`.
 
-![lane after routing](runs/lane.png)
+![top after routing](runs/lttpr.png)
 
-The lane after detailed routing and its repair stage (run `lane-route-6`):
-the two elastic-buffer macros at its ends, the logic between them, the
-block buses' pins on the east and north edges.
+The top of sign-off 4 (top route 6, on the earlier outline of 237.60 x
+118.80 um), drawn from its GDS: the four lanes with their own wiring in
+grey, the top's M6 in blue and M7 in red over them, the top's cells dark in
+the channels and the north band, the eight deskew macros in the column
+north of the keep-out (hatched). The top on its new outline has not yet
+reached GDS.
 
-## Targets and results
+## Release 1.0
 
-The lane is **signed off**: its whole sign-off run ends SIGNOFF PASS (27
-checks), on lane route 6 and again on the same layout rebuilt from the
-committed flow on a new machine (`runs/signoff-4.rst`), and
-`runs/signoff.csv` holds the figures that run recorded. The top is **not
-signed off**: routed on that lane and repaired after routing (top route
-6), its whole run ends OPEN on three checks, each listed in
-`signoff/pending`: drop (1.55% on VDD and 1.68% on VSS against 1.5%),
-the clock tree's port skew (74.1 ps against 47 ps) and clock slew
-(117.1 ps against 60 ps), and three pins over the slew limit. Setup,
-hold, routing, DRC, LVS and the lane's abstract pass there. Both levels
-are on the frozen RTL (commit `213a2b5`, `runs/rtl-freeze.rst`); the
-layouts behind the figures were built by the flow as committed at
-`2853c6e`. Figures name their run in `runs/table.rst` or their
-record.
+Release 1.0 is not made. The lane and the lane after the late change
+(ECO) are **signed off**; the top is **not**. The release run (`make signoff`
+with `SIGNOFF_RELEASE=1` from a clean checkout) has not been run, and the
+top's layout on its 54% outline has not yet reached sign-off: its last
+route (top route 9) was still in the repair stage after detailed routing
+when this state was committed. The lane of lane route 7 and the ECO lane
+were built by the flow as committed at `b743076` and `5376d5d`; the top's
+signed-off figures are those of sign-off 4 (`d604944`, the earlier
+outline). The RTL is frozen at `213a2b5`. Each row names its run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps | lane: sign-off +13.7 ps setup at SS, +7.6 ps hold at FF; top: sign-off +10.2 ps setup at SS, +5.4 ps hold at FF; flat: +10.2 ps setup at SS, -14.2 ps hold at FF | `signoff-4`, `flat-timing-2` |
+| core clock | 941 ps | lane: +13.8 ps setup at SS, +0.2 ps hold at FF; ECO lane: +13.9 ps, +0.6 ps; top (earlier outline): +10.2 ps, +5.4 ps; flat, every net annotated: +1.5 ps setup at SS, +5.2 ps hold at FF | `lane-route-7`, `eco-1`, `signoff-4`, `flat-timing-3` |
 | throughput | one block per 7 cycles | 7.00 cycles per block | bench `workload` |
-| latency | at most 28 cycles | 27 cycles in the sign-off runs; at most 28 in `lanes` seeds 1 to 24 run by hand | `signoff-4`, DR21 |
-| lane size | about 22,000 cells | 12,994 cells at synthesis, 16,232 after routing and repair | `rtl-freeze`, `signoff-3` |
-| top size | about 14,000 cells of its own | 12,883 at synthesis, 17,782 after routing and repair | `rtl-freeze`, `lttpr-route-6` |
-| outline | 2:1 | top 237.60 x 118.80 um, lane 86.400 x 49.680 um | `rtl-freeze` |
-| keep-out | a fifth of the width by a third of the height, south-east | 47.52 x 39.60 um | floorplan |
-| utilization | 54% at the start | lane rows 54% by construction, 66.2% after routing; top rows 41.1% at placement (DR11), 49.5% of the free core after routing | `lane-route-6`, `lttpr-route-5`, `lttpr-route-6` |
-| channels | at most 12 um | 8.0 um | floorplan |
-| scan chains | at most 300 flops, none across the lane boundary | lane 8 chains of 223 or 224 flops, top 11 chains on `core_clk` and one of 88 on `reg_clk` | `checks-1`, `lttpr-route-5` |
-| static IR drop | 2% a rail (lane 0.5%, top 1.5%) | lane 0.43% VDD, 0.33% VSS; top 1.55% VDD, 1.68% VSS with pad-wide feeds | `signoff-4` |
-| DRC | clean | lane and top clean (router, deck on sign-off's windows, and LVS) | `signoff-4` |
-| coverage | 90% of lines and branches | top 97.0% and 96.2%, lane 97.9% and 96.3% | `signoff-3`, `signoff-4` |
-| mutants | 26 of 30, 14 of 20 in control | top 26 and 14, lane 28 and 15 | `signoff-3`, `signoff-4` |
+| latency | at most 28 cycles | 27 cycles | `lane-route-7`, `eco-1` |
+| lane size | about 22,000 cells | 12,992 cells at synthesis, 16,232 after routing and repair | `lane-route-7` |
+| top size | about 14,000 cells of its own | 12,883 at synthesis, 17,986 after the tree and global route on the new outline | `rtl-freeze`, `lttpr-route-9` |
+| outline | 2:1; lane at most 4,292.4 um2, top at most 27,100 um2 | lane 86.400 x 49.680 um (4,292.4 um2); top 232.74 x 116.37 um (27,083.9 um2) | floorplan, `lttpr-route-7` |
+| keep-out | a fifth of the width by a third of the height, south-east | 46.55 x 38.79 um | floorplan |
+| utilization | 54% at the start | lane rows 54% of the synthesized cells by construction; top rows 53.1% at placement | floorplan, `lttpr-route-7` |
+| channels | at most 12 um | 8.0 um between lanes; 4.3 um from the array to the keep-out | floorplan |
+| scan chains | at most 300 flops, none across the lane boundary | lane 8 chains of 223 or 224 flops, top 11 chains on `core_clk` and one of 88 on `reg_clk` | `checks-1`, `eco-1` |
+| static IR drop | 2% a rail (lane 0.5%, top 1.5%) | lane and ECO lane 0.43% VDD, 0.33% VSS; top 1.55% / 1.68% on the earlier outline, with the macros counted at 8.84 mW | `lane-route-7`, `eco-1`, `signoff-4`, `signoff-5` |
+| DRC | clean | lane and ECO lane clean (router, deck, LVS); top clean on the earlier outline | `lane-route-7`, `eco-1`, `signoff-4` |
+| coverage | 90% of lines and branches | lane 97.9% and 96.3%, ECO lane 99.5% and 99.5%, top 97.0% and 96.2% | `signoff-4`, `eco-1` |
+| mutants | 85% of all, 70% of control | lane 28/30 and 15/20, ECO lane 26/30 and 15/20, top 26/30 and 14/20 | `signoff-4`, `eco-1` |
 
 ## Status
 
-- Specification, interface, design review (DR1 to DR21) and the Murphi
-  models are written (`doc/`, `model/murphi/`). `make model` passes. The
-  interface bounds the rate offset between receive and transmit at 0.6%.
-- The bench's twelve runs pass at both levels, latency 27 cycles. Coverage
-  and mutants pass their bars at both levels and run in the landing check.
-  Seeds 1 to 24 of every run pass when run by hand (DR21 fixed the 29-cycle case of
-  `lanes` seed 13; `adjust` now tests the interface's bound).
-- The RTL is frozen at `213a2b5` (`runs/rtl-freeze.rst`).
-- Lane (`make lane-synth lane-floorplan lane-place lane-cts lane-grt
-  lane-route lane-final lane-abstract`, `runs/lane-route-6.rst`): channel
-  pins on tracks clear of the supply straps and west of the east band, M5
-  straps every 1.35 um, and a repair stage after detailed routing that cuts
-  the straps back from the channel edge and repairs slew and timing on
-  parasitics extracted in a session of their own. Signed off. Its repair
-  session sets no dont-use list, and seven of its hold buffers are
-  HB4xp67 cells, which the flow's own stages bar; sign-off passes them.
-- Top (`make lttpr-synth lttpr-place lttpr-cts lttpr-grt lttpr-route
-  lttpr-final`, `runs/lttpr-route-6.rst`): each deskew macro is clocked by
-  a buffer of its own fed beside its lane's input clock gate, the clock
-  gates and the lanes' scan enable pins have branches of their own, the
-  scan enable enters at the middle of the north edge, clock leaves that
-  span over 40 um are cut, and no row comes within 0.54 um of the
-  keep-out. `lttpr-route` ends with two rounds of repair on fresh
-  extractions, which move only new and resized cells; the router then
-  leaves no marker. Its whole sign-off run ends OPEN on drop, the clock
-  tree's port skew and slew, and three signal slew pins. DR9 is open:
-  1.55% and 1.68% of drop at the east column's macros against 1.5%, with
-  pad-wide M9 feeds.
-- Own checks (`make checks`, `make checks-bad`): scan shift simulation,
-  four-state run, area, SLVT, outline and channels at both levels and flat
-  timing across both levels (`runs/flat-timing-2.rst`: hold at FF misses
-  by 14.2 ps on four paths from the lanes into the top), each seen
-  failing on a bad input.
-- `signoff` is the project's sign-off; nothing in the project stands in
-  for any of its checks, and no row of `signoff/pending` has a `tool:`
-  reason. `runs/signoff.csv` is written by `signoff run --record`.
+- Specification, interface, design review (DR1 to DR34) and the Murphi
+  models are written (`doc/`, `model/murphi/`); `make model` passes. The
+  late change is specified in `doc/eco.rst` and was reviewed (DR28 to
+  DR33).
+- Bench: twelve runs pass at both levels with coverage and mutants in the
+  landing check. DR34 is open: on the frozen top a RESYNC written between
+  lane 3's transmit slot request and the others' ends in a link error (1 in
+  160 RESYNC writes; `window` seeds 2 and 10 of 32 of the ECO bench).
+- Lane (`runs/lane-route-7.rst`): the repair session after routing sets the
+  flow's dont-use list, and the lane port budgets hold the channel outputs
+  45 ps past the lanes' mean clock and give the transmit words 260 ps of top
+  wiring. SIGNOFF PASS, 29 checks.
+- ECO (`runs/eco-1.rst`): `make eco-src` applies `eco/*.patch` to a copy;
+  `make lane-eco-apply` copies the 17 changed register cones into the
+  signed-off lane database (62 cells in, 53 dead cells out, one spare, 123
+  nets routed again). SIGNOFF PASS under `signoff/lane_eco.toml` with the
+  frozen outline, pins, pin order, clock tree and placement.
+- Top: a new outline of 232.74 x 116.37 um (DR22, reviewed as DR23 to DR27)
+  puts the top's rows at 53.1% at placement. Its global route needed the
+  repair to route only the nets it changed (`runs/lttpr-route-9.rst`), and a
+  balance of the clock tree at the tree (`runs/lttpr-route-7.rst`) and a
+  move of the clock gates (top route 8) did not survive global routing. Not
+  signed off: `signoff/pending` still carries the four open items of
+  sign-off 4 on the earlier outline (drop, port skew, clock slew, three slew
+  pins). The drop check counts each deskew macro at 8.84 mW, its Liberty
+  power plus the limits' 3 mW, where the specification gives 3 mW; this is
+  listed with the drop row (`runs/signoff-5.rst`).
+- Flat timing (`runs/flat-timing-3.rst`) reads one stitched SPEF a corner
+  and fails on any unannotated net; on the earlier top it met setup and
+  hold at SS and FF in both modes and found the port budgets that the lane
+  route 7 rebuild then changed.
+- Hand-off: `make handoff` writes every view of both levels as released
+  (`doc/integration.rst`); it has not been run on the released databases.
+- `signoff` is the project's sign-off; nothing in the project stands in for
+  any of its checks, and no row of `signoff/pending` has a `tool:` reason.
 
 ## Layout of the repository
 
@@ -94,10 +91,11 @@ record.
 | `tb/` | the self-checking top-level testbench, and the benches of the scan shift and the four-state run |
 | `model/` | the Python reference model, which writes the bench data in `tests/cases/`, and the Murphi models |
 | `constraints/` | SDC by level and mode |
-| `flow/` | OpenROAD-flow-scripts configurations and the project's Tcl hooks |
+| `flow/` | OpenROAD-flow-scripts configurations, the project's Tcl hooks, the ECO stage and the hand-off views |
+| `eco/` | the late change as patches to a copy of the sources, and the make target that applies them |
 | `scripts/` | the floorplan and scan check, the level checks, flat timing, `make signoff` and the landing check |
-| `signoff/` | sign-off configurations, the specification's locked limits and the pending list |
-| `doc/` | specification with floorplan, interface, lane and top units, verification, models, design review |
+| `signoff/` | sign-off configurations (frozen design and ECO), the specification's locked limits and the pending list |
+| `doc/` | specification with floorplan, interface, lane and top units, verification, models, design review, the late change, integration notes and pin tables |
 | `runs/` | the run table, the records of runs that decided something, layout pictures |
 
 ## Tools
@@ -105,8 +103,8 @@ record.
 The project needs the tools installed on the build machine: Yosys with
 `read_slang`, OpenROAD and OpenSTA, OpenROAD-flow-scripts (`$FLOW_HOME`) with
 its ASAP7 platform, Verilator, Icarus Verilog, KLayout with its Python module, Python 3, and
-the `signoff` command, which is the project's sign-off. `make model` also
-needs Debian's `rumur`.
+the `signoff` command, which is the project's sign-off. `make model` and
+`make eco-model` also need Debian's `rumur`.
 
 ## Use
 
@@ -116,11 +114,14 @@ needs Debian's `rumur`.
 | `make bench` | design and bench at both levels through `signoff` |
 | `make lane-place`, `make lane-abstract`, `make lttpr-place` | the flow through placement (`LANE_ABSTRACT_SOURCE=3_place` writes the lane's abstract from placement) |
 | `make lane-cts lane-grt lane-route lane-final` | the lane's clock tree, global route, detailed route with its routing repair, and GDS |
-| `make lane-eco`, `make lttpr-eco` | a level's repair stage alone (routing, slew and timing), rerun on the router's own database; `lane-route` and `lttpr-route` end with it |
-| `make lttpr-cts lttpr-grt lttpr-route lttpr-final`, `make lttpr-ir` | the top's later stages and its static drop (`LTTPR_ALLOW_CONGESTION=1` lets the global route end with overflow) |
+| `make lane-eco`, `make lttpr-eco` | a level's repair stage alone (routing, slew and timing, and at the top the clock balance), rerun on the router's own database; `lane-route` and `lttpr-route` end with it |
+| `make lttpr-cts lttpr-grt lttpr-route lttpr-final`, `make lttpr-ir` | the top's later stages and its static drop |
 | `make lttpr-sources` | writes sign-off's pad-wide M9 feeds (`signoff/lttpr_sources.toml`) from the top's final database |
+| `make eco-src`, `make eco-model` | the patched copy of the sources in `build/eco/src`, and its Murphi model |
+| `make lane-eco-synth lane-eco-apply lane-eco-abstract`, `make lttpr-eco-gds` | the ECO on the lane's final database, its views, and the top's GDS with the ECO lane |
+| `make handoff`, `make pin-tables` | the hand-off views of both levels as released in `build/handoff`, and the pin tables in `doc/` |
 | `make checks`, `make checks-bad` | scan shift, four-state run, area and flat timing, and their bad inputs |
-| `make signoff` | every level from a clean checkout to GDS, then the whole sign-off runs and the checks; outside CI |
+| `make signoff` | every level and the ECO from a clean checkout to GDS, then the four sign-off runs and the checks; `SIGNOFF_RELEASE=1` runs sign-off with `--release`; outside CI |
 | `make lane-check`, `make lttpr-check` | the floorplan and scan check on a placed level |
 | `make model` | the Murphi models, outside CI |
 | `make cases` | rewrites `tests/cases/` from the reference model |
