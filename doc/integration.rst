@@ -416,9 +416,10 @@ across both levels. The check times the top's netlist with each lane's netlist a
 parasitics in its place, stitched into one SPEF a corner, at SS and FF in
 both modes, and prints each lane port group's margin against its budget.
 Flat timing 3 found the earlier budgets short at the channel outputs' hold
-and at the west lanes' transmit words, which led to the present ones. For
-the released lane this check is flat timing on the released top, recorded
-as flat timing 4.
+and at the west lanes' transmit words, which led to the present ones. The
+present budgets have not yet been checked this way, because the top has
+not been routed on its new outline with the released lanes
+(``make flat-timing-eco`` does it once the ECO top is signed off).
 
 
 Pin order
