@@ -56,9 +56,30 @@ leaf net of that pin and routed the round's 1,067 nets again. Its eight
 iterations left markers falling slowly, because the legalization of the
 431 new cells moved wires enough to raise the wire length 5%::
 
-   22814 4694 3141 2507 2154 1920 1648 ...
+   22814 4694 3141 2507 2154 1920 1648 1262
 
-The second round, which routes every net with a marker again and repairs
-on a fresh extraction, was still running when this record was written.
-The top on the new outline has therefore not reached GDS or sign-off, and
-its open items stand as those of sign-off 4 on the earlier outline.
+The second round, on a fresh extraction of that result, found hold
+misses at the deskew input registers of lane 2 and stopped at the
+resizer's buffer cap::
+
+   final |       0 |    2169 |            0 |    +0.7% | -20.123 | -2695.036 | u_deskew/g_input[2].block[28]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 2169 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+Its extraction was taken on a layout with 1,262 router markers, so the
+parasitics of those nets were those of unfinished wires, and the hold
+misses that it found were not separated from that. The run ended there.
+The top on the new outline has therefore not reached GDS or sign-off,
+and its open items stand as those of sign-off 4 on the earlier outline.
+
+Next
+----
+
+- The first repair round's legalization should not move wires this far:
+  place the new cells into free sites near their pins before the
+  detailed placement, or route the round with more iterations, so that it
+  ends without markers before the second round extracts.
+- The lane-to-top hold at the deskew input registers should be read on a
+  clean extraction before any repair; the lanes' outputs now hold 45 ps
+  past their mean clock, and the top's registers that capture them are
+  clocked up to about 80 ps later (flat timing 3).

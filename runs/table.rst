@@ -84,4 +84,6 @@ lttpr-route-9    global     -19.8        -36.8         -34.8       0         -- 
 eco-1            final      +13.9        0             +0.6        --        0      2,169
 lttpr-route-9    detailed   --           --            --          --        18     --
                  route
+lttpr-route-9    repair,    --           --            -20.1       --        1,262  --
+                 round 1
 ===============  =========  ===========  ============  ==========  ========  =====  ==========

@@ -21,8 +21,8 @@ Release 1.0 is not made. The lane and the lane after the late change
 (ECO) are **signed off**; the top is **not**. The release run (`make signoff`
 with `SIGNOFF_RELEASE=1` from a clean checkout) has not been run, and the
 top's layout on its 54% outline has not yet reached sign-off: its last
-route (top route 9) was still in the repair stage after detailed routing
-when this state was committed. The lane of lane route 7 and the ECO lane
+route (top route 9) stopped in the repair stage after detailed routing
+(`runs/lttpr-route-9.rst`). The lane of lane route 7 and the ECO lane
 were built by the flow as committed at `b743076` and `5376d5d`; the top's
 signed-off figures are those of sign-off 4 (`d604944`, the earlier
 outline). The RTL is frozen at `213a2b5`. Each row names its run.
