@@ -107,6 +107,24 @@ difference was not looked into. The mutants of the ECO run are drawn in
 ``elastic_buffer`` and ``lane`` only, and all those on changed lines were
 caught.
 
+Hand-off and own checks
+-----------------------
+
+``make handoff-lane`` wrote the ECO lane's views into
+``build/handoff/lane`` (GDS, LEF, Liberty at SS, TT and FF each in a
+session of its own, netlist, SPEF and the SDC of each mode) and read each
+back. On the lane of lane route 7 the project's own checks passed::
+
+   SCAN PASS: 8 chains, 0 failing, 288 shift cycles
+   FOURSTATE PASS: 9 control outputs, 0 failing, 600 cycles
+   ok: utilization 63.6%: 2184.7 um2 of cells (16.5 of them taps) in 3433.7 um2 of free core, halo 1.08 um
+   ok: SLVT share 1.2%: 197 of 16232 cells
+
+The scan and area checks read the lane's own final database, not the
+ECO's; the ECO stage checked the chains of its result itself. The top
+with the ECO lanes was not signed off and its views were not written,
+because the top has not reached GDS on its new outline.
+
 Not checked
 -----------
 
