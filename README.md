@@ -114,7 +114,7 @@ the `signoff` command, which is the project's sign-off. `make model` and
 | `make bench` | design and bench at both levels through `signoff` |
 | `make lane-place`, `make lane-abstract`, `make lttpr-place` | the flow through placement (`LANE_ABSTRACT_SOURCE=3_place` writes the lane's abstract from placement) |
 | `make lane-cts lane-grt lane-route lane-final` | the lane's clock tree, global route, detailed route with its routing repair, and GDS |
-| `make lane-eco`, `make lttpr-eco` | a level's repair stage alone (routing, slew and timing, and at the top the clock balance), rerun on the router's own database; `lane-route` and `lttpr-route` end with it |
+| `make lane-eco`, `make lttpr-eco` | a level's repair stage alone (routing, slew and timing), rerun on the router's own database; `lane-route` and `lttpr-route` end with it |
 | `make lttpr-cts lttpr-grt lttpr-route lttpr-final`, `make lttpr-ir` | the top's later stages and its static drop |
 | `make lttpr-sources` | writes sign-off's pad-wide M9 feeds (`signoff/lttpr_sources.toml`) from the top's final database |
 | `make eco-src`, `make eco-model` | the patched copy of the sources in `build/eco/src`, and its Murphi model |
