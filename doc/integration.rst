@@ -417,9 +417,13 @@ parasitics in its place, stitched into one SPEF a corner, at SS and FF in
 both modes, and prints each lane port group's margin against its budget.
 Flat timing 3 found the earlier budgets short at the channel outputs' hold
 and at the west lanes' transmit words, which led to the present ones. The
-present budgets have not yet been checked this way, because the top has
-not been routed on its new outline with the released lanes
-(``make flat-timing-eco`` does it once the ECO top is signed off).
+present budgets were checked with the released lanes in the top of
+sign-off 4 (flat timing 4): the inputs and the transmit words hold at
+every placement, and the channel outputs' 45 ps hold budget is missed by
+5 to 35 ps, because that top's capture registers are not balanced to the
+lanes' mean clock. The budget holds only with a top whose tree is
+balanced, which is open (``make flat-timing-eco`` checks it on the ECO
+top once that is signed off).
 
 
 Pin order

@@ -29,7 +29,7 @@ outline). The RTL is frozen at `213a2b5`. Each row names its run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps | lane: +13.8 ps setup at SS, +0.2 ps hold at FF; ECO lane: +13.9 ps, +0.6 ps; top (earlier outline): +10.2 ps, +5.4 ps; flat, every net annotated: +1.5 ps setup at SS, +5.2 ps hold at FF | `lane-route-7`, `eco-1`, `signoff-4`, `flat-timing-3` |
+| core clock | 941 ps | lane: +13.8 ps setup at SS, +0.2 ps hold at FF; ECO lane: +13.9 ps, +0.6 ps; top (earlier outline): +10.2 ps, +5.4 ps; flat, released lanes in that top, every net annotated: +3.0 ps setup at SS, +5.4 ps hold at FF, lane hold budget missed by up to 35.1 ps | `lane-route-7`, `eco-1`, `signoff-4`, `flat-timing-4` |
 | throughput | one block per 7 cycles | 7.00 cycles per block | bench `workload` |
 | latency | at most 28 cycles | 27 cycles | `lane-route-7`, `eco-1` |
 | lane size | about 22,000 cells | 12,992 cells at synthesis, 16,232 after routing and repair | `lane-route-7` |
@@ -73,10 +73,13 @@ outline). The RTL is frozen at `213a2b5`. Each row names its run.
   pins). The drop check counts each deskew macro at 8.84 mW, its Liberty
   power plus the limits' 3 mW, where the specification gives 3 mW; this is
   listed with the drop row (`runs/signoff-5.rst`).
-- Flat timing (`runs/flat-timing-3.rst`) reads one stitched SPEF a corner
-  and fails on any unannotated net; on the earlier top it met setup and
-  hold at SS and FF in both modes and found the port budgets that the lane
-  route 7 rebuild then changed.
+- Flat timing (`runs/flat-timing-3.rst`, `runs/flat-timing-4.rst`) reads
+  one stitched SPEF a corner and fails on any unannotated net. With the
+  released lanes in the top of sign-off 4 it meets setup and hold at SS and
+  FF in both modes (+3.0 ps setup at SS, +5.4 ps hold at FF), and fails the
+  lane budget check: the channel outputs' 45 ps hold budget is missed by 5
+  to 35 ps at the top's unbalanced capture registers, which only a top with
+  a balanced tree (the open port skew item) can meet.
 - Hand-off: `make handoff` writes every view of both levels as released
   (`doc/integration.rst`); it has not been run on the released databases.
 - `signoff` is the project's sign-off; nothing in the project stands in for
