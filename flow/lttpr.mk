@@ -47,15 +47,20 @@ lttpr-route: | $(call flow_results,lttpr)/5_1_grt.odb
 # 9 its hold repair put in 1,698 buffers and the round did not route in
 # time, so neither round uses it. A round whose router stops on DRT-1231
 # routes again from its repaired database (flow/lttpr/eco_route.tcl).
+# A round's router runs up to 20 iterations: in top route 9 the first
+# round's router was left with 1,262 markers after 8, still falling, and
+# the second round's extraction of those unfinished wires found hold
+# misses that were not separated from them.
+LTTPR_ECO_ITERATIONS ?= 20
 lttpr_eco_round = \
 	$(call flow_orfs,lttpr) EXTRACT_ODB=$(1).odb EXTRACT_SPEF=$(1).spef \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=$(1)_extract run && \
-	$(call flow_orfs,lttpr) NUM_CORES=8 ECO_ROUTE_ITERATIONS=8 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 \
+	$(call flow_orfs,lttpr) NUM_CORES=8 ECO_ROUTE_ITERATIONS=$(LTTPR_ECO_ITERATIONS) ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 \
 	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_ODB=$(1).odb ECO_SPEF=$(1).spef \
 	  ECO_MARKERS=$(2) ECO_REPORT=$(3) ECO_CLOCK_BALANCE=$(4) \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/lttpr/eco.tcl RUN_LOG_NAME_STEM=$(1)_eco run || { \
 	  grep -q DRT-1231 $(FLOW_BUILD)/lttpr/logs/asap7/lttpr/base/$(1)_eco.log && \
-	  $(call flow_orfs,lttpr) NUM_CORES=8 ECO_ROUTE_ITERATIONS=8 ECO_REPORT=$(3) \
+	  $(call flow_orfs,lttpr) NUM_CORES=8 ECO_ROUTE_ITERATIONS=$(LTTPR_ECO_ITERATIONS) ECO_REPORT=$(3) \
 	    ECO_FAILED_LOG=$(FLOW_BUILD)/lttpr/logs/asap7/lttpr/base/$(1)_eco.log \
 	    RUN_SCRIPT=$(FLOW_ROOT)/flow/lttpr/eco_route.tcl RUN_LOG_NAME_STEM=$(1)_eco_route run; }
 

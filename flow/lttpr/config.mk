@@ -64,3 +64,25 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/lttpr/final.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/lane/final_report.tcl
 export ADDITIONAL_GDS = $(FLOW_ROOT)/build/flow/lane/results/asap7/lane/base/6_final.gds
+
+# Clock balance at global route (flow/lttpr/clock_balance.tcl). With
+# CLOCK_LATE_LIMIT above 0, a leaf or gate whose registers arrive more than
+# that many ps after the mean is fed from a net higher up its tree, within
+# CLOCK_LEAF_REACH um, and kept where it gains 10 ps. Then, in
+# CLOCK_BALANCE_PASSES passes on fresh parasitics, every branch whose
+# registers all arrive more than CLOCK_EARLY_LIMIT ps before the mean gets
+# delay buffers. Sign-off holds port registers to 47 ps of the mean. On the
+# copied gates (below) the registers arrived within 47.6 ps of their mean
+# at global route, and the moves up the tree took that to 76.1 ps (top
+# route 10), so they are off.
+export CLOCK_LATE_LIMIT ?= 0
+export CLOCK_LEAF_REACH ?= 40
+export CLOCK_EARLY_LIMIT ?= 5
+export CLOCK_BALANCE_PASSES ?= 1
+
+# Clock gates whose registers spread over more than CLOCK_GATE_GROUP um
+# (half perimeter) are copied by location before the tree is built
+# (flow/lttpr/clock_gates.tcl). Without the copies the registers arrived
+# from 382.8 to 585.0 ps at SS at global route (mean 443.8 ps), with them
+# from 383.7 to 475.4 ps (mean 431.3 ps), top route 10.
+export CLOCK_GATE_GROUP ?= 50

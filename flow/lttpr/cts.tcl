@@ -1,6 +1,12 @@
 # clock wires on M5
 set_wire_rc -clock -layer M5
 
+# gates whose registers spread over the die, copied by location
+if { $::env(CLOCK_GATE_GROUP) > 0 } {
+  source [file join [file dirname [info script]] clock_gates.tcl]
+  copy_clock_gates $::env(CLOCK_GATE_GROUP)
+}
+
 # The deskew macros' and the lanes' clock pins come off the root before
 # the tree is built. Left on, the builder puts both on one macro tree
 # and delays the top's registers to the lanes' insertion delay through

@@ -2,6 +2,12 @@
 # incrementally. On the 54% outline a full route after the repair did not
 # clear its overflow in 60 rounds (top route 9: 98, 128 and 125 congested
 # gcells after 10, 20 and 30), while the first route had cleared it.
+# The clock tree is balanced first, on the same parasitics
+# (flow/lttpr/clock_balance.tcl).
+source [file join [file dirname [info script]] clock_balance.tcl]
+balance_clock_grt $::env(CLOCK_LATE_LIMIT) $::env(CLOCK_LEAF_REACH) 10.0 $::env(CLOCK_EARLY_LIMIT) 20.0 \
+  BUFx2_ASAP7_75t_L clock_balance $::env(CLOCK_BALANCE_PASSES)
+
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_helper
