@@ -198,6 +198,22 @@ so that a register access that completed just before a short core reset has
 withdrawn its request before the core restarts. The top pipelines the core
 reset to each lane's ``rst_n``, and the lane registers it again at its edge.
 
+The top's clock tree is built by the flow's tree builder with the flow's own
+structure around it (``flow/lttpr/cts.tcl``, ``cts_repair.tcl``,
+``clock_gates.tcl``, ``clock_balance.tcl``). The placer spreads the
+registers behind one clock gate from the deskew column to their lane's pins,
+over up to 257 um, and a gated tree over that spread arrived up to 140 ps
+after the other registers. Before the tree is built, each gate whose
+registers spread over more than 50 um is copied at the centre of each group
+of them, with the same clock, enable and scan enable, so that the root tree
+reaches every group and each gate's own tree stays small. The deskew macros
+take their clock from buffers of their own on their lane's input gate's
+clock, and the lanes' clock pins hang on a branch of their own that is
+balanced at the tree against the mean of the top's registers. At global
+route, branches whose registers all arrive more than 5 ps before that mean
+get delay buffers. Sign-off holds the registers on port paths to 47 ps (5%
+of the period) of their mean at every corner.
+
 The crossings between the domains are the register handshake's request and
 acknowledge levels, each through a ``sync_2ff``, the address and data held
 steady under them, and the two resets. Each is bounded by

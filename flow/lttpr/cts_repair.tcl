@@ -24,17 +24,30 @@ dict for {name pins} $macros {
   if { ![regexp {u_ram_(lo|hi)([0-3])/} $name -> half lane] } {
     utl::error FLW 1102 "no lane for macro $name"
   }
+  # The lane's input gate or, where the gate was copied by location
+  # (flow/lttpr/clock_gates.tcl), the copy nearest the macro: in top route
+  # 10 the buffer hung on the gate's own clock net, whose driver stood
+  # beside the gate at the centre of its remaining registers, and the macros
+  # of lane 2 took their clock late enough to miss hold by 68 ps at FF.
+  set inst [$block findInst $name]
+  lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] found x y
   set gate ""
+  set nearest ""
   foreach candidate $gates {
-    if { [string map {\\ {}} [$candidate getName]] == "u_deskew/g_input\[$lane\].u_in_gate/u_cell" } {
-      set gate $candidate
+    set plain [string map {\\ {}} [$candidate getName]]
+    if { $plain == "u_deskew/g_input\[$lane\].u_in_gate/u_cell" ||
+         [string match "u_deskew/g_input\\\[$lane\\\].u_in_gate/u_cell_copy_*" $plain] } {
+      lassign [[$candidate findITerm CLK] getAvgXY] found cx cy
+      set distance [expr { abs($cx - $x) + abs($cy - $y) }]
+      if { $gate == "" || $distance < $nearest } {
+        set gate $candidate
+        set nearest $distance
+      }
     }
   }
   if { $gate == "" } {
     utl::error FLW 1108 "no input clock gate for lane $lane"
   }
-  set inst [$block findInst $name]
-  lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] found x y
   set box [$inst getBBox]
   set side [expr { [$inst getOrient] == "MY" ? [$box xMax] + $dbu : [$box xMin] - 2 * $dbu }]
   set stem [string map {/ _} [file dirname $name]]
