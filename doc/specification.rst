@@ -207,8 +207,8 @@ after the other registers. Before the tree is built, each gate whose
 registers spread over more than 50 um is copied at the centre of each group
 of them, with the same clock, enable and scan enable, so that the root tree
 reaches every group and each gate's own tree stays small. The deskew macros
-take their clock from buffers of their own on their lane's input gate's
-clock, and the lanes' clock pins hang on a branch of their own that is
+take their clock from buffers of their own, beside them, on the clock of
+the copy of their lane's input gate that stands nearest, and the lanes' clock pins hang on a branch of their own that is
 balanced at the tree against the mean of the top's registers. At global
 route, branches whose registers all arrive more than 5 ps before that mean
 get delay buffers. Sign-off holds the registers on port paths to 47 ps (5%
