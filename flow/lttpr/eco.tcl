@@ -34,6 +34,9 @@ proc scan_enable_gate_branches { limit master } {
   set root_net [[$root findITerm Y] getNet]
   set points {}
   foreach iterm [$root_net getITerms] {
+    if { [string match scan_en_gates_branch_* [[$iterm getInst] getName]] } {
+      return
+    }
     if { ![$iterm isOutputSignal] } {
       lassign [$iterm getAvgXY] found x y
       lappend points [list $iterm $x $y]
