@@ -7,7 +7,8 @@ added DR12 to DR16, and later work added DR17 to DR22. The changed top
 outline (DR22) was reviewed in the same way, which added DR23 to DR27,
 and so was the late change's specification (Late change: elastic buffer
 window), which added DR28 to DR33. DR34 was found by the late change's
-bench.
+bench. The top's changed clock tree (clock gates copied by location) was
+reviewed in the same way, which added DR35 to DR40.
 Each row gives the
 failing case, its severity, the fix taken and the test or run that covers it.
 The bench runs are described in Verification.
@@ -331,3 +332,59 @@ The bench runs are described in Verification.
      - Open. The fix belongs in the top's link control, which would change
        the frozen top and its layout.
      - ECO bench run ``window``, seeds 2 and 10
+   * - DR35
+     - With 55 clock gates (41 copies) the gates' scan enable leaves hang on
+       one root buffer over the die. At global route ``scan_en`` reaches
+       ``u_deskew/g_types[0].u_type_gate/u_cell/SE`` 430.5 ps after the
+       port against 328.4 ps, -102.1 ps of setup at SS in ``func``.
+     - high
+     - The first repair round after routing puts the leaves under branch
+       buffers over groups at most 60 um across (+139.5 ps at that pin on
+       the same global route).
+     - top route 11, sign-off 6
+   * - DR36
+     - The copies hang on their gate's enable net without buffers until
+       global route. At the tree 29 enable pins are over the 320 ps slew
+       limit (685.2 ps at ``u_deskew/g_output[3].u_tx_gate/u_cell_copy_2/ENA``),
+       and the tree's hold repair is sized on those slews.
+     - medium
+     - Not changed in top route 11. The global route's repair mends the
+       slews, and setup and hold are judged after routing. The enable nets
+       are to be buffered right after the copies in the next rebuild of the
+       tree.
+     - top route 11, sign-off 6
+   * - DR37
+     - A deskew macro's clock buffer stands beside the macro, at the far end
+       of the wire from the chosen net's driver. At global route, before
+       repair, ``u_deskew_u_ram_hi2_clock/A`` sees 147.8 ps of slew and
+       ``u_ram_hi2/u_macro/wdata_in[62]`` misses hold by 50.8 ps at FF.
+     - medium
+     - The buffer hangs on the clock net of the nearest copy of the lane's
+       input gate (it hung on the gate's own net, -68.1 ps in top route
+       10). The remaining misses are repaired with hold buffers.
+     - top route 11, sign-off 6
+   * - DR38
+     - The balance at global route is made before the repair's incremental
+       route and is not checked after it. In top route 10 the spread went
+       from 407.6 to 493.6 ps after the balance to 407.5 to 524.6 ps at the
+       end of the stage. The lanes' branch is balanced at the tree only,
+       and the balance raises the top's mean (430.9 to 437.0 ps in top route
+       11).
+     - medium
+     - Sign-off's port skew check on the extracted layout is the judge
+       (sign-off 6).
+     - sign-off 6
+   * - DR39
+     - The delay step is taken as 20 ps for a BUFx2 with its wire, but one
+       took 32.4 ps at SS, and branches 5 to 15 ps early get no buffer.
+     - low
+     - Accepted. The balance is one pass and sign-off judges the result.
+     - sign-off 6
+   * - DR40
+     - The cut at the widest gap has no minimum group size: four copies
+       clock a single register, whose latch is clocked every cycle and
+       saves nothing, and each copy loads the enable and scan enable.
+     - low
+     - Open. Groups under 8 registers are to be folded into their nearest
+       group in the next rebuild of the tree.
+     - top route 11

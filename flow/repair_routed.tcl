@@ -6,6 +6,11 @@
 # nor resized are locked while the new and resized ones are legalized, so
 # that no neighbour moves and only the repaired nets are routed again. A
 # script given as first runs before the repair, on the same terms.
+# extra arguments of the incremental global route, set by a level's round
+if { ![info exists ::repair_routed_route_args] } {
+  set ::repair_routed_route_args {}
+}
+
 proc repair_routed { spef slew_margin cap_margin setup_margin hold_margin { lock_unchanged 0 } { first "" } } {
   set block [ord::get_db_block]
   foreach corner $::env(CORNERS) {
@@ -65,7 +70,7 @@ proc repair_routed { spef slew_margin cap_margin setup_margin hold_margin { lock
     }
   }
   utl::info FLW 1141 "[expr { [llength [$block getInsts]] - [dict size $before] }] cells added, [dict size $touched] nets routed again"
-  global_route -end_incremental
+  global_route -end_incremental {*}$::repair_routed_route_args
 }
 
 # Every net that the router left a marker on is routed again from its

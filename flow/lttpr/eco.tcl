@@ -17,6 +17,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 source $::env(LTTPR_SDC)
 set_propagated_clock [all_clocks]
+# The round's incremental global route keeps the global route stage's
+# layers and derating, and leaves what overflow it cannot clear in ten
+# rounds to the detailed router. Without both, top route 11's first round
+# was still in the global router's maze passes after 55 minutes on its 790
+# nets.
+source $::env(FASTROUTE_TCL)
+set ::repair_routed_route_args {-congestion_iterations 10 -allow_congestion}
 source [file join [file dirname [info script]] .. repair_routed.tcl]
 reroute_marker_nets $::env(REPORTS_DIR)/$::env(ECO_MARKERS)
 # The clock gates' scan enables hang on one buffer over the die, and with
