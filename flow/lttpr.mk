@@ -47,6 +47,9 @@ lttpr-route: | $(call flow_results,lttpr)/5_1_grt.odb
 # 9 its hold repair put in 1,698 buffers and the round did not route in
 # time, so neither round uses it. A round whose router stops on DRT-1231
 # routes again from its repaired database (flow/lttpr/eco_route.tcl).
+# LTTPR_ECO_ROUNDS=1 stops after the first round.
+LTTPR_ECO_ROUNDS ?= 2
+
 # A round's router runs up to 20 iterations: in top route 9 the first
 # round's router was left with 1,262 markers after 8, still falling, and
 # the second round's extraction of those unfinished wires found hold
@@ -69,7 +72,14 @@ lttpr-eco:
 	@test -f $(call flow_results,lttpr)/5_2_route_drt.odb || { echo "FAIL: the top has no detailed route; run make lttpr-route" >&2; exit 1; }
 	$(call lttpr_eco_round,5_2_route_drt,5_route_drc.rpt,5_route_eco1_drc.rpt,0)
 	cp $(call flow_results,lttpr)/5_2_route.odb $(call flow_results,lttpr)/5_2_route_eco1.odb
+ifneq ($(LTTPR_ECO_ROUNDS),1)
 	$(call lttpr_eco_round,5_2_route_eco1,5_route_eco1_drc.rpt,5_route_eco2_drc.rpt,0)
+endif
+	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk lttpr-fill
+
+# fill cells on the last round's result
+.PHONY: lttpr-fill
+lttpr-fill:
 	$(call flow_orfs,lttpr) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(call flow_results,lttpr)/5_route.odb:
