@@ -128,6 +128,7 @@ lttpr-eco-gds:
 	rm -rf $(LTTPR_ECO_HOME)
 	mkdir -p $(foreach folder,results logs objects reports,$(LTTPR_ECO_HOME)/$(folder)/asap7/lttpr/base)
 	cp $(addprefix $(call flow_results,lttpr)/6_final.,def odb v spef sdc) $(LTTPR_ECO_HOME)/results/asap7/lttpr/base/
+	cmp $(call flow_results,lttpr)/6_final.odb $(LTTPR_ECO_HOME)/results/asap7/lttpr/base/6_final.odb
 	env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	  DESIGN_CONFIG=$(FLOW_ROOT)/flow/lttpr/config.mk WORK_HOME=$(LTTPR_ECO_HOME) RTL_DIR=$(RTL_DIR) \
 	  NUM_CORES=4 DONT_USE_CELLS="$(FLOW_DONT_USE)" LANE_ABSTRACT=$(FLOW_BUILD)/lane_eco/abstract \

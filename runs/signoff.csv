@@ -29,16 +29,16 @@ lane_eco,timed_endpoints,9697
 lane_eco,wire_length_um,89658.9
 lttpr,bench_cycles_per_block,7
 lttpr,bench_latency_cycles,27
-lttpr,cell_area_um2,2446.61
-lttpr,core_area_um2,27461.7
-lttpr,die_area_um2,28226.9
-lttpr,excepted_endpoints,1354
+lttpr,cell_area_um2,2512.19
+lttpr,core_area_um2,26334.5
+lttpr,die_area_um2,27084
+lttpr,excepted_endpoints,1366
 lttpr,exceptions,14
-lttpr,hold_slack_ns,0.005423
+lttpr,hold_slack_ns,0.002804
 lttpr,max_delays_ns,10.941
 lttpr,period_ns,0.941
-lttpr,power_mw,167.289
-lttpr,setup_slack_ns,0.010221
+lttpr,power_mw,167.692
+lttpr,setup_slack_ns,-0.20657
 lttpr,synth_cells,12883
-lttpr,timed_endpoints,17703
-lttpr,wire_length_um,305169
+lttpr,timed_endpoints,17826
+lttpr,wire_length_um,329751

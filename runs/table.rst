@@ -28,6 +28,9 @@ stopped, and top route 8 ended its global route with overflow. Top route run 2 i
 the flow's global route after the tree of top route run 3, which is a
 trial on the lane's abstract from placement, with hold repair turned off
 and a global route allowed to end with overflow and without repair.
+Top routes 10 and 11 copy the clock gates by location; their setup figures
+are the flow's, whose worst path in top route 11 is the scan enable at the
+clock gates, and top route 11's final area is sign-off's cell area.
 
 ===============  =========  ===========  ============  ==========  ========  =====  ==========
 run              stage      WNS (ps)     TNS (ps)      hold (ps)   overflow  DRC    area (um2)
@@ -86,4 +89,11 @@ lttpr-route-9    detailed   --           --            --          --        18 
                  route
 lttpr-route-9    repair,    --           --            -20.1       --        1,262  --
                  round 1
+lttpr-route-10   global     -43.0        -235.3        -68.6       0         --     --
+                 route
+lttpr-route-11   global     -102.1       -1,177.0      -8.4        0         --     --
+                 route
+lttpr-route-11   detailed   --           --            --          --        1      --
+                 route
+lttpr-route-11   final      -200.2       -4,482.5      +2.8        --        0      2,512
 ===============  =========  ===========  ============  ==========  ========  =====  ==========

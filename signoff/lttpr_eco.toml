@@ -2,11 +2,12 @@ include = ["signoff/lttpr.limits.toml", "signoff/lttpr_sources.toml", "signoff/l
 design = "designs/lttpr_eco.json"
 patience = 4
 
-# The top with the ECO's lane. Its database and netlist are the signed-off
-# ones, and its GDS holds the ECO lane's layout (make lttpr-eco-gds).
+# The top with the ECO's lane. Its database and netlist are copies of the
+# top's final ones, and its GDS holds the ECO lane's layout (make
+# lttpr-eco-gds). [frozen] compares the copy with the top's own database.
 [files]
 synth = "build/flow/lttpr/results/asap7/lttpr/base/1_2_yosys.v"
-odb = "build/flow/lttpr/results/asap7/lttpr/base/6_final.odb"
+odb = "build/flow/lttpr_eco/results/asap7/lttpr/base/6_final.odb"
 gds = "build/flow/lttpr_eco/results/asap7/lttpr/base/6_final.gds"
 
 [[macro]]

@@ -8,41 +8,43 @@ levels: `lane`, a hardened partition placed four times, and the top `lttpr`.
 
 ![top after routing](runs/lttpr.png)
 
-The top of sign-off 4 (top route 6, on the earlier outline of 237.60 x
-118.80 um), drawn from its GDS: the four lanes with their own wiring in
+The top of sign-off 6 (top route 11, on the 54% outline of 232.74 x
+116.37 um), drawn from its GDS: the four lanes with their own wiring in
 grey, the top's M6 in blue and M7 in red over them, the top's cells dark in
 the channels and the north band, the eight deskew macros in the column
-north of the keep-out (hatched). The top on its new outline has not yet
-reached GDS.
+north of the keep-out (hatched).
 
 ## Release 1.0
 
 Release 1.0 is not made. The lane and the lane after the late change
-(ECO) are **signed off**; the top is **not**. The release run (`make signoff`
-with `SIGNOFF_RELEASE=1` from a clean checkout) has not been run, and the
-top's layout on its 54% outline has not yet reached sign-off: its last
-route (top route 9) stopped in the repair stage after detailed routing
-(`runs/lttpr-route-9.rst`). The lane of lane route 7 and the ECO lane
-were built by the flow as committed at `b743076` and `5376d5d`; the top's
-signed-off figures are those of sign-off 4 (`d604944`, the earlier
-outline). The RTL is frozen at `213a2b5`. Each row names its run.
+(ECO) are **signed off**; the top is **not**. The top on its 54% outline
+reached GDS in top route 11 (`runs/lttpr-route-11.rst`) and its whole
+sign-off run (sign-off 6, `runs/signoff-6.rst`) ends OPEN: setup at SS and
+TT on the scan enable at the clock gates, slew on the same net, and static
+drop. Its clock tree now meets port skew and clock slew, and it meets hold,
+DRC and LVS. The release run (`make signoff` with `SIGNOFF_RELEASE=1` from a
+clean checkout) has not been run. The lane of lane route 7 and the ECO lane
+were built by the flow as committed at `b743076` and `5376d5d`; the top of
+top route 11 by the flow as committed at `ef1ea46` (two repair rounds). The
+RTL is frozen at `213a2b5`. Each row names its run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps | lane: +13.8 ps setup at SS, +0.2 ps hold at FF; ECO lane: +13.9 ps, +0.6 ps; top (earlier outline): +10.2 ps, +5.4 ps; flat, released lanes in that top, every net annotated: +3.0 ps setup at SS, +5.4 ps hold at FF, lane hold budget missed by up to 35.1 ps | `lane-route-7`, `eco-1`, `signoff-4`, `flat-timing-4` |
+| core clock | 941 ps | lane: +13.8 ps setup at SS, +0.2 ps hold at FF; ECO lane: +13.9 ps, +0.6 ps; top on the 54% outline: -206.6 ps setup at SS on the scan enable at the clock gates, +2.8 ps hold at FF; flat, released lanes in the earlier top, every net annotated: +3.0 ps setup at SS, +5.4 ps hold at FF, lane hold budget missed by up to 35.1 ps | `lane-route-7`, `eco-1`, `signoff-6`, `flat-timing-4` |
 | throughput | one block per 7 cycles | 7.00 cycles per block | bench `workload` |
 | latency | at most 28 cycles | 27 cycles | `lane-route-7`, `eco-1` |
 | lane size | about 22,000 cells | 12,992 cells at synthesis, 16,232 after routing and repair | `lane-route-7` |
-| top size | about 14,000 cells of its own | 12,883 at synthesis, 17,986 after the tree and global route on the new outline | `rtl-freeze`, `lttpr-route-9` |
+| top size | about 14,000 cells of its own | 12,883 at synthesis, 11,898 after routing and repair with buffers and ties aside | `rtl-freeze`, `signoff-6` |
 | outline | 2:1; lane at most 4,292.4 um2, top at most 27,100 um2 | lane 86.400 x 49.680 um (4,292.4 um2); top 232.74 x 116.37 um (27,083.9 um2) | floorplan, `lttpr-route-7` |
 | keep-out | a fifth of the width by a third of the height, south-east | 46.55 x 38.79 um | floorplan |
 | utilization | 54% at the start | lane rows 54% of the synthesized cells by construction; top rows 53.1% at placement | floorplan, `lttpr-route-7` |
 | channels | at most 12 um | 8.0 um between lanes; 4.3 um from the array to the keep-out | floorplan |
 | scan chains | at most 300 flops, none across the lane boundary | lane 8 chains of 223 or 224 flops, top 11 chains on `core_clk` and one of 88 on `reg_clk` | `checks-1`, `eco-1` |
-| static IR drop | 2% a rail (lane 0.5%, top 1.5%) | lane and ECO lane 0.43% VDD, 0.33% VSS; top 1.55% / 1.68% on the earlier outline, with the macros counted at 8.84 mW | `lane-route-7`, `eco-1`, `signoff-4`, `signoff-5` |
-| DRC | clean | lane and ECO lane clean (router, deck, LVS); top clean on the earlier outline | `lane-route-7`, `eco-1`, `signoff-4` |
-| coverage | 90% of lines and branches | lane 97.9% and 96.3%, ECO lane 99.5% and 99.5%, top 97.0% and 96.2% | `signoff-4`, `eco-1` |
-| mutants | 85% of all, 70% of control | lane 28/30 and 15/20, ECO lane 26/30 and 15/20, top 26/30 and 14/20 | `signoff-4`, `eco-1` |
+| static IR drop | 2% a rail (lane 0.5%, top 1.5%) | lane and ECO lane 0.43% VDD, 0.33% VSS; top 2.87% VDD / 1.84% VSS, with the macros counted at 8.84 mW | `lane-route-7`, `eco-1`, `signoff-6`, `signoff-5` |
+| DRC | clean | lane and ECO lane clean (router, deck, LVS); top clean (no router marker, deck and LVS pass) | `lane-route-7`, `eco-1`, `signoff-6` |
+| clock tree | port registers within 5% of the period (47 ps) of their mean; clock slew at most 60 ps | lane: met; top: 36.0 ps port skew at SS, 23.7 ps clock slew at TT | `lane-route-7`, `signoff-6` |
+| coverage | 90% of lines and branches | lane 97.9% and 96.3%, ECO lane 99.5% and 99.5%, top 97.0% and 96.2% | `signoff-4`, `eco-1`, `signoff-6` |
+| mutants | 85% of all, 70% of control | lane 28/30 and 15/20, ECO lane 26/30 and 15/20, top 26/30 and 14/20 | `signoff-4`, `eco-1`, `signoff-6` |
 
 ## Status
 
@@ -64,15 +66,22 @@ outline). The RTL is frozen at `213a2b5`. Each row names its run.
   nets routed again). SIGNOFF PASS under `signoff/lane_eco.toml` with the
   frozen outline, pins, pin order, clock tree and placement.
 - Top: a new outline of 232.74 x 116.37 um (DR22, reviewed as DR23 to DR27)
-  puts the top's rows at 53.1% at placement. Its global route needed the
-  repair to route only the nets it changed (`runs/lttpr-route-9.rst`), and a
-  balance of the clock tree at the tree (`runs/lttpr-route-7.rst`) and a
-  move of the clock gates (top route 8) did not survive global routing. Not
-  signed off: `signoff/pending` still carries the four open items of
-  sign-off 4 on the earlier outline (drop, port skew, clock slew, three slew
-  pins). The drop check counts each deskew macro at 8.84 mW, its Liberty
-  power plus the limits' 3 mW, where the specification gives 3 mW; this is
-  listed with the drop row (`runs/signoff-5.rst`).
+  puts the top's rows at 53.1% at placement. The clock gates are copied by
+  location before the tree is built (`runs/lttpr-route-10.rst`, reviewed as
+  DR35 to DR40), and top route 11 (`runs/lttpr-route-11.rst`) took the top
+  to GDS without a router marker. Sign-off 6 (`runs/signoff-6.rst`) ends
+  OPEN: port skew (36.0 ps) and clock slew (23.7 ps) now pass, as do hold,
+  DRC and LVS; setup at SS and TT and slew miss on the scan enable's net to
+  the clock gates (-206.6 ps, 29 pins), whose branch buffers made in the
+  repair round are fed over the die by one weak buffer; and the drop misses
+  (2.87% VDD, 1.84% VSS). The drop check counts each deskew macro at 8.84
+  mW, its Liberty power plus the limits' 3 mW, where the specification
+  gives 3 mW; this is listed with the drop row (`runs/signoff-5.rst`).
+- ECO top: `signoff/lttpr_eco.toml` reads a copy of the top's database with
+  the ECO lanes' views and layout. Its macros check finds the ECO lane's M5
+  obstructions changed (the ECO routed 123 lane nets with M5 free), and its
+  frozen check cannot run on a database equal to its start, which is listed
+  as a `tool:` row with a `cmp` of the two databases standing in.
 - Flat timing (`runs/flat-timing-3.rst`, `runs/flat-timing-4.rst`) reads
   one stitched SPEF a corner and fails on any unannotated net. With the
   released lanes in the top of sign-off 4 it meets setup and hold at SS and
@@ -82,8 +91,10 @@ outline). The RTL is frozen at `213a2b5`. Each row names its run.
   a balanced tree (the open port skew item) can meet.
 - Hand-off: `make handoff` writes every view of both levels as released
   (`doc/integration.rst`); it has not been run on the released databases.
-- `signoff` is the project's sign-off; nothing in the project stands in for
-  any of its checks, and no row of `signoff/pending` has a `tool:` reason.
+- `signoff` is the project's sign-off. One row of `signoff/pending` has a
+  `tool:` reason: the ECO top's frozen check, for which `make lttpr-eco-gds`
+  compares the copied database with the top's (`cmp`). Nothing else in the
+  project stands in for any of its checks.
 
 ## Layout of the repository
 
