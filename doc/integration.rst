@@ -9,11 +9,11 @@ its south-east corner. Both levels are built by the project's flow to GDS.
 The released lane is the lane after the ECO (section ECO), which has the
 pins, outline and budgets of the signed-off lane of lane route 7.
 
-The top is not signed off on its present outline. The top's figures in
-these notes come from its latest sign-off record and are marked with the
-run that made them. That record is sign-off 4, which was run on the earlier
-top outline of 237.60 by 118.80 um (DR22) and left the static drop, the
-clock tree's port skew and slew, and three pins over the slew limit open.
+The top is not signed off. The top's figures in these notes come from its
+latest sign-off record and are marked with the run that made them. That
+record is sign-off 6, on the present outline, which meets port skew and
+clock slew, hold, DRC and LVS, and leaves setup and slew on the scan
+enable's net to the clock gates and the static drop open.
 Timing figures below rest on the ``fakeregfile_64x64`` macro, which has a
 typical Liberty view only, and are estimates.
 
@@ -133,8 +133,8 @@ either share.
      - ECO 1
    * - ``lttpr``, lanes included (top figure)
      - 1.5%
-     - 1.55% / 1.68%, open
-     - sign-off 4
+     - 2.87% / 1.84%, open
+     - sign-off 6
 
 Power is read on the bench's workload at SS. Sign-off counts each of the
 top's eight deskew macros at 8.84 mW, the macro's own Liberty power on the
@@ -159,7 +159,7 @@ counted at the 22.8 mW of the lane's own run.
      - 8
      - 8.84 mW
      - 70.7 mW
-     - sign-off 4 (top figure)
+     - sign-off 4 (top figure; sign-off 6 reads 167.7 mW in all)
    * - top's own cells
      - --
      - --
@@ -199,8 +199,8 @@ the top's tree. The constraints carry 28 ps of setup and 8 ps of hold
 uncertainty on both clocks in both modes. Every port budget below is counted
 from the mean arrival of its clock at the block's registers, not from the
 clock pin, so the chip must balance its clock to that arrival. As a top
-figure, the top's registers had a mean ``core_clk`` latency of 408.9 ps at SS
-in top route 6.
+figure, the top's port registers had a mean ``core_clk`` latency of 384 ps at
+SS in sign-off 6, all within 36.0 ps of it.
 
 The register port crosses between the clocks through a four-phase handshake
 with two-flop synchronizers. Each crossing is bounded to one ``core_clk``
@@ -408,22 +408,23 @@ of 0.
 The released lane meets these budgets in its own sign-off, with the slacks
 given in section ECO. In lane route 7 the worst hold at FF was the output
 hold of ``eb_block[35]`` against the 45 ps, at +0.2 ps, and hold between
-registers was +5.2 ps. As top figures, sign-off 4 read +10.2 ps of setup at
-SS and +5.4 ps of hold at FF.
+registers was +5.2 ps. As top figures, sign-off 6 read +2.8 ps of hold at
+FF, and -206.6 ps of setup at SS on the scan enable at the clock gates,
+which is open.
 
 Whether the one set holds in every placement is checked by flat timing
 across both levels. The check times the top's netlist with each lane's netlist and
 parasitics in its place, stitched into one SPEF a corner, at SS and FF in
 both modes, and prints each lane port group's margin against its budget.
 Flat timing 3 found the earlier budgets short at the channel outputs' hold
-and at the west lanes' transmit words, which led to the present ones. The
-present budgets were checked with the released lanes in the top of
-sign-off 4 (flat timing 4): the inputs and the transmit words hold at
-every placement, and the channel outputs' 45 ps hold budget is missed by
-5 to 35 ps, because that top's capture registers are not balanced to the
-lanes' mean clock. The budget holds only with a top whose tree is
-balanced, which is open (``make flat-timing-eco`` checks it on the ECO
-top once that is signed off).
+and at the west lanes' transmit words, which led to the present ones. With
+the lanes of lane route 7 in the top of sign-off 6 (flat timing 5) the
+budgets are missed: the transmit ready input's setup by up to 60.5 ps, a
+transmit word's setup by 32.9 ps, and the channel outputs' 45 ps hold budget
+by 62.8 to 94.2 ps. The top's registers moved from the mean that the lanes'
+clock branch was balanced against when the tree was built (DR38), so the
+one set of budgets is not yet shown to hold in all four placements. This
+is open, and ``make flat-timing-eco`` checks the same on the ECO lanes.
 
 
 Pin order

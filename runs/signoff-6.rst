@@ -12,7 +12,8 @@ runs are those of sign-off 5.
 level      verdict                                                              record
 =========  ===================================================================  ==============
 lttpr      SIGNOFF OPEN lttpr: 26 passed; open: ir, slack, electrical           lttpr-route-11
-lttpr_eco  see below                                                             this record
+lttpr_eco  SIGNOFF OPEN lttpr_eco: 25 passed; open: frozen, macros, ir, slack,    this record
+           electrical
 =========  ===================================================================  ==============
 
 Top
@@ -78,7 +79,25 @@ The ECO routed 123 of the lane's nets again with M5 free, so its abstract's
 M5 obstructions differ from those of the frozen lane that the top was
 routed against. This is listed in ``signoff/pending``. The ECO's routing
 would have to keep the lane's M5, or the top's wiring over the lanes be
-checked against the ECO lane's M5; neither was done.
+checked against the ECO lane's M5; neither was done. The deck and LVS on
+the top's GDS with the ECO lanes' layout merged in both pass.
+
+Sign-off stops [frozen] with the same error when its start and the layout
+are equal databases, and for the ECO top they are equal by design. The
+item is listed with a ``tool:`` reason, and ``make lttpr-eco-gds`` now
+compares the copied database with the top's (``cmp``), which fails on a
+different database (seen on the top's tree database). The run before
+recording ended::
+
+   SIGNOFF FAIL lttpr_eco (not signed off): 25 passed; failed: record; open: frozen, macros, ir, slack, electrical; not applicable: antenna, rebuilt, faults
+
+The record check failed only because ``runs/signoff.csv`` had no row for
+the configuration. The run with ``--record`` wrote its figures and ended::
+
+   SIGNOFF OPEN lttpr_eco (not signed off): 25 passed; open: frozen, macros, ir, slack, electrical; not applicable: antenna, rebuilt, faults, record
+
+Its open items are the top's (drop, setup and slew on the scan enable net)
+with the two above.
 
 Not run
 -------

@@ -42,3 +42,18 @@ lttpr,setup_slack_ns,-0.20657
 lttpr,synth_cells,12883
 lttpr,timed_endpoints,17826
 lttpr,wire_length_um,329751
+lttpr_eco,bench_cycles_per_block,7
+lttpr_eco,bench_latency_cycles,27
+lttpr_eco,cell_area_um2,2512.19
+lttpr_eco,core_area_um2,26334.5
+lttpr_eco,die_area_um2,27084
+lttpr_eco,excepted_endpoints,1366
+lttpr_eco,exceptions,14
+lttpr_eco,hold_slack_ns,0.002735
+lttpr_eco,max_delays_ns,10.941
+lttpr_eco,period_ns,0.941
+lttpr_eco,power_mw,167.696
+lttpr_eco,setup_slack_ns,-0.20657
+lttpr_eco,synth_cells,12883
+lttpr_eco,timed_endpoints,17826
+lttpr_eco,wire_length_um,329751

@@ -81,14 +81,16 @@ RTL is frozen at `213a2b5`. Each row names its run.
   the ECO lanes' views and layout. Its macros check finds the ECO lane's M5
   obstructions changed (the ECO routed 123 lane nets with M5 free), and its
   frozen check cannot run on a database equal to its start, which is listed
-  as a `tool:` row with a `cmp` of the two databases standing in.
-- Flat timing (`runs/flat-timing-3.rst`, `runs/flat-timing-4.rst`) reads
-  one stitched SPEF a corner and fails on any unannotated net. With the
-  released lanes in the top of sign-off 4 it meets setup and hold at SS and
-  FF in both modes (+3.0 ps setup at SS, +5.4 ps hold at FF), and fails the
-  lane budget check: the channel outputs' 45 ps hold budget is missed by 5
-  to 35 ps at the top's unbalanced capture registers, which only a top with
-  a balanced tree (the open port skew item) can meet.
+  as a `tool:` row with a `cmp` of the two databases standing in. Its run
+  ends OPEN with the top's open items and these two; the deck and LVS on
+  the GDS with the ECO lanes pass (`runs/signoff-6.rst`).
+- Flat timing 5 (`runs/flat-timing-5.rst`) on the top of sign-off 6: every
+  net annotated, hold at FF -6.0 ps on lane-to-top paths, and the lane port
+  budgets missed by up to 94.2 ps, because the lanes' clock branch was
+  balanced against the top's mean before the gate copies and the balance at
+  global route moved it (DR38).
+- Flat timing (`runs/flat-timing-3.rst` to `runs/flat-timing-5.rst`) reads
+  one stitched SPEF a corner and fails on any unannotated net.
 - Hand-off: `make handoff` writes every view of both levels as released
   (`doc/integration.rst`); it has not been run on the released databases.
 - `signoff` is the project's sign-off. One row of `signoff/pending` has a
