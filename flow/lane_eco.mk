@@ -36,6 +36,11 @@ LANE_ECO_SPARE_DISTANCE ?= 10
 LANE_ECO_CELL_PADDING ?= 2
 LANE_ECO_ROUTE_ITERATIONS ?= 12
 
+# The top routes over the lanes on M5 where the frozen lane has no M5
+# shapes. With M5 free, the ECO's routing of 123 nets gave 83 shorts
+# against the top's wires (sign-off of the ECO top, run 7).
+LANE_ECO_TOP ?= $(call flow_results,lttpr)/6_final.odb
+
 # outline, pins, macros, supply grid and scan chains of a database
 lane_eco_keep = $(call lane_eco_orfs) ECO_KEEP_ODB=$(1) ECO_KEEP_FILE=$(LANE_ECO_WORK)/keep_$(2).txt \
 	RUN_SCRIPT=$(FLOW_ROOT)/flow/lane_eco/keep.tcl RUN_LOG_NAME_STEM=6_eco_keep_$(2) run
@@ -48,6 +53,10 @@ lane-eco-apply: $(LANE_ECO_HOME)/lane.sdc | $(LANE_ECO_RESULTS)/1_synth.odb
 	  test -f $$file || { echo "FAIL: $$file is missing" >&2; exit 1; }; done
 	rm -rf $(LANE_ECO_WORK) $(LANE_ECO_RESULTS)/5_* $(LANE_ECO_RESULTS)/6_*
 	mkdir -p $(LANE_ECO_WORK) $(LANE_ECO_REPORTS)
+
+	# the top's M5 wires over the lanes, which the ECO's routing keeps clear of
+	@test -f $(LANE_ECO_TOP) || { echo "FAIL: $(LANE_ECO_TOP) is missing; run make lttpr-final" >&2; exit 1; }
+	openroad -python -exit $(FLOW_ROOT)/flow/lttpr/lane_wires.py $(LANE_ECO_TOP) M5 $(LANE_ECO_WORK)/top_wires.txt
 
 	# changed registers and their new cones
 	$(call lane_eco_orfs) ECO_DUMP_ODB=$(LANE_ECO_BASE) ECO_DUMP_FILE=$(LANE_ECO_WORK)/base.txt \
@@ -63,6 +72,7 @@ lane-eco-apply: $(LANE_ECO_HOME)/lane.sdc | $(LANE_ECO_RESULTS)/1_synth.odb
 	  ECO_BASE_SPEF=$(basename $(LANE_ECO_BASE)).spef ECO_PLAN=$(LANE_ECO_WORK)/plan.txt \
 	  ECO_SPARE_DISTANCE=$(LANE_ECO_SPARE_DISTANCE) ECO_CELL_PADDING=$(LANE_ECO_CELL_PADDING) \
 	  ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
+	  ECO_TOP_WIRES=$(LANE_ECO_WORK)/top_wires.txt \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/lane_eco/apply.tcl RUN_LOG_NAME_STEM=5_eco run
 
 	# detailed route, once more after DRT-1231, and fill
@@ -94,6 +104,6 @@ lane-eco-abstract: $(LANE_ECO_HOME)/lane.sdc
 	@test -f $(LANE_ECO_RESULTS)/6_final.odb || { echo "FAIL: no ECO database; run make lane-eco-apply" >&2; exit 1; }
 	mkdir -p $(LANE_ECO_HOME)/abstract
 	for corner in slow typical fast; do \
-	  $(call lane_eco_orfs) CORNERS=$$corner ABSTRACT_DIR=$(LANE_ECO_HOME)/abstract ABSTRACT_SOURCE=6_final \
+	  $(call lane_eco_orfs) CORNERS=$$corner ABSTRACT_DIR=$(LANE_ECO_HOME)/abstract ABSTRACT_SOURCE=6_final ABSTRACT_M5=wires \
 	    RUN_SCRIPT=$(FLOW_ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	done

@@ -116,10 +116,14 @@ lttpr-picture: PICTURE_DRAW = klayout -b -r $(FLOW_ROOT)/flow/lttpr/picture.py \
 	  -rd gds=$(call flow_results,lttpr)/6_final.gds -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 endif
 
-# The top with the ECO's lane: the signed-off top's DEF streamed again with
-# the ECO lane's layout merged in, beside copies of the top's own final
-# database, netlist and parasitics, which are only read.
+# The top with the ECO's lane: the signed-off top's DEF read again with the
+# ECO lane's abstract (flow/lttpr/eco_top.tcl) and streamed with the ECO
+# lane's layout merged in, beside copies of the top's own netlist and
+# parasitics, which are only read.
 LTTPR_ECO_HOME := $(FLOW_BUILD)/lttpr_eco
+lttpr_eco_orfs = env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(FLOW_ROOT)/flow/lttpr/config.mk WORK_HOME=$(LTTPR_ECO_HOME) RTL_DIR=$(RTL_DIR) \
+	  NUM_CORES=4 DONT_USE_CELLS="$(FLOW_DONT_USE)" LANE_ABSTRACT=$(FLOW_BUILD)/lane_eco/abstract
 .PHONY: lttpr-eco-gds
 lttpr-eco-gds:
 	@for file in $(call flow_results,lttpr)/6_final.def $(FLOW_BUILD)/lane_eco/results/asap7/lane/base/6_final.gds \
@@ -127,9 +131,6 @@ lttpr-eco-gds:
 	  test -f $$file || { echo "FAIL: $$file is missing" >&2; exit 1; }; done
 	rm -rf $(LTTPR_ECO_HOME)
 	mkdir -p $(foreach folder,results logs objects reports,$(LTTPR_ECO_HOME)/$(folder)/asap7/lttpr/base)
-	cp $(addprefix $(call flow_results,lttpr)/6_final.,def odb v spef sdc) $(LTTPR_ECO_HOME)/results/asap7/lttpr/base/
-	cmp $(call flow_results,lttpr)/6_final.odb $(LTTPR_ECO_HOME)/results/asap7/lttpr/base/6_final.odb
-	env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	  DESIGN_CONFIG=$(FLOW_ROOT)/flow/lttpr/config.mk WORK_HOME=$(LTTPR_ECO_HOME) RTL_DIR=$(RTL_DIR) \
-	  NUM_CORES=4 DONT_USE_CELLS="$(FLOW_DONT_USE)" LANE_ABSTRACT=$(FLOW_BUILD)/lane_eco/abstract \
-	  ADDITIONAL_GDS=$(FLOW_BUILD)/lane_eco/results/asap7/lane/base/6_final.gds do-gds
+	cp $(addprefix $(call flow_results,lttpr)/6_final.,def v spef sdc) $(LTTPR_ECO_HOME)/results/asap7/lttpr/base/
+	$(lttpr_eco_orfs) RUN_SCRIPT=$(FLOW_ROOT)/flow/lttpr/eco_top.tcl RUN_LOG_NAME_STEM=6_eco_top run
+	$(lttpr_eco_orfs) ADDITIONAL_GDS=$(FLOW_BUILD)/lane_eco/results/asap7/lane/base/6_final.gds do-gds

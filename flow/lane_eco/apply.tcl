@@ -45,6 +45,18 @@ foreach net [$block getNets] {
   }
 }
 
+# The top's wires over the lanes stand as obstructions while the ECO
+# routes, and flow/lane_eco/route.tcl removes them again.
+set stream [open $::env(ECO_TOP_WIRES)]
+set kept 0
+foreach line [split [string trim [read $stream]] "\n"] {
+  lassign $line layer x1 y1 x2 y2
+  odb::dbObstruction_create $block [[$db getTech] findLayer $layer] $x1 $y1 $x2 $y2
+  incr kept
+}
+close $stream
+step "$kept shapes of the top's wiring kept clear"
+
 source [file join [file dirname [info script]] .. lane grt.tcl]
 global_route -start_incremental
 remove_fillers

@@ -38,6 +38,13 @@ if { $markers > 0 } {
   utl::error FLW 1414 "$markers routing markers left, see $drc_report"
 }
 
+# the top's wires, kept clear while routing
+set kept [llength [$block getObstructions]]
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+utl::info FLW 1415 "$kept obstructions of the top's wiring removed"
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
