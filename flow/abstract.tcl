@@ -38,6 +38,12 @@ if { $source == "3_place" } {
 
 file mkdir $::env(ABSTRACT_DIR)
 write_timing_model -library_name lane_$corner $::env(ABSTRACT_DIR)/lane_$corner.lib
+
+# the sign-off's 5% on-chip variation on the clock-to-output arcs
+set ocv [dict get {slow 1.05 typical 1.0 fast 0.95} $corner]
+if { $ocv != 1.0 } {
+  puts [exec python3 [file join [file dirname [info script]] ocv_view.py] $::env(ABSTRACT_DIR)/lane_$corner.lib $ocv]
+}
 # M1 to M4 are obstructed in full. The routed lane's M5 is obstructed by
 # its own shapes, bloated by the spacing rule: above an obstruction that
 # covers all of M5 the top's global router halves M6, which it takes for a
@@ -54,6 +60,17 @@ if { $corner == "slow" } {
     set obstructions [string range $shapes [string first "\n  OBS" $shapes] end]
     if { ![regexp {LAYER M5 ;\n((?:\s*RECT [^\n]*\n)+)} $obstructions whole m5_rects] } {
       utl::error FLW 1104 "no M5 shapes in the lane's obstructions"
+    }
+    # The ECO lane lists its M5 wires one by one. The merged shapes of
+    # write_abstract_lef change their outline with any wire routed again,
+    # and against the ECO's 123 nets the top's unchanged wires read as 83
+    # shorts, though no wire of the two levels overlaps.
+    if { [env_var_equals ABSTRACT_M5 wires] } {
+      exec $::env(OPENROAD_EXE) -python -exit [file join [file dirname [info script]] abstract_shapes.py] \
+        $::env(RESULTS_DIR)/$source.odb M5 $::env(OBJECTS_DIR)/lane_m5.txt 0.2
+      set stream [open $::env(OBJECTS_DIR)/lane_m5.txt]
+      set m5_rects [read $stream]
+      close $stream
     }
     set stream [open $lef_file]
     set text [read $stream]
