@@ -25,6 +25,7 @@ handoff_orfs = env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS \
 	WORK_HOME=$(HANDOFF)/work/$(1) \
 	RTL_DIR=$(RTL_DIR) \
 	NUM_CORES=$(HANDOFF_THREADS) \
+	ABSTRACT_M5=wires \
 	LANE_ABSTRACT=$(HANDOFF)/lane
 
 handoff_inputs = $(addprefix $(call release_results,$(1))/,6_final.odb 6_final.gds 6_final.v 6_final.spef) \

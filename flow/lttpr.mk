@@ -47,8 +47,11 @@ lttpr-route: | $(call flow_results,lttpr)/5_1_grt.odb
 # 9 its hold repair put in 1,698 buffers and the round did not route in
 # time, so neither round uses it. A round whose router stops on DRT-1231
 # routes again from its repaired database (flow/lttpr/eco_route.tcl).
-# LTTPR_ECO_ROUNDS=1 stops after the first round.
-LTTPR_ECO_ROUNDS ?= 2
+# LTTPR_ECO_ROUNDS=1 stops after the first round. In top route 12 one
+# spacing marker at the keep-out's edge stayed through the second and third
+# rounds, and the fourth moved its gates (flow/lttpr/eco.tcl). The fifth
+# sized up the drivers of the nets that still missed the slew limit.
+LTTPR_ECO_ROUNDS ?= 5
 
 # A round's router runs up to 20 iterations: in top route 9 the first
 # round's router was left with 1,262 markers after 8, still falling, and
@@ -67,14 +70,19 @@ lttpr_eco_round = \
 	    ECO_FAILED_LOG=$(FLOW_BUILD)/lttpr/logs/asap7/lttpr/base/$(1)_eco.log \
 	    RUN_SCRIPT=$(FLOW_ROOT)/flow/lttpr/eco_route.tcl RUN_LOG_NAME_STEM=$(1)_eco_route run; }
 
+# Round N reads the result of round N - 1 and its router's markers, and
+# its result is kept as 5_2_route_ecoN.odb. LTTPR_ECO_FROM=N starts again
+# at round N.
+LTTPR_ECO_FROM ?= 1
+lttpr_eco_start = $(word $(1),5_2_route_drt 5_2_route_eco1 5_2_route_eco2 5_2_route_eco3 5_2_route_eco4)
+lttpr_eco_markers = $(word $(1),5_route_drc.rpt 5_route_eco1_drc.rpt 5_route_eco2_drc.rpt 5_route_eco3_drc.rpt 5_route_eco4_drc.rpt)
+
 .PHONY: lttpr-eco
 lttpr-eco:
 	@test -f $(call flow_results,lttpr)/5_2_route_drt.odb || { echo "FAIL: the top has no detailed route; run make lttpr-route" >&2; exit 1; }
-	$(call lttpr_eco_round,5_2_route_drt,5_route_drc.rpt,5_route_eco1_drc.rpt,0)
-	cp $(call flow_results,lttpr)/5_2_route.odb $(call flow_results,lttpr)/5_2_route_eco1.odb
-ifneq ($(LTTPR_ECO_ROUNDS),1)
-	$(call lttpr_eco_round,5_2_route_eco1,5_route_eco1_drc.rpt,5_route_eco2_drc.rpt,0)
-endif
+	$(foreach round,$(wordlist $(LTTPR_ECO_FROM),$(LTTPR_ECO_ROUNDS),1 2 3 4 5), \
+	  $(call lttpr_eco_round,$(call lttpr_eco_start,$(round)),$(call lttpr_eco_markers,$(round)),5_route_eco$(round)_drc.rpt,0) && \
+	  cp $(call flow_results,lttpr)/5_2_route.odb $(call flow_results,lttpr)/5_2_route_eco$(round).odb &&) true
 	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk lttpr-fill
 
 # fill cells on the last round's result

@@ -3,7 +3,7 @@
 # hold. New and changed cells are placed and their nets routed again
 # globally, and the caller routes them in detail. The rest of the routing
 # is kept. With lock_unchanged set, the cells that the repair neither added
-# nor resized are locked while the new and resized ones are legalized, so
+# nor resized nor moved are locked while the others are legalized, so
 # that no neighbour moves and only the repaired nets are routed again. A
 # script given as first runs before the repair, on the same terms.
 # extra arguments of the incremental global route, set by a level's round
@@ -35,7 +35,8 @@ proc repair_routed { spef slew_margin cap_margin setup_margin hold_margin { lock
   if { $lock_unchanged } {
     foreach inst [$block getInsts] {
       set name [$inst getName]
-      if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName]
+      if { [dict exists $before $name]
+           && [dict get $before $name] == [list [[$inst getMaster] getName] {*}[$inst getLocation]]
            && [$inst getPlacementStatus] == "PLACED" } {
         $inst setPlacementStatus LOCKED
         lappend locked $inst

@@ -35,6 +35,9 @@ source [file join [file dirname [info script]] clock_leaves.tcl]
 proc scan_enable_gate_branches { limit master } {
   set block [ord::get_db_block]
   set root [$block findInst scan_en_gates_buffer]
+  if { $root == "NULL" && [$block findInst scan_en_gates_feed_root] != "NULL" } {
+    return
+  }
   if { $root == "NULL" } {
     utl::error FLW 1191 "no scan_en_gates_buffer in the database"
   }
@@ -91,7 +94,321 @@ proc scan_enable_gate_branches { limit master } {
   global_connect
   utl::info FLW 1192 "[llength $points] scan enable leaves of the clock gates under $count branch buffers"
 }
-set first {scan_enable_gate_branches 60.0 BUFx12f_ASAP7_75t_SL}
+
+# The branches still hang on one net from the gates' root buffer, which
+# stands at the centre of the die. In top route 11 the repair put one
+# BUFx6f on its east half, 65.8 fF over the die, and the branches saw
+# 604 ps of slew (-206.6 ps at SS). Each branch gets a chain of its own
+# from a root beside the port buffer, with a repeater every segment um
+# along an L-shaped path, moved off the macros and the keep-out. The old
+# root and what only it fed are removed.
+proc blocked_boxes { } {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+proc free_point { x y boxes margin } {
+  for { set pass 0 } { $pass < 4 } { incr pass } {
+    set moved 0
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      if { $x > $x1 - $margin && $x < $x2 + $margin && $y > $y1 - $margin && $y < $y2 + $margin } {
+        set choices {}
+        set core [[ord::get_db_block] getCoreArea]
+        foreach choice [list [list [expr { $x1 - $margin }] $y] [list [expr { $x2 + $margin }] $y] \
+          [list $x [expr { $y1 - $margin }]] [list $x [expr { $y2 + $margin }]]] {
+          lassign $choice cx cy
+          if { $cx >= [$core xMin] && $cx <= [$core xMax] && $cy >= [$core yMin] && $cy <= [$core yMax] } {
+            lappend choices $choice
+          }
+        }
+        set best [lindex [lsort -real -index 0 [lmap choice $choices {
+          list [expr { abs([lindex $choice 0] - $x) + abs([lindex $choice 1] - $y) }] {*}$choice }]] 0]
+        set x [lindex $best 1]
+        set y [lindex $best 2]
+        set moved 1
+      }
+    }
+    if { !$moved } {
+      break
+    }
+  }
+  return [list $x $y]
+}
+
+# repeater points every step along a path of corners, and how far they
+# had to move off the macros
+proc path_points { corners step boxes margin } {
+  set points {}
+  set cost 0
+  set left $step
+  for { set i 1 } { $i < [llength $corners] } { incr i } {
+    lassign [lindex $corners [expr { $i - 1 }]] x1 y1
+    lassign [lindex $corners $i] x2 y2
+    set length [expr { abs($x2 - $x1) + abs($y2 - $y1) }]
+    set along 0
+    while { $along + $left < $length } {
+      set along [expr { $along + $left }]
+      set left $step
+      set x [expr { $x1 + ($x2 - $x1) * $along / $length }]
+      set y [expr { $y1 + ($y2 - $y1) * $along / $length }]
+      set point [free_point $x $y $boxes $margin]
+      set cost [expr { $cost + abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) }]
+      lappend points $point
+    }
+    set left [expr { $left - ($length - $along) }]
+  }
+  return [list $cost $points]
+}
+
+proc scan_enable_gate_feeders { segment root_master master } {
+  set block [ord::get_db_block]
+  if { [$block findInst scan_en_gates_feed_root] != "NULL" } {
+    return
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set port_loads [[[$block findBTerm scan_en] getNet] getITerms]
+  if { [llength $port_loads] != 1 } {
+    utl::error FLW 1193 "scan_en has [llength $port_loads] loads, expected its port buffer"
+  }
+  set port_buffer [[lindex $port_loads 0] getInst]
+  set enable [[$port_buffer findITerm Y] getNet]
+  lassign [$port_buffer getLocation] root_x root_y
+
+  set branches {}
+  foreach inst [$block getInsts] {
+    if { [string match scan_en_gates_branch_* [$inst getName]] && [$inst findITerm A] != "NULL" } {
+      lappend branches $inst
+    }
+  }
+  if { [llength $branches] == 0 } {
+    utl::error FLW 1194 "no scan enable branch buffers of the clock gates"
+  }
+  set old_nets {}
+  foreach branch $branches {
+    lappend old_nets [[$branch findITerm A] getNet]
+  }
+
+  set db [ord::get_db]
+  set root [odb::dbInst_create $block [$db findMaster $root_master] scan_en_gates_feed_root]
+  set root_net [odb::dbNet_create $block scan_en_gates_feed_root_net]
+  [$root findITerm A] connect $enable
+  [$root findITerm Y] connect $root_net
+  $root setLocation $root_x $root_y
+  $root setPlacementStatus PLACED
+
+  set boxes [blocked_boxes]
+  set margin [expr { 2 * $dbu }]
+  set step [expr { round($segment * $dbu) }]
+  set cell [$db findMaster $master]
+  set count 0
+  foreach branch $branches {
+    set pin [$branch findITerm A]
+    lassign [$pin getAvgXY] found x y
+    set across [path_points [list [list $root_x $root_y] [list $x $root_y] [list $x $y]] $step $boxes $margin]
+    set down [path_points [list [list $root_x $root_y] [list $root_x $y] [list $x $y]] $step $boxes $margin]
+    set points [lindex [expr { [lindex $across 0] <= [lindex $down 0] ? $across : $down }] 1]
+    set net $root_net
+    foreach point $points {
+      set repeater [odb::dbInst_create $block $cell scan_en_gates_feed_$count]
+      [$repeater findITerm A] connect $net
+      set net [odb::dbNet_create $block scan_en_gates_feed_net_$count]
+      [$repeater findITerm Y] connect $net
+      $repeater setLocation [expr { round([lindex $point 0]) }] [expr { round([lindex $point 1]) }]
+      $repeater setPlacementStatus PLACED
+      incr count
+    }
+    $pin disconnect
+    $pin connect $net
+  }
+
+  # the old root and the buffers left without loads
+  set emptied [lmap net $old_nets { $net getName }]
+  while { [llength $emptied] > 0 } {
+    set net [$block findNet [lindex $emptied 0]]
+    set emptied [lrange $emptied 1 end]
+    if { $net == "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0 } {
+      continue
+    }
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if { ![string match BUF* [[$driver getMaster] getName]] } {
+      continue
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    lappend emptied [$input getName]
+  }
+  global_connect
+  utl::info FLW 1195 "[llength $branches] scan enable branches of the clock gates fed over $count repeaters from the port"
+}
+
+# The core_clk pin stands at the south end of the rows between lane 3 and
+# the keep-out, which are 2.6 um wide. Their one M5 strap meets the M8
+# straps only north of the keep-out, since the M8 straps end 0.08 um past
+# its edge, too short for a via. The tree's three root buffers at the pin
+# drew 2.87% of drop on VDD there (sign-off 6), so the buffers of the
+# clock's root in those rows move north of lane 3, onto the full grid. The
+# gated tree of the deskew registers beside lane 3 stays at its sinks.
+proc strip_box { lane } {
+  set block [ord::get_db_block]
+  set lane_box [[$block findInst $lane] getBBox]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if { [$box xMin] >= [$lane_box xMax] } {
+      set north [expr { max([$lane_box yMax], [$box yMax]) + [$block getDbUnitsPerMicron] }]
+      return [list [$lane_box xMax] [$box xMin] [$box yMax] $north]
+    }
+  }
+  utl::error FLW 1196 "no keep-out east of $lane"
+}
+
+proc clock_buffers_off_strip { clock lane } {
+  set block [ord::get_db_block]
+  lassign [strip_box $lane] west east top north
+  set moved 0
+  set nets [list [[$block findBTerm $clock] getNet]]
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] x y
+      if { [$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]
+           || $x < $west || $x >= $east || $y >= $top } {
+        continue
+      }
+      $inst setPlacementStatus PLACED
+      $inst setLocation $x $north
+      lappend nets [[$inst findITerm Y] getNet]
+      incr moved
+    }
+  }
+  utl::info FLW 1197 "$moved root buffers of $clock moved from the rows beside the keep-out"
+}
+
+# The same rows take their wiring from the north through a gap of 4 um
+# between lane 3 and the keep-out, whose M3 is half taken by the supply's
+# via stacks. A net that fed two gates there kept one spacing marker at the
+# keep-out's edge through 20 iterations in each of two rounds (top route
+# 12), so the gates of a net with a marker move north of the keep-out.
+proc marker_cells_off_strip { report lane } {
+  set block [ord::get_db_block]
+  lassign [strip_box $lane] west east top north
+  set stream [open $report]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
+  close $stream
+  set moved 0
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if { $net == "NULL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] x y
+      if { [[$inst getMaster] isBlock] || $x < $west || $x >= $east || $y >= $top } {
+        continue
+      }
+      $inst setPlacementStatus PLACED
+      $inst setLocation $x $north
+      incr moved
+    }
+  }
+  utl::info FLW 1198 "$moved cells on nets with markers moved from the rows beside the keep-out"
+}
+# The resizer's slew repair on the extracted wires buffers a long net and
+# then times the new nets with no wire at all, so in top route 12 it left
+# the same ten pins over the limit in three rounds, up to 486 ps behind a
+# BUFx2 that drives 77 um. A buffer or inverter whose net misses the slew
+# limit on the extraction takes the strongest size of its kind instead,
+# which keeps its wires and their parasitics.
+proc upsize_slew_drivers { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set resized {}
+  foreach {whole name} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if { $pin == "" } {
+      utl::error FLW 1199 "slew report names $name, which is not a pin"
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      set master [get_property $inst ref_name]
+      if { ![regexp {^(BUF|INV)x[0-9a-z]+_ASAP7_75t_(\S+)$} $master whole kind vt] } {
+        continue
+      }
+      set target [expr { $kind == "BUF" ? "BUFx12f_ASAP7_75t_$vt" : "INVx13_ASAP7_75t_$vt" }]
+      if { $master != $target && ![dict exists $resized [get_full_name $inst]] } {
+        replace_cell $inst [lindex [get_lib_cells */$target] 0]
+        dict set resized [get_full_name $inst] "$master $target"
+      }
+    }
+  }
+  dict for {name change} $resized {
+    utl::info FLW 1200 "slew driver $name: [join $change { to }]"
+  }
+}
+# A load still over the limit after that hangs on a chain of its own, a
+# repeater every segment um along an L-shaped path from the driver.
+proc repeat_slew_loads { segment master } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set boxes [blocked_boxes]
+  set cell [[ord::get_db] findMaster $master]
+  set count 0
+  foreach {whole name} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set iterm [sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $name]]]
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    lassign [$driver getAvgXY] found x1 y1
+    lassign [$iterm getAvgXY] found x2 y2
+    set across [path_points [list [list $x1 $y1] [list $x2 $y1] [list $x2 $y2]] [expr { round($segment * $dbu) }] $boxes [expr { 2 * $dbu }]]
+    set down [path_points [list [list $x1 $y1] [list $x1 $y2] [list $x2 $y2]] [expr { round($segment * $dbu) }] $boxes [expr { 2 * $dbu }]]
+    set points [lindex [expr { [lindex $across 0] <= [lindex $down 0] ? $across : $down }] 1]
+    if { [llength $points] == 0 } {
+      continue
+    }
+    set feed $net
+    foreach point $points {
+      set repeater [odb::dbInst_create $block $cell slew_repeater_$count]
+      [$repeater findITerm A] connect $feed
+      set feed [odb::dbNet_create $block slew_repeater_net_$count]
+      [$repeater findITerm Y] connect $feed
+      $repeater setLocation [expr { round([lindex $point 0]) }] [expr { round([lindex $point 1]) }]
+      $repeater setPlacementStatus PLACED
+      incr count
+    }
+    $iterm disconnect
+    $iterm connect $feed
+    utl::info FLW 1201 "$name hangs on [llength $points] repeaters"
+  }
+  global_connect
+}
+set first "upsize_slew_drivers; repeat_slew_loads 40.0 BUFx12f_ASAP7_75t_SL; clock_buffers_off_strip core_clk u_lane3; marker_cells_off_strip $::env(REPORTS_DIR)/$::env(ECO_MARKERS) u_lane3"
+append first {; scan_enable_gate_branches 60.0 BUFx12f_ASAP7_75t_SL;
+  scan_enable_gate_feeders 40.0 BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
 # the clock balance on the extracted wires, where the round asks for it
 if { $::env(ECO_CLOCK_BALANCE) } {
