@@ -20,40 +20,40 @@ lane_eco,core_area_um2,4003.08
 lane_eco,die_area_um2,4292.35
 lane_eco,excepted_endpoints,0
 lane_eco,exceptions,1
-lane_eco,hold_slack_ns,0.000577
+lane_eco,hold_slack_ns,0.000586
 lane_eco,period_ns,0.941
-lane_eco,power_mw,22.8066
-lane_eco,setup_slack_ns,0.013931
+lane_eco,power_mw,22.8065
+lane_eco,setup_slack_ns,0.013095
 lane_eco,synth_cells,13022
 lane_eco,timed_endpoints,9697
-lane_eco,wire_length_um,89658.9
+lane_eco,wire_length_um,89656.3
 lttpr,bench_cycles_per_block,7
 lttpr,bench_latency_cycles,27
-lttpr,cell_area_um2,2512.19
+lttpr,cell_area_um2,2554.84
 lttpr,core_area_um2,26334.5
 lttpr,die_area_um2,27084
 lttpr,excepted_endpoints,1366
 lttpr,exceptions,14
-lttpr,hold_slack_ns,0.002804
+lttpr,hold_slack_ns,0.000152
 lttpr,max_delays_ns,10.941
 lttpr,period_ns,0.941
-lttpr,power_mw,167.692
-lttpr,setup_slack_ns,-0.20657
+lttpr,power_mw,167.738
+lttpr,setup_slack_ns,0.00387
 lttpr,synth_cells,12883
 lttpr,timed_endpoints,17826
-lttpr,wire_length_um,329751
+lttpr,wire_length_um,331861
 lttpr_eco,bench_cycles_per_block,7
 lttpr_eco,bench_latency_cycles,27
-lttpr_eco,cell_area_um2,2512.19
+lttpr_eco,cell_area_um2,2554.84
 lttpr_eco,core_area_um2,26334.5
 lttpr_eco,die_area_um2,27084
 lttpr_eco,excepted_endpoints,1366
 lttpr_eco,exceptions,14
-lttpr_eco,hold_slack_ns,0.002735
+lttpr_eco,hold_slack_ns,-0.001993
 lttpr_eco,max_delays_ns,10.941
 lttpr_eco,period_ns,0.941
-lttpr_eco,power_mw,167.696
-lttpr_eco,setup_slack_ns,-0.20657
+lttpr_eco,power_mw,167.741
+lttpr_eco,setup_slack_ns,0.00387
 lttpr_eco,synth_cells,12883
 lttpr_eco,timed_endpoints,17826
-lttpr_eco,wire_length_um,329751
+lttpr_eco,wire_length_um,331861

@@ -46,6 +46,21 @@ RTL is frozen at `213a2b5`. Each row names its run.
 | coverage | 90% of lines and branches | lane 97.9% and 96.3%, ECO lane 99.5% and 99.5%, top 97.0% and 96.2% | `signoff-4`, `eco-1`, `signoff-6` |
 | mutants | 85% of all, 70% of control | lane 28/30 and 15/20, ECO lane 26/30 and 15/20, top 26/30 and 14/20 | `signoff-4`, `eco-1`, `signoff-6` |
 
+## Latest top run
+
+Top route 12 (`runs/lttpr-route-12.rst`) repaired top route 11's detailed
+route in five rounds. Sign-off 7 (`runs/signoff-7.rst`) reads +3.9 ps setup
+at SS (was -206.6 ps), +0.2 ps hold at FF, no slew miss and VDD drop within
+its limit. Port skew misses by 3.1 ps at FF (50.1 ps against 47.05 ps) and
+VSS drop at the deskew macros stays at 1.84%, both listed in
+`signoff/pending`; the run's verdict was FAIL on pending rows that no
+longer matched, and the rows were corrected after it. The lane's timing
+views now carry 5% on-chip variation on their clock-to-output arcs, and the
+ECO lane keeps clear of the top's M5 wires and lists its M5 wires in its
+abstract. The ECO top's sign-off, flat timing at SS and a clean-clone CI
+rehearsal of this state were not finished. The figures in the table below
+are those of sign-off 6 unless named.
+
 ## Status
 
 - Specification, interface, design review (DR1 to DR34) and the Murphi
