@@ -410,6 +410,64 @@ set first "upsize_slew_drivers; repeat_slew_loads 40.0 BUFx12f_ASAP7_75t_SL; clo
 append first {; scan_enable_gate_branches 60.0 BUFx12f_ASAP7_75t_SL;
   scan_enable_gate_feeders 40.0 BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
+# Late leaves of the core clock's register tree hang one level higher.
+# In top route 12 the repair rounds had moved the tree's root 50 um north,
+# and four leaves at x = 90 um, y = 5 to 37 um hung on a level-two buffer
+# 50 um west of them (clkbuf_2_0_0 at x = 41 um): their 65 registers
+# arrived 38 to 44 ps after the mean at SS and up to 50.1 ps at FF,
+# against sign-off's 47.05 ps (sign-off 7). A leaf whose registers arrive
+# more than late_limit ps after the mean, and whose parent's driver stands
+# nearer to it than the parent, is fed from the parent's input net: one
+# buffer and the detour less. The wires of both nets are taken up for the
+# router.
+proc rehang_late_leaves { late_limit } {
+  source [file join $::eco_dir clock_balance.tcl]
+  set block [ord::get_db_block]
+  set latencies [clock_register_latencies]
+  set mean [clock_mean $latencies]
+  set moved 0
+  dict for {name latest} [clock_leaf_latest $latencies] {
+    if { $latest <= $mean + $late_limit } {
+      continue
+    }
+    set leaf [$block findInst $name]
+    if { ![string match BUF* [[$leaf getMaster] getName]] } {
+      continue
+    }
+    set old [[$leaf findITerm A] getNet]
+    set parent [[$old getFirstOutput] getInst]
+    if { ![string match BUF* [[$parent getMaster] getName]] } {
+      continue
+    }
+    set above [[$parent findITerm A] getNet]
+    set output [$above getFirstOutput]
+    if { $output == "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]] } {
+      continue
+    }
+    lassign [$leaf getLocation] x y
+    lassign [$parent getLocation] px py
+    lassign [[$output getInst] getLocation] gx gy
+    if { abs($gx - $x) + abs($gy - $y) >= abs($px - $x) + abs($py - $y) } {
+      continue
+    }
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $above
+    foreach net [list $old $above] {
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::info FLW 1203 [format "clock leaf %s (%.1f ps after the mean of %.1f ps) moves from %s to %s" \
+      $name [expr { $latest - $mean }] $mean [$old getName] [$above getName]]
+    incr moved
+  }
+  utl::info FLW 1204 "$moved late clock leaves hang one level higher"
+}
+set ::eco_dir [file dirname [info script]]
+if { [info exists ::env(ECO_LATE_LEAVES)] && $::env(ECO_LATE_LEAVES) != "" } {
+  set first "$first; rehang_late_leaves $::env(ECO_LATE_LEAVES)"
+}
+
 # the clock balance on the extracted wires, where the round asks for it
 if { $::env(ECO_CLOCK_BALANCE) } {
   source [file join [file dirname [info script]] clock_balance.tcl]

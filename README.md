@@ -57,9 +57,14 @@ VSS drop at the deskew macros stays at 1.84%, both listed in
 longer matched, and the rows were corrected after it. The lane's timing
 views now carry 5% on-chip variation on their clock-to-output arcs, and the
 ECO lane keeps clear of the top's M5 wires and lists its M5 wires in its
-abstract. The ECO top's sign-off, flat timing at SS and a clean-clone CI
-rehearsal of this state were not finished. The figures in the table below
-are those of sign-off 6 unless named.
+abstract. The ECO top on this layout (its sign-off run with the ECO lane)
+misses hold at FF by 2.0 ps at u_lane0/eb_adjust_count[12], listed in
+`signoff/pending`. Flat timing 7 (`runs/flat-timing-7.rst`) read every net
+at both corners: SS func setup misses by 33.2 ps and FF hold by 15.6 ps.
+A sixth repair round for port skew, top route 13
+(`runs/lttpr-route-13.rst`), made port skew worse (58.4 ps at FF) and is
+not kept: `make` rebuilds top route 12. The figures in the table below are
+those of sign-off 6 unless named.
 
 ## Status
 
