@@ -35,6 +35,9 @@ LANE_ECO_SDC = $(basename $(LANE_ECO_BASE)).sdc
 LANE_ECO_SPARE_DISTANCE ?= 10
 LANE_ECO_CELL_PADDING ?= 2
 LANE_ECO_ROUTE_ITERATIONS ?= 12
+# ps of hold past the channel budget on the changed counter outputs, in the
+# repair only (flow/lane_eco/output_hold.sdc)
+LANE_ECO_OUTPUT_HOLD_MARGIN ?= 40
 
 # The top routes over the lanes on M5 where the frozen lane has no M5
 # shapes. With M5 free, the ECO's routing of 123 nets gave 83 shorts
@@ -72,6 +75,7 @@ lane-eco-apply: $(LANE_ECO_HOME)/lane.sdc | $(LANE_ECO_RESULTS)/1_synth.odb
 	  ECO_BASE_SPEF=$(basename $(LANE_ECO_BASE)).spef ECO_PLAN=$(LANE_ECO_WORK)/plan.txt \
 	  ECO_SPARE_DISTANCE=$(LANE_ECO_SPARE_DISTANCE) ECO_CELL_PADDING=$(LANE_ECO_CELL_PADDING) \
 	  ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
+	  ECO_OUTPUT_HOLD_SDC=$(FLOW_ROOT)/flow/lane_eco/output_hold.sdc ECO_OUTPUT_HOLD_MARGIN=$(LANE_ECO_OUTPUT_HOLD_MARGIN) \
 	  ECO_TOP_WIRES=$(LANE_ECO_WORK)/top_wires.txt \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/lane_eco/apply.tcl RUN_LOG_NAME_STEM=5_eco run
 

@@ -564,6 +564,12 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 1407 "repair region: [dict size $region] cells, [dict size $region_nets] nets"
+# extra hold on the changed status outputs, for this repair only
+# (flow/lane_eco/output_hold.sdc gives the reason)
+if { [env_var_exists_and_non_empty ECO_OUTPUT_HOLD_SDC] } {
+  read_sdc $::env(ECO_OUTPUT_HOLD_SDC)
+  report_worst_slack -min
+}
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 foreach object $held {
