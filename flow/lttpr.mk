@@ -51,14 +51,20 @@ lttpr-route: | $(call flow_results,lttpr)/5_1_grt.odb
 # spacing marker at the keep-out's edge stayed through the second and third
 # rounds, and the fourth moved its gates (flow/lttpr/eco.tcl). The fifth
 # sized up the drivers of the nets that still missed the slew limit. A
-# sixth round (LTTPR_ECO_ROUNDS=6) hangs the core clock's late leaves one
-# level higher (LTTPR_LATE_LEAVES, in ps after the mean at SS;
-# flow/lttpr/eco.tcl). Tried in top route 13, it made port skew worse
-# (58.4 ps at FF against 50.1) and left setup and hold misses, so the
-# default stays at five rounds.
+# sixth round (LTTPR_ECO_ROUNDS=6 LTTPR_LATE_LEAVES_ROUND=6) hangs the
+# core clock's late leaves one level higher (LTTPR_LATE_LEAVES, in ps after
+# the mean; flow/lttpr/eco.tcl). Tried in top route 13, it made port skew
+# worse (58.4 ps at FF against 50.1) and left setup and hold misses, so
+# the default stays at five rounds. In a sixth round by default
+# (LTTPR_SPLIT_LATE_ROUND), the late leaves move to a copy of their parent
+# at their grandparent's output instead (LTTPR_SPLIT_LATE, in ps after the
+# mean); that round repairs no timing, and a seventh times the routed
+# result.
 LTTPR_ECO_ROUNDS ?= 5
-LTTPR_LATE_LEAVES_ROUND ?= 6
+LTTPR_LATE_LEAVES_ROUND ?= 0
 LTTPR_LATE_LEAVES ?= 36
+LTTPR_SPLIT_LATE_ROUND ?= 6
+LTTPR_SPLIT_LATE ?= 36
 
 # A round's router runs up to 20 iterations: in top route 9 the first
 # round's router was left with 1,262 markers after 8, still falling, and
@@ -70,7 +76,7 @@ lttpr_eco_round = \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=$(1)_extract run && \
 	$(call flow_orfs,lttpr) NUM_CORES=8 ECO_ROUTE_ITERATIONS=$(LTTPR_ECO_ITERATIONS) ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 \
 	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_ODB=$(1).odb ECO_SPEF=$(1).spef \
-	  ECO_MARKERS=$(2) ECO_REPORT=$(3) ECO_CLOCK_BALANCE=$(4) ECO_LATE_LEAVES=$(5) \
+	  ECO_MARKERS=$(2) ECO_REPORT=$(3) ECO_CLOCK_BALANCE=$(4) ECO_LATE_LEAVES=$(5) ECO_SPLIT_LATE=$(6) \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/lttpr/eco.tcl RUN_LOG_NAME_STEM=$(1)_eco run || { \
 	  grep -q DRT-1231 $(FLOW_BUILD)/lttpr/logs/asap7/lttpr/base/$(1)_eco.log && \
 	  $(call flow_orfs,lttpr) NUM_CORES=8 ECO_ROUTE_ITERATIONS=$(LTTPR_ECO_ITERATIONS) ECO_REPORT=$(3) \
@@ -81,14 +87,14 @@ lttpr_eco_round = \
 # its result is kept as 5_2_route_ecoN.odb. LTTPR_ECO_FROM=N starts again
 # at round N.
 LTTPR_ECO_FROM ?= 1
-lttpr_eco_start = $(word $(1),5_2_route_drt 5_2_route_eco1 5_2_route_eco2 5_2_route_eco3 5_2_route_eco4 5_2_route_eco5)
-lttpr_eco_markers = $(word $(1),5_route_drc.rpt 5_route_eco1_drc.rpt 5_route_eco2_drc.rpt 5_route_eco3_drc.rpt 5_route_eco4_drc.rpt 5_route_eco5_drc.rpt)
+lttpr_eco_start = $(word $(1),5_2_route_drt 5_2_route_eco1 5_2_route_eco2 5_2_route_eco3 5_2_route_eco4 5_2_route_eco5 5_2_route_eco6)
+lttpr_eco_markers = $(word $(1),5_route_drc.rpt 5_route_eco1_drc.rpt 5_route_eco2_drc.rpt 5_route_eco3_drc.rpt 5_route_eco4_drc.rpt 5_route_eco5_drc.rpt 5_route_eco6_drc.rpt)
 
 .PHONY: lttpr-eco
 lttpr-eco:
 	@test -f $(call flow_results,lttpr)/5_2_route_drt.odb || { echo "FAIL: the top has no detailed route; run make lttpr-route" >&2; exit 1; }
-	$(foreach round,$(wordlist $(LTTPR_ECO_FROM),$(LTTPR_ECO_ROUNDS),1 2 3 4 5 6), \
-	  $(call lttpr_eco_round,$(call lttpr_eco_start,$(round)),$(call lttpr_eco_markers,$(round)),5_route_eco$(round)_drc.rpt,0,$(if $(filter $(LTTPR_LATE_LEAVES_ROUND),$(round)),$(LTTPR_LATE_LEAVES))) && \
+	$(foreach round,$(wordlist $(LTTPR_ECO_FROM),$(LTTPR_ECO_ROUNDS),1 2 3 4 5 6 7), \
+	  $(call lttpr_eco_round,$(call lttpr_eco_start,$(round)),$(call lttpr_eco_markers,$(round)),5_route_eco$(round)_drc.rpt,0,$(if $(filter $(LTTPR_LATE_LEAVES_ROUND),$(round)),$(LTTPR_LATE_LEAVES)),$(if $(filter $(LTTPR_SPLIT_LATE_ROUND),$(round)),$(LTTPR_SPLIT_LATE))) && \
 	  cp $(call flow_results,lttpr)/5_2_route.odb $(call flow_results,lttpr)/5_2_route_eco$(round).odb &&) true
 	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk lttpr-fill
 

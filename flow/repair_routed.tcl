@@ -5,13 +5,16 @@
 # is kept. With lock_unchanged set, the cells that the repair neither added
 # nor resized nor moved are locked while the others are legalized, so
 # that no neighbour moves and only the repaired nets are routed again. A
-# script given as first runs before the repair, on the same terms.
+# script given as first runs before the repair, on the same terms. With
+# timing set to 0 the repair mends slew and capacitance only, for a round
+# whose first script takes up wires that the timing repair would then see
+# as missing.
 # extra arguments of the incremental global route, set by a level's round
 if { ![info exists ::repair_routed_route_args] } {
   set ::repair_routed_route_args {}
 }
 
-proc repair_routed { spef slew_margin cap_margin setup_margin hold_margin { lock_unchanged 0 } { first "" } } {
+proc repair_routed { spef slew_margin cap_margin setup_margin hold_margin { lock_unchanged 0 } { first "" } { timing 1 } } {
   set block [ord::get_db_block]
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
@@ -30,7 +33,11 @@ proc repair_routed { spef slew_margin cap_margin setup_margin hold_margin { lock
     uplevel #0 $first
   }
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
-  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent 10 -verbose
+  if { $timing } {
+    repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent 10 -verbose
+  } else {
+    utl::info FLW 1143 "no timing repair in this round"
+  }
   set locked {}
   if { $lock_unchanged } {
     foreach inst [$block getInsts] {

@@ -463,9 +463,88 @@ proc rehang_late_leaves { late_limit } {
   }
   utl::info FLW 1204 "$moved late clock leaves hang one level higher"
 }
+
+# Late leaves of the core clock's register tree get a parent of their own
+# beside their grandparent's output. Top route 13 hung the four late
+# leaves of top route 12 on their grandparent's net directly: its 20 um of
+# wire and five loads more delayed every other leaf below that buffer, and
+# port skew grew to 58.4 ps at FF (sign-off 8). Here the late leaves of one
+# parent move to a copy of that parent placed at their grandparent's
+# output, so that the grandparent's net takes one input pin more, the
+# detour through the parent (36 um west, then 50 um back east in top route
+# 12) is gone, and the leaves keep their number of buffers from the root.
+# The old parent keeps its other leaves and drives less wire. A leaf
+# qualifies as rehang_late_leaves picks one: its registers arrive more than
+# late_limit ps after the mean, and its grandparent's driver stands nearer
+# to it than its parent.
+proc split_late_parents { late_limit } {
+  source [file join $::eco_dir clock_balance.tcl]
+  set block [ord::get_db_block]
+  set latencies [clock_register_latencies]
+  set mean [clock_mean $latencies]
+  set groups [dict create]
+  dict for {name latest} [clock_leaf_latest $latencies] {
+    if { $latest <= $mean + $late_limit } {
+      continue
+    }
+    set leaf [$block findInst $name]
+    if { ![string match BUF* [[$leaf getMaster] getName]] } {
+      continue
+    }
+    set parent [[[$leaf findITerm A] getNet] getFirstOutput]
+    if { $parent == "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]] } {
+      continue
+    }
+    set parent [$parent getInst]
+    set output [[$parent findITerm A] getNet]
+    set output [$output getFirstOutput]
+    if { $output == "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]] } {
+      continue
+    }
+    lassign [$leaf getLocation] x y
+    lassign [$parent getLocation] px py
+    lassign [[$output getInst] getLocation] gx gy
+    if { abs($gx - $x) + abs($gy - $y) >= abs($px - $x) + abs($py - $y) } {
+      continue
+    }
+    utl::info FLW 1205 [format "clock leaf %s: %.1f ps after the mean of %.1f ps, below %s" \
+      $name [expr { $latest - $mean }] $mean [$parent getName]]
+    dict lappend groups [$parent getName] $leaf
+  }
+  dict for {name leaves} $groups {
+    set parent [$block findInst $name]
+    set above [[$parent findITerm A] getNet]
+    set grand [[$above getFirstOutput] getInst]
+    set copy [odb::dbInst_create $block [$parent getMaster] ${name}_late]
+    set net [odb::dbNet_create $block clknet_${name}_late]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect $above
+    [$copy findITerm Y] connect $net
+    set old [[$parent findITerm Y] getNet]
+    foreach leaf $leaves {
+      [$leaf findITerm A] disconnect
+      [$leaf findITerm A] connect $net
+    }
+    # at the grandparent's output; the round's legalization finds its site
+    lassign [[$grand findITerm Y] getAvgXY] found x y
+    $copy setLocation [expr { round($x) }] [expr { round($y) }]
+    $copy setPlacementStatus PLACED
+    foreach changed [list $old $above] {
+      if { [$changed getWire] != "NULL" } {
+        odb::dbWire_destroy [$changed getWire]
+      }
+    }
+    utl::info FLW 1206 "[llength $leaves] late clock leaves move from $name to its copy ${name}_late beside [$grand getName]"
+  }
+  global_connect
+}
+
 set ::eco_dir [file dirname [info script]]
 if { [info exists ::env(ECO_LATE_LEAVES)] && $::env(ECO_LATE_LEAVES) != "" } {
   set first "$first; rehang_late_leaves $::env(ECO_LATE_LEAVES)"
+}
+if { [info exists ::env(ECO_SPLIT_LATE)] && $::env(ECO_SPLIT_LATE) != "" } {
+  set first "$first; split_late_parents $::env(ECO_SPLIT_LATE)"
 }
 
 # the clock balance on the extracted wires, where the round asks for it
@@ -473,8 +552,16 @@ if { $::env(ECO_CLOCK_BALANCE) } {
   source [file join [file dirname [info script]] clock_balance.tcl]
   set first "$first; balance_clock_routed 20.0 20.0 BUFx2_ASAP7_75t_L clock_balance"
 }
+# The round that splits the late parents leaves timing to the next round:
+# the clock nets it changes have no wire until they are routed and
+# extracted, and the repair would size setup and hold on clock arrivals
+# without that wire (top route 13 was left with -20.2 ps of hold at FF).
+set timing 1
+if { [info exists ::env(ECO_SPLIT_LATE)] && $::env(ECO_SPLIT_LATE) != "" } {
+  set timing 0
+}
 repair_routed $::env(RESULTS_DIR)/$::env(ECO_SPEF) $::env(ECO_SLEW_MARGIN) $::env(ECO_CAP_MARGIN) \
-  $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 1 $first
+  $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 1 $first $timing
 
 # kept for a second detailed route after DRT-1231 (flow/lttpr/eco_route.tcl)
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_repaired.odb
