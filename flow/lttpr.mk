@@ -13,7 +13,9 @@ lttpr-cts: $(FLOW_BUILD)/lttpr/lttpr.sdc | $(call flow_results,lttpr)/3_place.od
 $(call flow_results,lttpr)/4_cts.odb:
 	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk lttpr-cts
 
-# Global route alone; the stage fails on any overflow. With
+# Global route alone; the stage's first route fails on any overflow, and
+# the route after its repair may leave overflow to the detailed router
+# (flow/lttpr/grt_repair.tcl). With
 # LTTPR_ALLOW_CONGESTION=1 a route without repair (grt_congested.tcl) may
 # end with overflow, so that detailed routing can be tried while the
 # block buses' crossing is open.

@@ -15,7 +15,13 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+# The incremental route gets the first route's 60 rounds, and what
+# overflow it leaves goes to the detailed router, as in the repair rounds
+# after routing. On the rebuilt lane (top route 14) the route after the
+# hold repair, without these options, stopped the stage with 96 gcells
+# over capacity, 94 of them by one track.
+global_route -end_incremental -congestion_iterations 60 -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 
 estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide
