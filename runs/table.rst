@@ -31,6 +31,8 @@ and a global route allowed to end with overflow and without repair.
 Top routes 10 and 11 copy the clock gates by location; their setup figures
 are the flow's, whose worst path in top route 11 is the scan enable at the
 clock gates, and top route 11's final area is sign-off's cell area.
+The final figures of top routes 12 and 13 are those of sign-offs 7 and 8;
+top route 13 is top route 12 with a sixth repair round, and was not kept.
 
 ===============  =========  ===========  ============  ==========  ========  =====  ==========
 run              stage      WNS (ps)     TNS (ps)      hold (ps)   overflow  DRC    area (um2)
@@ -96,4 +98,8 @@ lttpr-route-11   global     -102.1       -1,177.0      -8.4        0         -- 
 lttpr-route-11   detailed   --           --            --          --        1      --
                  route
 lttpr-route-11   final      -200.2       -4,482.5      +2.8        --        0      2,512
+lttpr-route-12   final,     +3.9         0             +0.2        --        0      2,555
+                 repaired
+lttpr-route-13   final,     -11.8        not read      -20.2       --        0      not read
+                 repaired
 ===============  =========  ===========  ============  ==========  ========  =====  ==========
