@@ -9,17 +9,20 @@ balance_clock_grt $::env(CLOCK_LATE_LIMIT) $::env(CLOCK_LEAF_REACH) 10.0 $::env(
   BUFx2_ASAP7_75t_L clock_balance $::env(CLOCK_BALANCE_PASSES)
 
 estimate_parasitics -global_routing
-global_route -start_incremental
+# The repair's own parasitic updates route the changed nets incrementally
+# under the flags of -start_incremental, and without -allow_congestion
+# there they stopped the stage inside the hold repair (GRT-0232, top
+# route 14, twice: once with the flags on -end_incremental alone).
+global_route -start_incremental -allow_congestion
 repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose
 global_connect
-# The incremental route gets the first route's 60 rounds, and what
-# overflow it leaves goes to the detailed router, as in the repair rounds
-# after routing. On the rebuilt lane (top route 14) the route after the
-# hold repair, without these options, stopped the stage with 96 gcells
-# over capacity, 94 of them by one track.
+# What overflow the repair's buffers leave goes to the detailed router, as
+# in the repair rounds after routing. On the rebuilt lane (top route 14)
+# the hold repair stopped the stage with 96 gcells over capacity, 94 of
+# them by one track.
 global_route -end_incremental -congestion_iterations 60 -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 
