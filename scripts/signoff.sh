@@ -12,7 +12,7 @@ release=""
 [ "${SIGNOFF_RELEASE:-0}" = 1 ] && release="--release"
 
 stages="lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-abstract
-        lttpr-synth lttpr-place lttpr-cts lttpr-grt lttpr-route lttpr-final
+        lttpr-synth lttpr-place lttpr-cts lttpr-grt lttpr-route lttpr-final lttpr-sources
         eco-src lane-eco-synth lane-eco-apply lane-eco-abstract lttpr-eco-gds"
 
 # Every stage target must exist before hours go into the ones ahead of it.
