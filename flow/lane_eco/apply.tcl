@@ -550,6 +550,33 @@ foreach name $chain_nets {
     dict set region [[$iterm getInst] getName] 1
   }
 }
+# With the extra output hold, the cells and nets between a changed
+# register and its port join the region, since the repair puts its hold
+# buffers there: with them held, it stopped on a buffer before no load
+# (RSZ-3009 at u_eb/adjust_count[9]).
+if { [env_var_exists_and_non_empty ECO_OUTPUT_HOLD_SDC] } {
+  foreach bterm [$block getBTerms] {
+    if { ![string match $::env(ECO_OUTPUT_HOLD_PORTS) [$bterm getName]] } {
+      continue
+    }
+    set net [$bterm getNet]
+    while { $net != "NULL" } {
+      dict set region_nets [$net getName] 1
+      set driver [$net getFirstOutput]
+      if { $driver == "NULL" || [dict exists $region [[$driver getInst] getName]] } {
+        break
+      }
+      set inst [$driver getInst]
+      dict set region [$inst getName] 1
+      set net "NULL"
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial] } {
+          set net [$iterm getNet]
+        }
+      }
+    }
+  }
+}
 set held {}
 foreach inst [$block getInsts] {
   if { ![dict exists $region [$inst getName]] && ![$inst isDoNotTouch] } {

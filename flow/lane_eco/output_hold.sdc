@@ -17,5 +17,5 @@
 # ports are given again, the maximum as in constraints/lane_func.sdc.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set_output_delay {*}$outside -max [expr {0.65 * 941}] [get_ports {eb_adjust_count[*]}]
-set_output_delay {*}$outside -min [expr { -45 - $::env(ECO_OUTPUT_HOLD_MARGIN) }] [get_ports {eb_adjust_count[*]}]
+set_output_delay {*}$outside -max [expr {0.65 * 941}] [get_ports $::env(ECO_OUTPUT_HOLD_PORTS)]
+set_output_delay {*}$outside -min [expr { -45 - $::env(ECO_OUTPUT_HOLD_MARGIN) }] [get_ports $::env(ECO_OUTPUT_HOLD_PORTS)]
