@@ -8,7 +8,8 @@ outline (DR22) was reviewed in the same way, which added DR23 to DR27,
 and so was the late change's specification (Late change: elastic buffer
 window), which added DR28 to DR33. DR34 was found by the late change's
 bench. The top's changed clock tree (clock gates copied by location) was
-reviewed in the same way, which added DR35 to DR40.
+reviewed in the same way, which added DR35 to DR40. DR41 and DR42 were
+found by sign-off runs of the ECO and of the rebuilt top.
 Each row gives the
 failing case, its severity, the fix taken and the test or run that covers it.
 The bench runs are described in Verification.
@@ -388,3 +389,31 @@ The bench runs are described in Verification.
      - Open. Groups under 8 registers are to be folded into their nearest
        group in the next rebuild of the tree.
      - top route 11
+   * - DR41
+     - The ECO's region repair read the lane's constraints before the clock
+       was propagated, so it timed the output hold budget from an ideal
+       clock edge, not from the lanes' mean arrival as sign-off does. The
+       ECO lane on lane route 7 met the budget on ``eb_adjust_count`` with
+       23.9 to 34.3 ps to spare at FF, and the unchanged top missed hold by
+       2.0 ps at FF at ``u_lane0/eb_adjust_count[12]`` through its views.
+     - medium
+     - The repair reads ``flow/lane_eco/output_hold.sdc`` after the clock
+       is propagated: the counter outputs are timed from the mean arrival
+       and held 40 ps past the 45 ps budget, and the cells between the
+       counters and their ports join the repair region. In a trial on lane
+       route 8, without the top's wires, every counter output left 47.9 to
+       57.8 ps of hold slack at FF against the budget, where the frozen
+       lane leaves 29.0 to 43.2 ps.
+     - ECO 2
+   * - DR42
+     - The top's global route stage repairs on incremental routes. The hold
+       repair's own route updates run under the flags of
+       ``global_route -start_incremental``, and with 96 gcells over
+       capacity by one to three tracks they stopped the stage (GRT-0232)
+       on the rebuilt lane, although the full route had ended without
+       overflow.
+     - medium
+     - The incremental session starts with ``-allow_congestion``, and the
+       closing route leaves what overflow remains to the detailed router,
+       as the repair rounds after routing do.
+     - top route 14
