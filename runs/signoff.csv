@@ -15,18 +15,18 @@ lane,timed_endpoints,9697
 lane,wire_length_um,89995.6
 lane_eco,bench_cycles_per_block,7
 lane_eco,bench_latency_cycles,27
-lane_eco,cell_area_um2,2168.96
+lane_eco,cell_area_um2,2174.96
 lane_eco,core_area_um2,4003.08
 lane_eco,die_area_um2,4292.35
 lane_eco,excepted_endpoints,0
 lane_eco,exceptions,1
-lane_eco,hold_slack_ns,0.000586
+lane_eco,hold_slack_ns,0.004866
 lane_eco,period_ns,0.941
-lane_eco,power_mw,22.8065
-lane_eco,setup_slack_ns,0.013095
+lane_eco,power_mw,22.7624
+lane_eco,setup_slack_ns,0.021925
 lane_eco,synth_cells,13022
 lane_eco,timed_endpoints,9697
-lane_eco,wire_length_um,89656.3
+lane_eco,wire_length_um,90581.4
 lttpr,bench_cycles_per_block,7
 lttpr,bench_latency_cycles,27
 lttpr,cell_area_um2,2554.84
