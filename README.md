@@ -17,58 +17,60 @@ north of the keep-out (hatched).
 ## Release 1.0
 
 Release 1.0 is not made. The lane and the lane after the late change
-(ECO) are **signed off**; the top is **not**. The top on its 54% outline
-reached GDS in top route 11 (`runs/lttpr-route-11.rst`) and its whole
-sign-off run (sign-off 6, `runs/signoff-6.rst`) ends OPEN: setup at SS and
-TT on the scan enable at the clock gates, slew on the same net, and static
-drop. Its clock tree now meets port skew and clock slew, and it meets hold,
-DRC and LVS. The release run (`make signoff` with `SIGNOFF_RELEASE=1` from a
-clean checkout) has not been run. The lane of lane route 7 and the ECO lane
-were built by the flow as committed at `b743076` and `5376d5d`; the top of
-top route 11 by the flow as committed at `ef1ea46` (two repair rounds). The
-RTL is frozen at `213a2b5`. Each row names its run.
+(ECO) are **signed off**; the top is **not**. The build folder was empty
+at the start of the latest round, so every level was built again by the
+committed flow, stage by stage in the order of `make signoff`: the lane
+of lane route 8 (`runs/lane-route-8.rst`, sign-off 9) and the ECO lane of
+ECO 2 (`runs/eco-2.rst`) both end SIGNOFF PASS. The lane of lane route 7,
+on which the earlier tops were built, had been made from an older
+detailed route, so the rebuilt lane is a new layout and the top is being
+built on it again (top route 14). The top's latest figures are therefore
+those of top route 12 on lane route 7 (sign-off 7, `runs/signoff-7.rst`):
+port skew and VSS drop miss there and are listed in `signoff/pending`.
+The release run (`make signoff` with `SIGNOFF_RELEASE=1` from a clean
+checkout) has not been run. The RTL is frozen at `213a2b5`. Each row
+names its run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps | lane: +13.8 ps setup at SS, +0.2 ps hold at FF; ECO lane: +13.9 ps, +0.6 ps; top on the 54% outline: -206.6 ps setup at SS on the scan enable at the clock gates, +2.8 ps hold at FF; flat, released lanes in the earlier top, every net annotated: +3.0 ps setup at SS, +5.4 ps hold at FF, lane hold budget missed by up to 35.1 ps | `lane-route-7`, `eco-1`, `signoff-6`, `flat-timing-4` |
+| core clock | 941 ps | lane: +21.0 ps setup at SS, +5.3 ps hold at FF; ECO lane: +21.9 ps, +4.9 ps; top on lane route 7: +3.9 ps setup at SS, +0.2 ps hold at FF; flat, every net annotated, on that top: -33.2 ps setup at SS, -15.6 ps hold at FF, lane output hold budget missed by up to 54.5 ps | `lane-route-8`, `eco-2`, `signoff-7`, `flat-timing-7` |
 | throughput | one block per 7 cycles | 7.00 cycles per block | bench `workload` |
-| latency | at most 28 cycles | 27 cycles | `lane-route-7`, `eco-1` |
-| lane size | about 22,000 cells | 12,992 cells at synthesis, 16,232 after routing and repair | `lane-route-7` |
+| latency | at most 28 cycles | 27 cycles | `lane-route-8`, `eco-2` |
+| lane size | about 22,000 cells | 12,992 cells at synthesis, 16,328 after routing and repair | `lane-route-8` |
 | top size | about 14,000 cells of its own | 12,883 at synthesis, 11,898 after routing and repair with buffers and ties aside | `rtl-freeze`, `signoff-6` |
 | outline | 2:1; lane at most 4,292.4 um2, top at most 27,100 um2 | lane 86.400 x 49.680 um (4,292.4 um2); top 232.74 x 116.37 um (27,083.9 um2) | floorplan, `lttpr-route-7` |
 | keep-out | a fifth of the width by a third of the height, south-east | 46.55 x 38.79 um | floorplan |
 | utilization | 54% at the start | lane rows 54% of the synthesized cells by construction; top rows 53.1% at placement | floorplan, `lttpr-route-7` |
 | channels | at most 12 um | 8.0 um between lanes; 4.3 um from the array to the keep-out | floorplan |
 | scan chains | at most 300 flops, none across the lane boundary | lane 8 chains of 223 or 224 flops, top 11 chains on `core_clk` and one of 88 on `reg_clk` | `checks-1`, `eco-1` |
-| static IR drop | 2% a rail (lane 0.5%, top 1.5%) | lane and ECO lane 0.43% VDD, 0.33% VSS; top 2.87% VDD / 1.84% VSS, with the macros counted at 8.84 mW | `lane-route-7`, `eco-1`, `signoff-6`, `signoff-5` |
-| DRC | clean | lane and ECO lane clean (router, deck, LVS); top clean (no router marker, deck and LVS pass) | `lane-route-7`, `eco-1`, `signoff-6` |
-| clock tree | port registers within 5% of the period (47 ps) of their mean; clock slew at most 60 ps | lane: met; top: 36.0 ps port skew at SS, 23.7 ps clock slew at TT | `lane-route-7`, `signoff-6` |
-| coverage | 90% of lines and branches | lane 97.9% and 96.3%, ECO lane 99.5% and 99.5%, top 97.0% and 96.2% | `signoff-4`, `eco-1`, `signoff-6` |
-| mutants | 85% of all, 70% of control | lane 28/30 and 15/20, ECO lane 26/30 and 15/20, top 26/30 and 14/20 | `signoff-4`, `eco-1`, `signoff-6` |
+| static IR drop | 2% a rail (lane 0.5%, top 1.5%) | lane and ECO lane 0.43%; top on lane route 7: VDD within its limit, 1.84% VSS, with the macros counted at 8.84 mW | `lane-route-8`, `eco-2`, `signoff-7` |
+| DRC | clean | lane and ECO lane clean (router, deck, LVS); top on lane route 7 clean (no router marker, deck and LVS pass) | `lane-route-8`, `eco-2`, `signoff-7` |
+| clock tree | port registers within 5% of the period (47 ps) of their mean; clock slew at most 60 ps | lane: 32.8 ps port skew, 25.6 ps clock slew; top on lane route 7: 50.1 ps port skew at FF, 47.4 ps at TT | `lane-route-8`, `signoff-7` |
+| coverage | 90% of lines and branches | lane 97.9% and 96.3%, ECO lane 99.5% and 99.5%, top 97.0% and 96.2% | `lane-route-8`, `eco-2`, `signoff-6` |
+| mutants | 85% of all, 70% of control | lane 28/30 and 15/20, ECO lane 26/30 and 15/20, top 26/30 and 14/20 | `lane-route-8`, `eco-2`, `signoff-6` |
 
-## Latest top run
+## Latest runs
 
-Top route 12 (`runs/lttpr-route-12.rst`) repaired top route 11's detailed
-route in five rounds. Sign-off 7 (`runs/signoff-7.rst`) reads +3.9 ps setup
-at SS (was -206.6 ps), +0.2 ps hold at FF, no slew miss and VDD drop within
-its limit. Port skew misses by 3.1 ps at FF (50.1 ps against 47.05 ps) and
-VSS drop at the deskew macros stays at 1.84%, both listed in
-`signoff/pending`; the run's verdict was FAIL on pending rows that no
-longer matched, and the rows were corrected after it. The lane's timing
-views now carry 5% on-chip variation on their clock-to-output arcs, and the
-ECO lane keeps clear of the top's M5 wires and lists its M5 wires in its
-abstract. The ECO top on this layout (its sign-off run with the ECO lane)
-misses hold at FF by 2.0 ps at u_lane0/eb_adjust_count[12], listed in
-`signoff/pending`. Flat timing 7 (`runs/flat-timing-7.rst`) read every net
-at both corners: SS func setup misses by 33.2 ps and FF hold by 15.6 ps.
-A sixth repair round for port skew, top route 13
-(`runs/lttpr-route-13.rst`), made port skew worse (58.4 ps at FF) and is
-not kept: `make` rebuilds top route 12. The figures in the table below are
-those of sign-off 6 unless named.
+- Lane route 8 (`runs/lane-route-8.rst`): the lane built from an empty
+  build folder signs off with +21.0 ps setup at SS and +5.3 ps hold at FF.
+- ECO 2 (`runs/eco-2.rst`): the ECO's repair now times the changed
+  counter outputs from the lanes' mean clock arrival and holds them 40 ps
+  past the channel budget (DR41), since the unchanged top had missed hold
+  by 2.0 ps through the ECO lane of ECO 1. On lane route 8 every counter
+  output leaves its register 10.1 to 26.0 ps later than the frozen lane's,
+  and the ECO lane signs off. That run had no top wires to keep clear of.
+- Top route 14, the top on lane route 8: its global route stage had
+  stopped twice on incremental congestion inside the hold repair, and now
+  starts its incremental session with `-allow_congestion` (DR42).
+- Top repair rounds: a sixth round can move the core clock's late leaves
+  to a copy of their parent at their grandparent's output
+  (`split_late_parents` in `flow/lttpr/eco.tcl`), the third attempt at port
+  skew after top routes 12 and 13; it is off by default and has not been
+  run.
 
 ## Status
 
-- Specification, interface, design review (DR1 to DR34) and the Murphi
+- Specification, interface, design review (DR1 to DR42) and the Murphi
   models are written (`doc/`, `model/murphi/`); `make model` passes. The
   late change is specified in `doc/eco.rst` and was reviewed (DR28 to
   DR33).
@@ -76,47 +78,38 @@ those of sign-off 6 unless named.
   landing check. DR34 is open: on the frozen top a RESYNC written between
   lane 3's transmit slot request and the others' ends in a link error (1 in
   160 RESYNC writes; `window` seeds 2 and 10 of 32 of the ECO bench).
-- Lane (`runs/lane-route-7.rst`): the repair session after routing sets the
-  flow's dont-use list, and the lane port budgets hold the channel outputs
-  45 ps past the lanes' mean clock and give the transmit words 260 ps of top
-  wiring. SIGNOFF PASS, 29 checks.
-- ECO (`runs/eco-1.rst`): `make eco-src` applies `eco/*.patch` to a copy;
-  `make lane-eco-apply` copies the 17 changed register cones into the
-  signed-off lane database (62 cells in, 53 dead cells out, one spare, 123
-  nets routed again). SIGNOFF PASS under `signoff/lane_eco.toml` with the
+- Lane: lane route 8 (`runs/lane-route-8.rst`), SIGNOFF PASS, 28 checks.
+- ECO: `make eco-src` applies `eco/*.patch` to a copy; `make
+  lane-eco-apply` copies the 17 changed register cones into the signed-off
+  lane database (62 cells in, 53 dead cells out, one spare) and repairs
+  the changed region with the counters' output hold (DR41). ECO 2
+  (`runs/eco-2.rst`): SIGNOFF PASS under `signoff/lane_eco.toml` with the
   frozen outline, pins, pin order, clock tree and placement.
-- Top: a new outline of 232.74 x 116.37 um (DR22, reviewed as DR23 to DR27)
+- Top: the outline of 232.74 x 116.37 um (DR22, reviewed as DR23 to DR27)
   puts the top's rows at 53.1% at placement. The clock gates are copied by
-  location before the tree is built (`runs/lttpr-route-10.rst`, reviewed as
-  DR35 to DR40), and top route 11 (`runs/lttpr-route-11.rst`) took the top
-  to GDS without a router marker. Sign-off 6 (`runs/signoff-6.rst`) ends
-  OPEN: port skew (36.0 ps) and clock slew (23.7 ps) now pass, as do hold,
-  DRC and LVS; setup at SS and TT and slew miss on the scan enable's net to
-  the clock gates (-206.6 ps, 29 pins), whose branch buffers made in the
-  repair round are fed over the die by one weak buffer; and the drop misses
-  (2.87% VDD, 1.84% VSS). The drop check counts each deskew macro at 8.84
-  mW, its Liberty power plus the limits' 3 mW, where the specification
-  gives 3 mW; this is listed with the drop row (`runs/signoff-5.rst`).
-- ECO top: `signoff/lttpr_eco.toml` reads a copy of the top's database with
-  the ECO lanes' views and layout. Its macros check finds the ECO lane's M5
-  obstructions changed (the ECO routed 123 lane nets with M5 free), and its
-  frozen check cannot run on a database equal to its start, which is listed
-  as a `tool:` row with a `cmp` of the two databases standing in. Its run
-  ends OPEN with the top's open items and these two; the deck and LVS on
-  the GDS with the ECO lanes pass (`runs/signoff-6.rst`).
-- Flat timing 5 (`runs/flat-timing-5.rst`) on the top of sign-off 6: every
-  net annotated, hold at FF -6.0 ps on lane-to-top paths, and the lane port
-  budgets missed by up to 94.2 ps, because the lanes' clock branch was
-  balanced against the top's mean before the gate copies and the balance at
-  global route moved it (DR38).
-- Flat timing (`runs/flat-timing-3.rst` to `runs/flat-timing-5.rst`) reads
-  one stitched SPEF a corner and fails on any unannotated net.
+  location before the tree (DR35 to DR40), and five repair rounds after
+  routing fix setup, hold and slew (`runs/lttpr-route-12.rst`). On lane
+  route 7, sign-off 7 read +3.9 ps setup at SS and +0.2 ps hold at FF, no
+  slew miss, VDD drop within its limit, DRC and LVS clean; port skew
+  (50.1 ps at FF against 47.05 ps) and VSS drop at the deskew macros
+  (1.84%) miss and are listed in `signoff/pending`. Two attempts at the
+  port skew (top routes 12 and 13) failed; the third is written and not
+  yet run. The drop check counts each deskew macro at 8.84 mW, its Liberty
+  power plus the limits' 3 mW, where the specification gives 3 mW; this is
+  listed with the drop row.
+- ECO top: `signoff/lttpr_eco.toml` reads the top's DEF with the ECO
+  lanes' abstract and views. On top route 12 with the ECO lane of ECO 1 it
+  missed hold by 2.0 ps at FF (DR41), besides the top's listed items.
+- Flat timing 7 (`runs/flat-timing-7.rst`) on the top of sign-off 7, every
+  net annotated: SS setup -33.2 ps (its paths not yet read), FF hold
+  -15.6 ps on lane-to-top paths, and the lane output hold budgets missed
+  by up to 54.5 ps (func) and 99.5 ps (shift), since the top's
+  lane-facing capture registers are clocked later than the lanes (DR38).
 - Hand-off: `make handoff` writes every view of both levels as released
   (`doc/integration.rst`); it has not been run on the released databases.
-- `signoff` is the project's sign-off. One row of `signoff/pending` has a
-  `tool:` reason: the ECO top's frozen check, for which `make lttpr-eco-gds`
-  compares the copied database with the top's (`cmp`). Nothing else in the
-  project stands in for any of its checks.
+- `signoff` is the project's sign-off. No row of `signoff/pending` has a
+  `tool:` reason, and nothing in the project stands in for any of its
+  checks.
 
 ## Layout of the repository
 
