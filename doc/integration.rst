@@ -129,12 +129,12 @@ either share.
      - run
    * - ``lane``
      - 0.5%
-     - 0.43% / 0.33%
-     - ECO 1
+     - 0.43%, the worse rail
+     - ECO 2 (lane route 8 reads the same)
    * - ``lttpr``, lanes included (top figure)
      - 1.5%
-     - 2.87% / 1.84%, open
-     - sign-off 6
+     - within the limit / 1.84%, open
+     - sign-off 7 (top route 12 on lane route 7)
 
 Power is read on the bench's workload at SS. Sign-off counts each of the
 top's eight deskew macros at 8.84 mW, the macro's own Liberty power on the
@@ -154,7 +154,7 @@ counted at the 22.8 mW of the lane's own run.
      - 4
      - 22.8 mW
      - 91.2 mW
-     - ECO 1 (lane route 7 reads the same)
+     - ECO 2 (lane route 8 reads the same)
    * - deskew macro
      - 8
      - 8.84 mW
@@ -519,46 +519,52 @@ ECO
 ---
 
 The late change to the elastic buffer's thresholds ("Late change: elastic
-buffer window") is applied as an ECO to the signed-off lane database of lane
-route 7, and its run is recorded as ECO 1. The ECO lane is the released
-lane, so its views are the lane's hand-off views. It is built by ``make
-eco-src lane-eco-synth lane-eco-apply lane-eco-abstract`` into
-``build/flow/lane_eco`` and signed off by its own configuration with the
-lane's limits unchanged.
+buffer window") is applied as an ECO to the signed-off lane database, and
+its latest run, on the lane of lane route 8, is recorded as ECO 2. The ECO
+lane is the released lane, so its views are the lane's hand-off views. It
+is built by ``make eco-src lane-eco-synth lane-eco-apply
+lane-eco-abstract`` into ``build/flow/lane_eco`` and signed off by its own
+configuration with the lane's limits unchanged.
 
 Nothing changes at the lane's ports. They keep their names, widths,
 directions, pins and budgets, and only the content of ``eb_adjust_count``
-changes. The ECO's sign-off holds the ports, pins, pin order, outline, clock
-tree and placement to those of lane route 7 and found no change to them
-beyond the 53 dead cells that the ECO removes. The pin tables above are
-written from the ECO lane and equal those of lane route 7. Inside each lane
-17 registers of ``u_eb`` change their next-state function, and the top is
-not changed.
+changes. The ECO's sign-off holds the ports, pins, pin order, outline,
+clock tree and placement to those of the lane it starts from, and found
+no change to them beyond the 53 dead cells that the ECO removes. The
+lane's pin table above, written again from the ECO lane of ECO 2, equals
+the one written from ECO 1 on lane route 7. Inside
+each lane 17 registers of ``u_eb`` change their next-state function, and
+the top is not changed. The ECO's repair holds the changed counter
+outputs 40 ps past the 45 ps channel hold budget, timed from the lanes'
+mean clock arrival, so that they leave the lane no earlier than the
+frozen lane's do (DR41); in ECO 2 they leave 10.1 to 26.0 ps later. ECO 2
+ran before the top of top route 14 was routed, so it kept clear of no top
+wires; the top with the ECO lanes has not been signed off on lane route 8.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - lane route 7
-     - ECO 1
+     - lane route 8
+     - ECO 2
    * - setup at SS
-     - +13.8 ps
-     - +13.9 ps
+     - +21.0 ps
+     - +21.9 ps
    * - hold at FF
-     - +0.2 ps
-     - +0.6 ps
+     - +5.3 ps
+     - +4.9 ps
    * - cells added, removed
      - --
-     - 61, 53
+     - 62, 53
    * - cell area
-     - 2,168.2 um2
-     - 2,169.0 um2
+     - 2,172.3 um2
+     - 2,175.0 um2
    * - power on the workload
      - 22.8 mW
      - 22.8 mW
-   * - drop, VDD / VSS
-     - 0.43% / 0.33%
-     - 0.43% / 0.33%
+   * - drop, worse rail
+     - 0.43%
+     - 0.43%
 
 Software sees the change in two registers. ``EB_MARKS.LOW`` becomes the
 insert threshold as well as the limit of the below-LOW status bit, and
