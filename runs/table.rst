@@ -33,6 +33,8 @@ are the flow's, whose worst path in top route 11 is the scan enable at the
 clock gates, and top route 11's final area is sign-off's cell area.
 The final figures of top routes 12 and 13 are those of sign-offs 7 and 8;
 top route 13 is top route 12 with a sixth repair round, and was not kept.
+Lane route 8 and ECO 2 are the lane and the ECO rebuilt from an empty
+build folder; their figures are sign-off's.
 
 ===============  =========  ===========  ============  ==========  ========  =====  ==========
 run              stage      WNS (ps)     TNS (ps)      hold (ps)   overflow  DRC    area (um2)
@@ -102,4 +104,7 @@ lttpr-route-12   final,     +3.9         0             +0.2        --        0  
                  repaired
 lttpr-route-13   final,     -11.8        not read      -20.2       --        0      not read
                  repaired
+lane-route-8     final,     +21.0        0             +5.3        --        0      2,172
+                 repaired
+eco-2            final      +21.9        0             +4.9        --        0      2,175
 ===============  =========  ===========  ============  ==========  ========  =====  ==========
