@@ -415,5 +415,10 @@ The bench runs are described in Verification.
      - medium
      - The incremental session starts with ``-allow_congestion``, and the
        closing route leaves what overflow remains to the detailed router,
-       as the repair rounds after routing do.
+       as the repair rounds after routing do. This is not enough: the
+       stage then left 122 gcells over capacity, 40 of them inside the
+       keep-out, on chains of hold buffers in the rows beside it, and the
+       router ended with 252 markers at the keep-out's corner. Open: the
+       repair's new cells are to be kept out of those rows, and the
+       allowance taken back.
      - top route 14

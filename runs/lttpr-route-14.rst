@@ -1,0 +1,72 @@
+Top route 14, the top on lane route 8 (not finished)
+====================================================
+
+Top route 14 is the top built again by the committed flow from an empty
+build folder, on the lane of lane route 8 (``runs/lane-route-8.rst``):
+``lttpr-synth``, ``lttpr-place``, ``lttpr-cts``, ``lttpr-grt`` and
+``lttpr-route``, which ends with the five repair rounds. It did not reach
+its final stage before this record was written, and it was not signed
+off.
+
+Global route
+------------
+
+The stage's first route ended without overflow (60 rounds allowed, 14
+used). Its repair then stopped the stage twice, after 50 and 55 minutes::
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The first stop had 96 gcells over capacity, 94 of them by one track. The
+second run gave ``-congestion_iterations 60 -allow_congestion`` to the
+closing ``global_route -end_incremental`` and stopped in the same way. The
+hold repair's table had no final row, so the stop came from the resizer's
+own incremental route updates, which run under the flags of
+``global_route -start_incremental``. With ``-allow_congestion`` there
+(``flow/lttpr/grt_repair.tcl``, DR42) the stage passed in 29 minutes and
+left 122 gcells over capacity to the detailed router::
+
+   slow setup: worst slack -366.4 ps, tns -1735.2 ps, at u_lane0/tx_ready
+   fast hold: worst slack -20.7 ps, tns -301.5 ps, at u_deskew/u_ram_hi2/u_macro/waddr_in[1]
+
+The setup path runs from the port ``tx_ready0`` on the east edge to lane
+0's pin 166 um west: a buffer at x = 208.8 um drives 143 um of wire with
+no repeater (458 ps of wire, 1,378 ps of slew at the pin). The repair
+rounds after routing repeat such wires.
+
+Detailed route
+--------------
+
+The router ended its ten iterations with 252 markers (top route 11: one).
+All of them lie at x = 180 to 200 um, y = 20 to 60 um, around the
+keep-out's north-west corner at (186.19, 38.79) um: 97 shorts, 91
+end-of-line keep-outs, 23 metal spacings, 20 cut spacings, 16 end-of-line
+spacings and 5 cut shorts, on M2 to M5.
+
+Of the 122 gcells left over capacity, 67 lie in that area and 40 of those
+have no capacity at all, since they lie inside the keep-out. The nets
+over them join chains of hold buffers that the repair at global route
+placed in the 2.6 um rows between lane 3 and the keep-out and in the rows
+north of it, for example ``net6510`` from ``hold6523`` at (185.1, 32.3) um
+to ``hold4970`` at (196.0, 40.4) um, which the global route took straight
+across the keep-out (22 gcells). With congestion allowed, such a route
+stands, and the detailed router cannot follow it.
+
+Repair rounds
+-------------
+
+The first round read -227.8 ps of setup and -20.1 ps of hold, sized 91
+slew drivers up, hung 16 loads on repeater chains, put in 111 hold
+buffers, added 292 cells and sent 1,304
+nets back to the router, whose first iteration ended with 20,492
+markers. The round was still routing when this record was written.
+
+Cause and next step
+-------------------
+
+DR42's fix lets the stage go on but moves the problem to the router: the
+hold repair at global route puts buffers where the only ways out lead
+past the keep-out's corner. The next run should keep the repair's new
+cells out of the rows beside the keep-out (a placement blockage over the
+2.6 um rows and the rows at its north edge during the stage's repair),
+and then give the global route no congestion allowance, so that the
+stage again ends without overflow.
