@@ -23,8 +23,9 @@ committed flow, stage by stage in the order of `make signoff`: the lane
 of lane route 8 (`runs/lane-route-8.rst`, sign-off 9) and the ECO lane of
 ECO 2 (`runs/eco-2.rst`) both end SIGNOFF PASS. The lane of lane route 7,
 on which the earlier tops were built, had been made from an older
-detailed route, so the rebuilt lane is a new layout and the top is being
-built on it again (top route 14). The top's latest figures are therefore
+detailed route, so the rebuilt lane is a new layout. The top built on it
+(top route 14) did not get through routing (DR42), and `make` does not
+yet build a top that can be signed off. The top's latest figures are therefore
 those of top route 12 on lane route 7 (sign-off 7, `runs/signoff-7.rst`):
 port skew and VSS drop miss there and are listed in `signoff/pending`.
 The release run (`make signoff` with `SIGNOFF_RELEASE=1` from a clean
@@ -59,9 +60,14 @@ names its run.
   by 2.0 ps through the ECO lane of ECO 1. On lane route 8 every counter
   output leaves its register 10.1 to 26.0 ps later than the frozen lane's,
   and the ECO lane signs off. That run had no top wires to keep clear of.
-- Top route 14, the top on lane route 8: its global route stage had
-  stopped twice on incremental congestion inside the hold repair, and now
-  starts its incremental session with `-allow_congestion` (DR42).
+- Top route 14 (`runs/lttpr-route-14.rst`), the top on lane route 8, did
+  not finish. Its global route stage had stopped twice on incremental
+  congestion inside the hold repair, and passes with congestion allowed
+  (DR42). The router then ended with 252 markers, all at the keep-out's
+  north-west corner, where the hold repair's buffer chains in the rows
+  beside the keep-out had been routed across it. The first repair round
+  was still routing (20,492 markers after its first iteration). DR42 is
+  open: the repair's new cells are to stay out of those rows.
 - Top repair rounds: a sixth round can move the core clock's late leaves
   to a copy of their parent at their grandparent's output
   (`split_late_parents` in `flow/lttpr/eco.tcl`), the third attempt at port
