@@ -57,8 +57,20 @@ Repair rounds
 The first round read -227.8 ps of setup and -20.1 ps of hold, sized 91
 slew drivers up, hung 16 loads on repeater chains, put in 111 hold
 buffers, added 292 cells and sent 1,304
-nets back to the router, whose first iteration ended with 20,492
-markers. The round was still routing when this record was written.
+nets back to the router. Its iterations ended with 20,492 and 4,335
+markers, and then the router stopped on DRT-1231 (no access point at
+``u_deskew/g_output[1].block[75]$_DFF_P_/SE``). The flow routed the
+repaired database again (``flow/lttpr/eco_route.tcl``): 20,503, 4,305
+and 3,666 markers after three iterations, still routing when this record
+was written.
+
+A second trial of the global route stage, on a copy of the clock tree's
+database, moved the cells that the repair added in the rows between lane
+3 and the keep-out to the rows' north end before legalization (265
+cells). A hard blockage over those rows had made the legalization fail
+(DPL-0036), since it moved the cells that stood there before. The trial's
+closing route had not ended when this record was written, so it is not
+judged, and the change is not in the flow.
 
 Cause and next step
 -------------------
