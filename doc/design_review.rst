@@ -418,7 +418,9 @@ The bench runs are described in Verification.
        as the repair rounds after routing do. This is not enough: the
        stage then left 122 gcells over capacity, 40 of them inside the
        keep-out, on chains of hold buffers in the rows beside it, and the
-       router ended with 252 markers at the keep-out's corner. Open: the
-       repair's new cells are to be kept out of those rows, and the
-       allowance taken back.
+       router ended with 252 markers at the keep-out's corner. Moving the
+       265 new cells out of those rows in a trial gave 1,035 gcells over
+       capacity. Open: the hold demand at the corner (650 misses at global
+       route, led by the deskew macros' write inputs) is to be reduced at
+       its cause, and the allowance taken back.
      - top route 14

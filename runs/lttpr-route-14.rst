@@ -68,17 +68,23 @@ A second trial of the global route stage, on a copy of the clock tree's
 database, moved the cells that the repair added in the rows between lane
 3 and the keep-out to the rows' north end before legalization (265
 cells). A hard blockage over those rows had made the legalization fail
-(DPL-0036), since it moved the cells that stood there before. The trial's
-closing route had not ended when this record was written, so it is not
-judged, and the change is not in the flow.
+(DPL-0036), since it moved the cells that stood there before. The trial
+made things worse, and the change is not in the flow: 1,035 gcells over
+capacity (was 122), 220 of them without capacity, again around the
+keep-out's north-west corner, and -424.9 ps of setup at SS (was -366.4).
+The 265 cells crowded the rows at the strip's north end, and their nets
+still cross the corner.
 
 Cause and next step
 -------------------
 
 DR42's fix lets the stage go on but moves the problem to the router: the
-hold repair at global route puts buffers where the only ways out lead
-past the keep-out's corner. The next run should keep the repair's new
-cells out of the rows beside the keep-out (a placement blockage over the
-2.6 um rows and the rows at its north edge during the stage's repair),
-and then give the global route no congestion allowance, so that the
-stage again ends without overflow.
+hold repair at global route puts 265 buffers in the rows beside the
+keep-out, where the only ways out lead past its corner, and moving them
+north of the rows (the trial above) only crowds the corner more. The
+demand comes from the 650 hold misses that the repair meets at global
+route, led by the deskew macros' write inputs (-41.6 ps at
+``u_deskew/u_ram_lo2/u_macro/wdata_in[5]``). The next attempt should
+reduce that demand at its cause (the deskew column's clock and data
+paths at the keep-out's corner) rather than move its buffers, and then
+give the global route no congestion allowance again.
