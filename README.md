@@ -66,8 +66,10 @@ names its run.
   (DR42). The router then ended with 252 markers, all at the keep-out's
   north-west corner, where the hold repair's buffer chains in the rows
   beside the keep-out had been routed across it. The first repair round
-  was still routing (20,492 markers after its first iteration). DR42 is
-  open: the repair's new cells are to stay out of those rows.
+  was still routing when the round ended. A trial that moved those
+  buffers north of the rows made the overflow worse (1,035 gcells) and is
+  not kept. DR42 is open: the hold demand at the corner is to be reduced
+  at its cause.
 - Top repair rounds: a sixth round can move the core clock's late leaves
   to a copy of their parent at their grandparent's output
   (`split_late_parents` in `flow/lttpr/eco.tcl`), the third attempt at port
