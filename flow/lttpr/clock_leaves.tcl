@@ -12,6 +12,8 @@
 # A leaf buffer that stands more than clock_leaf_reach um from the centre
 # of its sinks moves to that centre: in top route 6 one stood about 100 um
 # from its 19 deskew registers and gave them 117 ps of clock slew at TT.
+# A leaf whose sinks are all clock gates is cut only with
+# CLOCK_SPLIT_GATE_LEAVES = 1 (flow/lttpr/config.mk).
 set clock_leaf_span 40.0
 set clock_leaf_group 25.0
 set clock_leaf_reach 15.0
@@ -75,6 +77,18 @@ proc split_clock_leaves { span limit reach } {
     }
     if { !$leaf || [llength $points] == 0 } {
       continue
+    }
+    # leaves of clock gates alone stay whole unless CLOCK_SPLIT_GATE_LEAVES
+    if { ![env_var_equals CLOCK_SPLIT_GATE_LEAVES 1] } {
+      set gates_only 1
+      foreach point $points {
+        if { ![string match ICG* [[[[lindex $point 0] getInst] getMaster] getName]] } {
+          set gates_only 0
+        }
+      }
+      if { $gates_only } {
+        continue
+      }
     }
     if { [llength $points] > 1 && [clock_leaf_hpwl $points] > $span } {
       lappend leaves [list $net $driver $points]

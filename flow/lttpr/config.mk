@@ -80,6 +80,19 @@ export CLOCK_LEAF_REACH ?= 40
 export CLOCK_EARLY_LIMIT ?= 5
 export CLOCK_BALANCE_PASSES ?= 1
 
+# The deskew macros of each lane take their clock MACRO_CLOCK_LEAD ps or
+# more ahead of the lane's deskew input registers on placement parasitics
+# (flow/lttpr/cts_repair.tcl); at global route a long clock net came out
+# up to 100 ps slower than on placement parasitics (top route 14).
+export MACRO_CLOCK_LEAD ?= 40
+
+# Leaves whose sinks are all clock gates are cut only with
+# CLOCK_SPLIT_GATE_LEAVES = 1 (flow/lttpr/clock_leaves.tcl). Cut, their
+# copies hung on the net above, which then ran 10 loads over 75 by 90 um,
+# and the registers arrived from 370.7 to 510.8 ps at SS at global route
+# (383 beyond 47 ps of the mean); left whole, from 372.0 to 471.6 ps (132).
+export CLOCK_SPLIT_GATE_LEAVES ?= 0
+
 # Clock gates whose registers spread over more than CLOCK_GATE_GROUP um
 # (half perimeter) are copied by location before the tree is built
 # (flow/lttpr/clock_gates.tcl). Without the copies the registers arrived

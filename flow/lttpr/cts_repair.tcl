@@ -2,16 +2,59 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set root [[$block findBTerm core_clk] getNet]
 
-# Each deskew macro gets a clock buffer of its own beside its clock pins,
-# fed from the clock net of its lane's input clock gate, so that the
-# macro takes its clock a buffer after that gate's input while the input
-# registers that drive its write data take theirs through the gate and
-# its tree. On register leaves the macros took their clock 100 to 250 ps
-# after those registers at FF, and hold repair put some twenty buffers on
-# every write data bit.
+# Each deskew macro gets a clock buffer of its own beside its clock pins.
+# The two buffers of a lane's pair hang on a feeder buffer, and the feeder
+# on the net of the lane's input clock gate tree that brings the macros
+# nearest a target ahead of the lane's input registers, which drive their
+# write data. On register leaves the macros took their clock 100 to 250
+# ps after those registers at FF, and hold repair put some twenty buffers
+# on every write data bit. Hung directly on the input net of the gate copy
+# nearest them (top routes 11 to 14), their buffers lengthened a leaf net
+# by about 75 um: in top route 14 lane 2's macros took their clock 100 ps
+# after those registers at FF at global route, and the repair's 650 hold
+# misses were led by their write data. The macros' fakeregfile read gives
+# its data 218 ps after the clock, so an early macro clock costs no hold
+# on the read side and gains setup there.
+set macro_clock_lead $::env(MACRO_CLOCK_LEAD)
+
+# late rising edge at a clock pin, in ps
+proc rise_latency { pin } {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if { $path == "NULL" } {
+    return ""
+  }
+  return [expr { [$path arrival] * 1e12 }]
+}
+
+# mean late latency of the clock pins of lane's deskew input registers
+proc input_register_mean { lane } {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  foreach sink [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set name [string map {\\ {}} [[[sta::sta_to_db_pin $sink] getInst] getName]]
+    if { [string first "u_deskew/g_input\[$lane\].block\[" $name] == 0 } {
+      set latency [rise_latency $sink]
+      if { $latency != "" } {
+        set total [expr { $total + $latency }]
+        incr count
+      }
+    }
+  }
+  if { $count == 0 } {
+    utl::error FLW 1109 "no clock latency at the input registers of lane $lane"
+  }
+  return [expr { $total / $count }]
+}
+
 set macros {}
 foreach {name pin} $::macro_clock_pins {
-  dict lappend macros $name $pin
+  if { ![regexp {u_ram_(lo|hi)([0-3])/} $name -> half lane] } {
+    utl::error FLW 1102 "no lane for macro $name"
+  }
+  set pairs [expr { [dict exists $macros $lane] ? [dict get $macros $lane] : [dict create] }]
+  dict lappend pairs $name $pin
+  dict set macros $lane $pairs
 }
 set gates {}
 foreach inst [$block getInsts] {
@@ -20,17 +63,18 @@ foreach inst [$block getInsts] {
   }
 }
 set db [ord::get_db]
-dict for {name pins} $macros {
-  if { ![regexp {u_ram_(lo|hi)([0-3])/} $name -> half lane] } {
-    utl::error FLW 1102 "no lane for macro $name"
+set buffer_master [$db findMaster BUFx24_ASAP7_75t_L]
+dict for {lane pairs} $macros {
+  # the lane's input gate or the copy nearest its macros
+  set sum_x 0
+  set sum_y 0
+  dict for {name pins} $pairs {
+    lassign [[[$block findInst $name] findITerm [lindex $pins 0]] getAvgXY] found x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
   }
-  # The lane's input gate or, where the gate was copied by location
-  # (flow/lttpr/clock_gates.tcl), the copy nearest the macro: in top route
-  # 10 the buffer hung on the gate's own clock net, whose driver stood
-  # beside the gate at the centre of its remaining registers, and the macros
-  # of lane 2 took their clock late enough to miss hold by 68 ps at FF.
-  set inst [$block findInst $name]
-  lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] found x y
+  set x [expr { $sum_x / [dict size $pairs] }]
+  set y [expr { $sum_y / [dict size $pairs] }]
   set gate ""
   set nearest ""
   foreach candidate $gates {
@@ -48,21 +92,79 @@ dict for {name pins} $macros {
   if { $gate == "" } {
     utl::error FLW 1108 "no input clock gate for lane $lane"
   }
-  set box [$inst getBBox]
-  set side [expr { [$inst getOrient] == "MY" ? [$box xMax] + $dbu : [$box xMin] - 2 * $dbu }]
-  set stem [string map {/ _} [file dirname $name]]
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_L] ${stem}_clock]
-  set net [odb::dbNet_create $block ${stem}_clock_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$gate findITerm CLK] getNet]
-  [$buffer findITerm Y] connect $net
-  foreach pin $pins {
-    [$inst findITerm $pin] connect $net
+
+  # feeder, its net, and a buffer beside each macro's clock pins
+  set feeder [odb::dbInst_create $block $buffer_master u_deskew_macro_clock_feeder_$lane]
+  set feed_net [odb::dbNet_create $block u_deskew_macro_clock_feed_$lane]
+  $feed_net setSigType CLOCK
+  [$feeder findITerm Y] connect $feed_net
+  set clock_pins {}
+  dict for {name pins} $pairs {
+    set inst [$block findInst $name]
+    lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] found px py
+    set box [$inst getBBox]
+    set side [expr { [$inst getOrient] == "MY" ? [$box xMax] + $dbu : [$box xMin] - 2 * $dbu }]
+    set stem [string map {/ _} [file dirname $name]]
+    set buffer [odb::dbInst_create $block $buffer_master ${stem}_clock]
+    set net [odb::dbNet_create $block ${stem}_clock_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed_net
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+      [$inst findITerm $pin] connect $net
+      lappend clock_pins [get_pins $name/$pin]
+    }
+    $buffer setLocation $side $py
+    $buffer setPlacementStatus PLACED
   }
-  $buffer setLocation $side $y
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 1103 "$name clocked by [$buffer getName] from [[[$gate findITerm CLK] getNet] getName]"
+
+  # The nets from the gate's input up its tree, each tried with the feeder
+  # beside its driver. The feeder takes the latest that brings the macros
+  # at least MACRO_CLOCK_LEAD ps ahead of the input registers' mean, on
+  # placement parasitics, or else the earliest.
+  set target [expr { [input_register_mean $lane] - $macro_clock_lead }]
+  set net [[$gate findITerm CLK] getNet]
+  set tried {}
+  for { set depth 0 } { $depth < 12 && $net != "NULL" && $net != $root } { incr depth } {
+    set output [$net getFirstOutput]
+    if { $output == "NULL" } {
+      break
+    }
+    lassign [$output getAvgXY] found dx dy
+    [$feeder findITerm A] connect $net
+    $feeder setLocation $dx $dy
+    $feeder setPlacementStatus PLACED
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set arrival 0.0
+    foreach pin $clock_pins {
+      set arrival [expr { max($arrival, [rise_latency $pin]) }]
+    }
+    lappend tried [list $net $dx $dy $arrival]
+    [$feeder findITerm A] disconnect
+    set driver [$output getInst]
+    if { ![string match BUF* [[$driver getMaster] getName]] } {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if { [llength $tried] == 0 } {
+    utl::error FLW 1110 "no clock net above the input gate of lane $lane"
+  }
+  set chosen [lindex [lsort -real -index 3 $tried] 0]
+  foreach entry $tried {
+    if { [lindex $entry 3] <= $target && [lindex $entry 3] > [lindex $chosen 3] } {
+      set chosen $entry
+    }
+  }
+  lassign $chosen net dx dy arrival
+  [$feeder findITerm A] connect $net
+  $feeder setLocation $dx $dy
+  $feeder setPlacementStatus PLACED
+  utl::info FLW 1103 [format "lane %s macros clocked at %.1f ps from %s (target %.1f ps, %d nets tried)" \
+    $lane $arrival [$net getName] $target [llength $tried]]
 }
+estimate_parasitics -placement
 
 # leaves that span the die, cut before the lanes are balanced
 source [file join [file dirname [info script]] clock_leaves.tcl]
@@ -77,15 +179,6 @@ set text [read $stream]
 close $stream
 if { ![regexp {max_clock_tree_path;.*?cell_rise.*?values\("\s*([0-9.]+)[",]} $text -> insertion] } {
   utl::error FLW 1104 "no max_clock_tree_path in $library"
-}
-
-# late rising edge at a clock pin, in ps
-proc rise_latency { pin } {
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if { $path == "NULL" } {
-    return ""
-  }
-  return [expr { [$path arrival] * 1e12 }]
 }
 
 proc register_mean {} {
