@@ -8,7 +8,7 @@ outline (DR22) was reviewed in the same way, which added DR23 to DR27,
 and so was the late change's specification (Late change: elastic buffer
 window), which added DR28 to DR33. DR34 was found by the late change's
 bench. The top's changed clock tree (clock gates copied by location) was
-reviewed in the same way, which added DR35 to DR40. DR41 and DR42 were
+reviewed in the same way, which added DR35 to DR40. DR41 to DR43 were
 found by sign-off runs of the ECO and of the rebuilt top.
 Each row gives the
 failing case, its severity, the fix taken and the test or run that covers it.
@@ -424,3 +424,19 @@ The bench runs are described in Verification.
        route, led by the deskew macros' write inputs) is to be reduced at
        its cause, and the allowance taken back.
      - top route 14
+   * - DR43
+     - The deskew macros' clock buffers hung on the input net of their
+       lane's nearest input gate copy. On the rebuilt lane's placement that
+       net ran 136 um to six loads, and at global route lane 2's macros
+       took their clock 100 ps after the input registers that drive their
+       write data at FF. With 50 ps of library hold at every macro input,
+       that demand led the 650 hold misses of DR42.
+     - high
+     - Each lane's macro buffers hang on a feeder buffer, on the net of the
+       input gate's tree that brings them at least 40 ps ahead of the
+       lane's input registers (``MACRO_CLOCK_LEAD``); the macros' read data
+       leaves 218 ps after their clock, so the read side loses no hold.
+       Leaves of clock gates alone are no longer cut, since their copies
+       lengthened the net above. At global route the hold repair then found
+       313 endpoints, and the route after it left no gcell over capacity.
+     - top route 15

@@ -1,0 +1,103 @@
+Top route 15, the deskew macros' clock from their own feeders
+==============================================================
+
+Top route 15 is the top on lane route 8 again, from the placement of top
+route 14 (``3_place.odb``), with two changes to the clock tree stage
+(``flow/lttpr/cts_repair.tcl``, ``flow/lttpr/clock_leaves.tcl``, DR43).
+
+Cause
+-----
+
+A session on top route 14's tree database, routed globally as the stage
+does, timed its clock (``4_cts.odb``, 4 threads)::
+
+   registers from 374.8 to 531.6 ps at SS, mean 431.0 ps, 309 beyond 47 ps
+   u_deskew/u_ram_hi2 and lo2 clocked at 489 ps at SS
+   worst hold -64.7 ps at FF, u_deskew/u_ram_hi2/u_macro/wdata_in[30]
+
+At FF lane 2's macros took their clock at 326.9 ps and the input
+registers that drive their write data at 225.5 ps. The macros' buffers
+hung on the input net of lane 2's nearest input gate copy, 75 um west of
+them, and that leaf (``clknet_leaf_12_core_clk``) ran 136 um to six
+loads: two gate copies, two type gates and the two macro buffers. At FF
+its driver and wire took 99.6 ps to the macro buffer's output. With 50 ps
+of library hold at each macro input, every write data bit of lane 2
+needed about 100 ps of delay, which is where the hold buffers beside the
+keep-out came from. The type gates on the same leaf put 129 of the 179
+late registers 47 ps or more after the mean.
+
+Changes
+-------
+
+- Each lane's two macro buffers hang on a feeder buffer of their own. The
+  feeder is tried on the input net of the lane's nearest input gate and on
+  each net above it, beside that net's driver, and takes the latest net
+  that brings the macros at least ``MACRO_CLOCK_LEAD`` (40 ps) ahead of
+  the mean of the lane's input registers on placement parasitics. The
+  macros' read data leaves 218 ps after their clock, so an early macro
+  clock costs no hold on the read side. The stage's log::
+
+     lane 3 macros clocked at 297.6 ps from clknet_leaf_9_core_clk (target 313.0 ps, 5 nets tried)
+     lane 2 macros clocked at 309.7 ps from delaynet_14_core_clk (target 316.9 ps, 5 nets tried)
+     lane 1 macros clocked at 275.7 ps from delaynet_15_core_clk (target 300.0 ps, 4 nets tried)
+     lane 0 macros clocked at 235.9 ps from clknet_0_core_clk (target 262.4 ps, 3 nets tried)
+
+- With the macro buffers gone from it, the leaf of lane 2's gates holds
+  only clock gates, and the leaf cut (``split_clock_leaves``) would cut
+  it. A first trial did, and its copies hung on the net above, which then
+  ran ten loads over 75 by 90 um: at global route the registers arrived
+  from 370.7 to 510.8 ps at SS (383 beyond 47 ps) and hold missed by up to
+  40.4 ps. Leaves of clock gates alone now stay whole
+  (``CLOCK_SPLIT_GATE_LEAVES`` = 0). The same session on that tree read::
+
+     registers from 372.0 to 471.6 ps at SS, mean 428.2 ps, 132 beyond 47 ps
+     lane 2's macros at 404.2 ps at SS
+     worst hold -24.1 ps at FF, u_deskew/g_input[1].block[61] (lane 1 to the top)
+
+  A trial that routed the clock nets on M6 and M7 only spread the
+  registers over 147 ps (282 beyond 47 ps) and was not taken.
+
+Tree
+----
+
+The tree's hold repair on placement parasitics put in 1,746 buffers
+(top route 14: 1,812).
+
+Global route
+------------
+
+The stage's first route ended without overflow. The balance on its
+parasitics::
+
+   clock balance, before: mean 423.0 ps, 367.8 to 494.4 ps, worst 71.4 ps from the mean, 411 registers beyond 47 ps
+   clock balance: 66 delay buffers at 62 load pins
+   clock balance, after balance_clock_chains: mean 430.3 ps, 403.1 to 494.4 ps, worst 64.1 ps from the mean, 187 registers beyond 47 ps
+
+The hold repair found 313 endpoints (top route 14: 650) and stopped at
+-30.0 ps (RSZ-0064) after adding 472 cells. The closing route left no
+gcell over capacity, so the congestion allowance of DR42 was not used.
+The stage ended at::
+
+   slow setup: worst slack -133.5 ps, tns -133.7 ps, at u_lane0/tx_ready
+   fast hold: worst slack -70.2 ps, tns -2362.0 ps, at u_deskew/write_pointer[17]$_SDFFE_PP0P_/SI
+
+The hold miss is at ten deskew pointer registers on one leaf
+(``clknet_leaf_41_core_clk_regs``), whose driver's input net from
+``clkbuf_2_2_0_core_clk_regs`` runs to 13 loads over 130 by 50 um: at FF
+that net took 172.7 ps to the leaf buffer after the repair, and the
+registers took their clock 143 ps after the launching register.
+
+Detailed route
+--------------
+
+Ten iterations on eight threads took 57.3 minutes and left two markers,
+metal spacings of ``tx_block[348]`` (M4) and ``tx_block[357]`` (M2) to the
+keep-out's west edge at x = 186.13 to 186.19 um (top route 14: 252
+markers around the keep-out's corner)::
+
+   8843 1534 1210 91 19 16 16 2 2 2 2
+
+The extraction of the router's result read -37.2 ps of setup at SS and
+-13.1 ps of hold at FF (top route 14: -227.8 ps and -20.1 ps), and 24
+drivers over the slew limit, the worst 449.6 ps at ``u_deskew/_09543_/Y``
+against 320 ps.
