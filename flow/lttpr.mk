@@ -61,8 +61,9 @@ lttpr-route: | $(call flow_results,lttpr)/5_1_grt.odb
 # (LTTPR_SPLIT_LATE_ROUND), the late leaves move to a copy of their parent
 # at their grandparent's output instead (LTTPR_SPLIT_LATE, in ps after the
 # mean); that round repairs no timing, and a seventh times the routed
-# result.
-LTTPR_ECO_ROUNDS ?= 5
+# result. Top route 15, whose router left two markers and -37.2 ps of
+# setup, runs two rounds: each round's router took 30 to 40 minutes there.
+LTTPR_ECO_ROUNDS ?= 2
 LTTPR_LATE_LEAVES_ROUND ?= 0
 LTTPR_LATE_LEAVES ?= 36
 LTTPR_SPLIT_LATE_ROUND ?= 6

@@ -392,6 +392,12 @@ proc repeat_slew_loads { segment master } {
     }
     set feed $net
     foreach point $points {
+      # names left free by the rounds before: in top route 15 the second
+      # round stopped on the first round's slew_repeater_0 (a NULL instance)
+      while { [$block findInst slew_repeater_$count] != "NULL" ||
+              [$block findNet slew_repeater_net_$count] != "NULL" } {
+        incr count
+      }
       set repeater [odb::dbInst_create $block $cell slew_repeater_$count]
       [$repeater findITerm A] connect $feed
       set feed [odb::dbNet_create $block slew_repeater_net_$count]
