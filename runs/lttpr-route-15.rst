@@ -101,3 +101,33 @@ The extraction of the router's result read -37.2 ps of setup at SS and
 -13.1 ps of hold at FF (top route 14: -227.8 ps and -20.1 ps), and 24
 drivers over the slew limit, the worst 449.6 ps at ``u_deskew/_09543_/Y``
 against 320 ps.
+
+Repair rounds
+-------------
+
+=====  ============  ============  ===========================================  =======
+round  setup before  hold before   changes                                      markers
+=====  ============  ============  ===========================================  =======
+1      -37.2 ps      -13.1 ps      65 slew drivers sized, 13 repeater chains,   2
+                                   68 hold buffers at 152 endpoints; 231 cells,
+                                   679 nets routed again (42.6 minutes)
+2      -80.3 ps      -21.4 ps      15 slew drivers sized, 11 repeater chains,
+                                   546 hold buffers at 371 endpoints; 597
+                                   cells, 1,201 nets routed again
+=====  ============  ============  ===========================================  =======
+
+Both rounds moved no cell of a net with a marker out of the rows beside
+the keep-out (the two marked nets have no cell there), and the first moved
+the core clock's three root buffers out of them. The two markers of the
+router stayed through the first round, at the same nets and edge.
+
+The second round first stopped before routing::
+
+   Error: eco.tcl, 564 invalid command name "NULL"
+
+since its slew repeaters took the names that the first round's repeaters
+already had (``slew_repeater_0`` and on), and ``odb::dbInst_create``
+returned NULL. The repeaters now take the next free name, and the round
+ran again from the first round's result. Each round's router took 30 to
+45 minutes here, and the flow now runs two rounds
+(``LTTPR_ECO_ROUNDS``).

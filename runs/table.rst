@@ -34,7 +34,10 @@ clock gates, and top route 11's final area is sign-off's cell area.
 The final figures of top routes 12 and 13 are those of sign-offs 7 and 8;
 top route 13 is top route 12 with a sixth repair round, and was not kept.
 Lane route 8 and ECO 2 are the lane and the ECO rebuilt from an empty
-build folder; their figures are sign-off's.
+build folder; their figures are sign-off's. Top routes 14 and 15 are on
+lane route 8; top route 14's global route overflow is gcells over
+capacity after the repair with congestion allowed, and top route 15's
+detailed route figures are the first repair round's extraction.
 
 ===============  =========  ===========  ============  ==========  ========  =====  ==========
 run              stage      WNS (ps)     TNS (ps)      hold (ps)   overflow  DRC    area (um2)
@@ -107,4 +110,12 @@ lttpr-route-13   final,     -11.8        not read      -20.2       --        0  
 lane-route-8     final,     +21.0        0             +5.3        --        0      2,172
                  repaired
 eco-2            final      +21.9        0             +4.9        --        0      2,175
+lttpr-route-14   global     -366.4       -1,735.2      -20.7       122       --     --
+                 route
+lttpr-route-14   detailed   --           --            --          --        252    --
+                 route
+lttpr-route-15   global     -133.5       -133.7        -70.2       0         --     --
+                 route
+lttpr-route-15   detailed   -37.2        not read      -13.1       --        2      --
+                 route
 ===============  =========  ===========  ============  ==========  ========  =====  ==========

@@ -60,16 +60,17 @@ names its run.
   by 2.0 ps through the ECO lane of ECO 1. On lane route 8 every counter
   output leaves its register 10.1 to 26.0 ps later than the frozen lane's,
   and the ECO lane signs off. That run had no top wires to keep clear of.
-- Top route 14 (`runs/lttpr-route-14.rst`), the top on lane route 8, did
-  not finish. Its global route stage had stopped twice on incremental
-  congestion inside the hold repair, and passes with congestion allowed
-  (DR42). The router then ended with 252 markers, all at the keep-out's
-  north-west corner, where the hold repair's buffer chains in the rows
-  beside the keep-out had been routed across it. The first repair round
-  was still routing when the round ended. A trial that moved those
-  buffers north of the rows made the overflow worse (1,035 gcells) and is
-  not kept. DR42 is open: the hold demand at the corner is to be reduced
-  at its cause.
+- Top route 15 (`runs/lttpr-route-15.rst`), the top on lane route 8 from
+  top route 14's placement, with the deskew macros clocked from feeders of
+  their own (DR43): in top route 14 lane 2's macros had taken their clock
+  100 ps after the registers that drive their write data, and their hold
+  buffers crowded the keep-out's corner (DR42). At global route the hold
+  repair now meets 313 endpoints (650) and leaves no gcell over capacity,
+  and the router ends with two markers (252). Two repair rounds follow
+  (`LTTPR_ECO_ROUNDS`, was five); the second round's first run stopped on
+  a name clash of its slew repeaters, now fixed.
+- Top route 14 (`runs/lttpr-route-14.rst`) did not get through routing
+  (DR42); its cause is DR43.
 - Top repair rounds: a sixth round can move the core clock's late leaves
   to a copy of their parent at their grandparent's output
   (`split_late_parents` in `flow/lttpr/eco.tcl`), the third attempt at port
@@ -78,7 +79,7 @@ names its run.
 
 ## Status
 
-- Specification, interface, design review (DR1 to DR42) and the Murphi
+- Specification, interface, design review (DR1 to DR43) and the Murphi
   models are written (`doc/`, `model/murphi/`); `make model` passes. The
   late change is specified in `doc/eco.rst` and was reviewed (DR28 to
   DR33).
