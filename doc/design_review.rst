@@ -438,5 +438,9 @@ The bench runs are described in Verification.
        leaves 218 ps after their clock, so the read side loses no hold.
        Leaves of clock gates alone are no longer cut, since their copies
        lengthened the net above. At global route the hold repair then found
-       313 endpoints, and the route after it left no gcell over capacity.
+       313 endpoints, and the route after it left no gcell over capacity;
+       the router ended with two markers. The second repair round after
+       routing still put 331 hold buffers at the keep-out's corner, on the
+       east lanes' outputs into the deskew input registers, and its router
+       did not converge: that demand is DR38's, and DR42 stays open on it.
      - top route 15

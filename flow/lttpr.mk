@@ -61,9 +61,11 @@ lttpr-route: | $(call flow_results,lttpr)/5_1_grt.odb
 # (LTTPR_SPLIT_LATE_ROUND), the late leaves move to a copy of their parent
 # at their grandparent's output instead (LTTPR_SPLIT_LATE, in ps after the
 # mean); that round repairs no timing, and a seventh times the routed
-# result. Top route 15, whose router left two markers and -37.2 ps of
-# setup, runs two rounds: each round's router took 30 to 40 minutes there.
-LTTPR_ECO_ROUNDS ?= 2
+# result. In top route 15 the second round's router did not converge
+# (647 markers after seven iterations): 331 of its 546 hold buffers stood
+# at the keep-out's north-west corner, on lanes 1 and 3's outputs to the
+# deskew input registers.
+LTTPR_ECO_ROUNDS ?= 5
 LTTPR_LATE_LEAVES_ROUND ?= 0
 LTTPR_LATE_LEAVES ?= 36
 LTTPR_SPLIT_LATE_ROUND ?= 6

@@ -111,8 +111,8 @@ round  setup before  hold before   changes                                      
 1      -37.2 ps      -13.1 ps      65 slew drivers sized, 13 repeater chains,   2
                                    68 hold buffers at 152 endpoints; 231 cells,
                                    679 nets routed again (42.6 minutes)
-2      -80.3 ps      -21.4 ps      15 slew drivers sized, 11 repeater chains,
-                                   546 hold buffers at 371 endpoints; 597
+2      -80.3 ps      -21.4 ps      15 slew drivers sized, 11 repeater chains,   647
+                                   546 hold buffers at 371 endpoints; 597       (stopped)
                                    cells, 1,201 nets routed again
 =====  ============  ============  ===========================================  =======
 
@@ -128,6 +128,32 @@ The second round first stopped before routing::
 since its slew repeaters took the names that the first round's repeaters
 already had (``slew_repeater_0`` and on), and ``odb::dbInst_create``
 returned NULL. The repeaters now take the next free name, and the round
-ran again from the first round's result. Each round's router took 30 to
-45 minutes here, and the flow now runs two rounds
-(``LTTPR_ECO_ROUNDS``).
+ran again from the first round's result.
+
+Its router did not converge and was stopped after seven iterations::
+
+   9706 1683 1264 827 749 701 647
+
+(the first round's: 10456 269 111 7 5 5 2). A script on the round's
+repaired database (``5_2_route_repaired.odb``, written before its
+detailed route) counted where the 597 new cells stood: 331 hold buffers
+at x = 180 to 200 um, y = 20 to 80 um, the rows beside the keep-out and
+north of its corner. Followed forward through buffers, 327 of them end at
+deskew input registers (``u_deskew/g_input``); followed back, 115 start at
+``u_lane3/eb_block`` and 111 at ``u_lane1/eb_block``. The round's hold
+repair stayed at -29.2 ps (tns -59.7 ps, at
+``u_deskew/g_input[2].block[62]``) from its 230th to its 370th iteration
+while it added some 150 buffers.
+
+Result and next step
+--------------------
+
+Top route 15 has no final database and was not signed off. The clock
+feeders of DR43 removed the macros' hold demand, and the global and
+detailed routes are clean of overflow and nearly of markers, but after
+routing the lanes' outputs into the deskew input registers still need
+hold buffers at FF, and those of the east lanes fill the keep-out's
+corner. This is DR38's cause: the top's lane-facing capture registers
+take their clock later than the lanes launch. The next attempt is to
+clock the deskew input gates earlier, as the macros now are, so that
+this hold demand falls at its cause rather than being buffered.

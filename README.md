@@ -24,8 +24,8 @@ of lane route 8 (`runs/lane-route-8.rst`, sign-off 9) and the ECO lane of
 ECO 2 (`runs/eco-2.rst`) both end SIGNOFF PASS. The lane of lane route 7,
 on which the earlier tops were built, had been made from an older
 detailed route, so the rebuilt lane is a new layout. The top built on it
-(top route 14) did not get through routing (DR42), and `make` does not
-yet build a top that can be signed off. The top's latest figures are therefore
+(top routes 14 and 15) did not get through its repair rounds (DR42, DR43
+and DR38), and `make` does not yet build a top that can be signed off. The top's latest figures are therefore
 those of top route 12 on lane route 7 (sign-off 7, `runs/signoff-7.rst`):
 port skew and VSS drop miss there and are listed in `signoff/pending`.
 The release run (`make signoff` with `SIGNOFF_RELEASE=1` from a clean
@@ -66,9 +66,13 @@ names its run.
   100 ps after the registers that drive their write data, and their hold
   buffers crowded the keep-out's corner (DR42). At global route the hold
   repair now meets 313 endpoints (650) and leaves no gcell over capacity,
-  and the router ends with two markers (252). Two repair rounds follow
-  (`LTTPR_ECO_ROUNDS`, was five); the second round's first run stopped on
-  a name clash of its slew repeaters, now fixed.
+  and the router ends with two markers (252). The second repair round's
+  router did not converge (647 markers after seven iterations) and was
+  stopped: 331 of its 546 hold buffers stood at the keep-out's corner, on
+  the east lanes' outputs into the deskew input registers (DR38's cause).
+  Top route 15 has no final database and is not signed off. The first run
+  of that round had stopped on a name clash of its slew repeaters, now
+  fixed.
 - Top route 14 (`runs/lttpr-route-14.rst`) did not get through routing
   (DR42); its cause is DR43.
 - Top repair rounds: a sixth round can move the core clock's late leaves
@@ -103,7 +107,11 @@ names its run.
   (50.1 ps at FF against 47.05 ps) and VSS drop at the deskew macros
   (1.84%) miss and are listed in `signoff/pending`. Two attempts at the
   port skew (top routes 12 and 13) failed; the third is written and not
-  yet run. The drop check counts each deskew macro at 8.84 mW, its Liberty
+  yet run. On lane route 8 (top route 15) the deskew macros take their
+  clock from feeders 40 ps ahead of their write data's registers (DR43);
+  the repair rounds there still put the east lanes' output hold buffers at
+  the keep-out's corner, and the next attempt is to clock the deskew input
+  gates earlier (DR38). The drop check counts each deskew macro at 8.84 mW, its Liberty
   power plus the limits' 3 mW, where the specification gives 3 mW; this is
   listed with the drop row.
 - ECO top: `signoff/lttpr_eco.toml` reads the top's DEF with the ECO
