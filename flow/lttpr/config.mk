@@ -86,6 +86,12 @@ export CLOCK_BALANCE_PASSES ?= 1
 # up to 100 ps slower than on placement parasitics (top route 14).
 export MACRO_CLOCK_LEAD ?= 40
 
+# With INPUT_GATE_LEAD above 0, the deskew input gates take their clock
+# from feeders that bring their registers that many ps earlier on
+# placement parasitics (flow/lttpr/cts_repair.tcl). Off until a routed
+# top shows it: a trial is recorded in runs/lttpr-route-15.rst.
+export INPUT_GATE_LEAD ?= 0
+
 # Leaves whose sinks are all clock gates are cut only with
 # CLOCK_SPLIT_GATE_LEAVES = 1 (flow/lttpr/clock_leaves.tcl). Cut, their
 # copies hung on the net above, which then ran 10 loads over 75 by 90 um,

@@ -47,6 +47,135 @@ proc input_register_mean { lane } {
   return [expr { $total / $count }]
 }
 
+# With INPUT_GATE_LEAD above 0, each copy of a lane's deskew input gate
+# takes its clock from a feeder buffer on a net higher up its tree, the
+# latest that brings the gate's registers at least INPUT_GATE_LEAD ps
+# ahead of where they were, on placement parasitics. The lanes' outputs
+# into those registers needed hold buffers at FF after routing, and those
+# of the east lanes filled the keep-out's corner (top route 15).
+# the registers' clock pins below a clock gate, through buffers
+proc gate_sinks { gate sinks_by_net } {
+  set pins {}
+  set frontier [list [[$gate findITerm GCLK] getNet]]
+  while { [llength $frontier] > 0 } {
+    set next {}
+    foreach net $frontier {
+      if { $net == "NULL" } {
+        continue
+      }
+      if { [dict exists $sinks_by_net [$net getName]] } {
+        lappend pins {*}[dict get $sinks_by_net [$net getName]]
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if { ![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]] } {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $pins
+}
+
+proc pins_mean { pins } {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set latency [rise_latency $pin]
+    if { $latency != "" } {
+      set total [expr { $total + $latency }]
+      incr count
+    }
+  }
+  return [expr { $count == 0 ? "" : $total / $count }]
+}
+
+if { [info exists ::env(INPUT_GATE_LEAD)] && $::env(INPUT_GATE_LEAD) > 0 } {
+  set feeder_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+  set sinks_by_net {}
+  foreach sink [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $sink]
+    if { $iterm == "NULL" || $iterm == "" } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net != "NULL" } {
+      dict lappend sinks_by_net [$net getName] $sink
+    }
+  }
+  set count 0
+  foreach gate [$block getInsts] {
+    set plain [string map {\\ {}} [$gate getName]]
+    if { ![string match ICG* [[$gate getMaster] getName]] ||
+         ![regexp {^u_deskew/g_input\[[0-3]\]\.u_in_gate/u_cell} $plain] } {
+      continue
+    }
+    set gate_pins [gate_sinks $gate $sinks_by_net]
+    set before [pins_mean $gate_pins]
+    if { $before == "" } {
+      continue
+    }
+    set target [expr { $before - $::env(INPUT_GATE_LEAD) }]
+    set clock_pin [$gate findITerm CLK]
+    set original [$clock_pin getNet]
+    if { $original == "NULL" || [$original getFirstOutput] == "NULL" } {
+      continue
+    }
+    set feeder [odb::dbInst_create $block $feeder_master u_deskew_input_gate_feeder_$count]
+    set feed_net [odb::dbNet_create $block u_deskew_input_gate_feed_$count]
+    incr count
+    $feed_net setSigType CLOCK
+    [$feeder findITerm Y] connect $feed_net
+    $clock_pin disconnect
+    $clock_pin connect $feed_net
+    set tried {}
+    set driver [[$original getFirstOutput] getInst]
+    set net [[$driver findITerm A] getNet]
+    for { set depth 0 } { $depth < 8 && $net != "NULL" && $net != $root } { incr depth } {
+      set output [$net getFirstOutput]
+      if { $output == "NULL" } {
+        break
+      }
+      lassign [$output getAvgXY] found dx dy
+      [$feeder findITerm A] connect $net
+      $feeder setLocation $dx $dy
+      $feeder setPlacementStatus PLACED
+      estimate_parasitics -placement
+      lappend tried [list $net $dx $dy [pins_mean $gate_pins]]
+      [$feeder findITerm A] disconnect
+      set up [$output getInst]
+      if { ![string match BUF* [[$up getMaster] getName]] } {
+        break
+      }
+      set net [[$up findITerm A] getNet]
+    }
+    set chosen ""
+    foreach entry $tried {
+      if { [lindex $entry 3] <= $target && ($chosen == "" || [lindex $entry 3] > [lindex $chosen 3]) } {
+        set chosen $entry
+      }
+    }
+    if { $chosen == "" } {
+      # no net above gains the lead: the gate stays where it was
+      $clock_pin disconnect
+      $clock_pin connect $original
+      odb::dbInst_destroy $feeder
+      odb::dbNet_destroy $feed_net
+      utl::info FLW 1111 [format "%s stays on %s: no net above brings its registers %.0f ps earlier" \
+        $plain [$original getName] $::env(INPUT_GATE_LEAD)]
+      continue
+    }
+    lassign $chosen net dx dy mean
+    [$feeder findITerm A] connect $net
+    $feeder setLocation $dx $dy
+    $feeder setPlacementStatus PLACED
+    utl::info FLW 1112 [format "%s registers from %.1f to %.1f ps, fed from %s" $plain $before $mean [$net getName]]
+  }
+  estimate_parasitics -placement
+}
+
 set macros {}
 foreach {name pin} $::macro_clock_pins {
   if { ![regexp {u_ram_(lo|hi)([0-3])/} $name -> half lane] } {
