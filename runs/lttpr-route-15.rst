@@ -157,3 +157,30 @@ corner. This is DR38's cause: the top's lane-facing capture registers
 take their clock later than the lanes launch. The next attempt is to
 clock the deskew input gates earlier, as the macros now are, so that
 this hold demand falls at its cause rather than being buffered.
+
+Trial of the next step
+----------------------
+
+``INPUT_GATE_LEAD`` (``flow/lttpr/cts_repair.tcl``, off by default) hangs
+each copy of the deskew input gates on a feeder buffer higher up its tree,
+on the latest net that brings its registers at least that many ps earlier
+on placement parasitics; the macros' feeders are then chosen against the
+new input register means. With 30 ps, the tree stage of a trial build
+(``make lttpr-cts`` into ``build/trial``, same placement) moved the gates'
+registers 32.9 to 66.9 ps earlier, for example::
+
+   u_deskew/g_input[2].u_in_gate/u_cell_copy_0 registers from 379.5 to 312.6 ps, fed from delaynet_26_core_clk
+   u_deskew/g_input[3].u_in_gate/u_cell registers from 354.1 to 306.6 ps, fed from delaynet_15_core_clk
+
+and the tree's hold repair put in 1,855 buffers (1,746 without). The same
+analysis session as above, routed globally, read::
+
+   registers from 330.9 to 489.4 ps at SS, mean 420.1 ps, 187 beyond 47 ps
+   worst hold -41.4 ps at FF, tns -1,008.7 ps (without: -24.1 ps, tns -4,190.3 ps)
+
+None of the 40 worst hold endpoints is a deskew input register any more
+(without the lead, all 40 were). The worst are now the scan inputs of the
+deskew pointer registers behind ``clknet_2_2_0_core_clk_regs``, the long
+clock net named under Global route, and deskew output registers. This
+trial was not routed, and the flow's default stays off until a routed top
+shows the change.

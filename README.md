@@ -72,7 +72,10 @@ names its run.
   the east lanes' outputs into the deskew input registers (DR38's cause).
   Top route 15 has no final database and is not signed off. The first run
   of that round had stopped on a name clash of its slew repeaters, now
-  fixed.
+  fixed. A trial of the next step at global route, the deskew input gates
+  clocked 30 ps earlier (`INPUT_GATE_LEAD`, off by default), took the hold
+  misses' total from -4,190 ps to -1,009 ps at FF, with no deskew input
+  register among the 40 worst; it has not been routed.
 - Top route 14 (`runs/lttpr-route-14.rst`) did not get through routing
   (DR42); its cause is DR43.
 - Top repair rounds: a sixth round can move the core clock's late leaves
