@@ -443,4 +443,9 @@ The bench runs are described in Verification.
        routing still put 331 hold buffers at the keep-out's corner, on the
        east lanes' outputs into the deskew input registers, and its router
        did not converge: that demand is DR38's, and DR42 stays open on it.
+       The deskew input gates now take their clock from feeders 30 ps
+       earlier (``INPUT_GATE_LEAD``); at global route that stage then ended
+       at +1.2 ps of setup at SS and -2.9 ps of hold at FF without overflow,
+       with the registers spread over 129.7 ps at SS. Not yet routed
+       through.
      - top route 15

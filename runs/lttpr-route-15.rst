@@ -181,6 +181,21 @@ analysis session as above, routed globally, read::
 None of the 40 worst hold endpoints is a deskew input register any more
 (without the lead, all 40 were). The worst are now the scan inputs of the
 deskew pointer registers behind ``clknet_2_2_0_core_clk_regs``, the long
-clock net named under Global route, and deskew output registers. This
-trial was not routed, and the flow's default stays off until a routed top
-shows the change.
+clock net named under Global route, and deskew output registers. That
+session ran no repair.
+
+The global route stage was then run on the trial's tree
+(``INPUT_GATE_LEAD=30 make lttpr-grt`` into ``build/trial``)::
+
+   clock balance, before: mean 431.0 ps, 344.8 to 516.2 ps, worst 86.2 ps from the mean, 442 registers beyond 47 ps
+   clock balance, after balance_clock_chains: mean 448.1 ps, 406.8 to 536.5 ps, worst 88.4 ps from the mean, 288 registers beyond 47 ps
+   [INFO RSZ-0046] Found 274 endpoints with hold violations.
+   slow setup: worst slack 1.2 ps, tns 0.0 ps, at u_aux_snoop/reply_count[4]$_SDFFE_PN0P_/D
+   fast hold: worst slack -2.9 ps, tns -2.9 ps, at u_deskew/g_output[2].block[30]$_DFF_P_/SI
+
+No gcell was left over capacity. Of the stage's 710 new cells, 32 stand
+at x = 180 to 200 um, y = 20 to 80 um (top route 15: 113 of 538). The
+flow's default is now 30 ps (``flow/lttpr/config.mk``). The registers
+spread further, to 129.7 ps at SS after the balance (91.3 ps in top route
+15), which bears on port skew; that trial was started into detailed
+routing and had not ended when this record was written.

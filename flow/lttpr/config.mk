@@ -88,9 +88,13 @@ export MACRO_CLOCK_LEAD ?= 40
 
 # With INPUT_GATE_LEAD above 0, the deskew input gates take their clock
 # from feeders that bring their registers that many ps earlier on
-# placement parasitics (flow/lttpr/cts_repair.tcl). Off until a routed
-# top shows it: a trial is recorded in runs/lttpr-route-15.rst.
-export INPUT_GATE_LEAD ?= 0
+# placement parasitics (flow/lttpr/cts_repair.tcl). After routing, the
+# lanes' outputs into those registers had needed 546 hold buffers, 331
+# of them at the keep-out's corner (top route 15). With 30 ps the global
+# route stage ended at +1.2 ps of setup at SS and -2.9 ps of hold at FF
+# (top route 15: -133.5 and -70.2 ps), without overflow, and put 32 of
+# its new cells at that corner (113).
+export INPUT_GATE_LEAD ?= 30
 
 # Leaves whose sinks are all clock gates are cut only with
 # CLOCK_SPLIT_GATE_LEAVES = 1 (flow/lttpr/clock_leaves.tcl). Cut, their

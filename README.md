@@ -73,9 +73,11 @@ names its run.
   Top route 15 has no final database and is not signed off. The first run
   of that round had stopped on a name clash of its slew repeaters, now
   fixed. A trial of the next step at global route, the deskew input gates
-  clocked 30 ps earlier (`INPUT_GATE_LEAD`, off by default), took the hold
+  clocked 30 ps earlier (`INPUT_GATE_LEAD`, now the default), took the hold
   misses' total from -4,190 ps to -1,009 ps at FF, with no deskew input
-  register among the 40 worst; it has not been routed.
+  register among the 40 worst, and the global route stage on it ended at
+  +1.2 ps of setup at SS and -2.9 ps of hold at FF without overflow
+  (top route 15: -133.5 and -70.2 ps). It has not been routed through.
 - Top route 14 (`runs/lttpr-route-14.rst`) did not get through routing
   (DR42); its cause is DR43.
 - Top repair rounds: a sixth round can move the core clock's late leaves
@@ -113,8 +115,9 @@ names its run.
   yet run. On lane route 8 (top route 15) the deskew macros take their
   clock from feeders 40 ps ahead of their write data's registers (DR43);
   the repair rounds there still put the east lanes' output hold buffers at
-  the keep-out's corner, and the next attempt is to clock the deskew input
-  gates earlier (DR38). The drop check counts each deskew macro at 8.84 mW, its Liberty
+  the keep-out's corner (DR38). The deskew input gates now take their
+  clock 30 ps earlier (`INPUT_GATE_LEAD`), judged so far at global route
+  only. The drop check counts each deskew macro at 8.84 mW, its Liberty
   power plus the limits' 3 mW, where the specification gives 3 mW; this is
   listed with the drop row.
 - ECO top: `signoff/lttpr_eco.toml` reads the top's DEF with the ECO
