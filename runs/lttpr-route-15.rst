@@ -197,5 +197,16 @@ No gcell was left over capacity. Of the stage's 710 new cells, 32 stand
 at x = 180 to 200 um, y = 20 to 80 um (top route 15: 113 of 538). The
 flow's default is now 30 ps (``flow/lttpr/config.mk``). The registers
 spread further, to 129.7 ps at SS after the balance (91.3 ps in top route
-15), which bears on port skew; that trial was started into detailed
-routing and had not ended when this record was written.
+15), which bears on port skew.
+
+The trial then went on into detailed routing (``make lttpr-route`` into
+``build/trial``). Eight iterations on eight threads took 55.7 minutes and
+left no marker::
+
+   8675 1599 1173 120 32 7 7 0
+
+The first repair round's extraction of that route read +36.1 ps of setup
+at SS and -51.6 ps of hold at FF, at 212 endpoints (tns -3,110.1 ps), led
+by the top's receive words into lane 0 (``u_lane0/rx_data[1]``), and 85
+drivers were sized up for slew. The round was still running when this
+record was written.

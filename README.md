@@ -77,7 +77,10 @@ names its run.
   misses' total from -4,190 ps to -1,009 ps at FF, with no deskew input
   register among the 40 worst, and the global route stage on it ended at
   +1.2 ps of setup at SS and -2.9 ps of hold at FF without overflow
-  (top route 15: -133.5 and -70.2 ps). It has not been routed through.
+  (top route 15: -133.5 and -70.2 ps). Its detailed route ended with no
+  marker, and its extraction read +36.1 ps of setup at SS and -51.6 ps of
+  hold at FF, led by the receive words into lane 0; its repair rounds have
+  not been run through.
 - Top route 14 (`runs/lttpr-route-14.rst`) did not get through routing
   (DR42); its cause is DR43.
 - Top repair rounds: a sixth round can move the core clock's late leaves
