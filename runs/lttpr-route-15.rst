@@ -208,5 +208,7 @@ left no marker::
 The first repair round's extraction of that route read +36.1 ps of setup
 at SS and -51.6 ps of hold at FF, at 212 endpoints (tns -3,110.1 ps), led
 by the top's receive words into lane 0 (``u_lane0/rx_data[1]``), and 85
-drivers were sized up for slew. The round was still running when this
-record was written.
+drivers were sized up for slew. The round put in 641 hold buffers,
+added 797 cells and sent 1,519 nets back to the router, whose first
+iteration read 11,007 markers; it was still routing when this record was
+written.
