@@ -82,7 +82,7 @@ lttpr_eco_round = \
 	$(call flow_orfs,lttpr) NUM_CORES=8 ECO_ROUTE_ITERATIONS=$(LTTPR_ECO_ITERATIONS) ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 \
 	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_ODB=$(1).odb ECO_SPEF=$(1).spef \
 	  ECO_MARKERS=$(2) ECO_REPORT=$(3) ECO_CLOCK_BALANCE=$(4) ECO_LATE_LEAVES=$(5) ECO_SPLIT_LATE=$(6) \
-	  RUN_SCRIPT=$(FLOW_ROOT)/flow/lttpr/eco.tcl RUN_LOG_NAME_STEM=$(1)_eco run || { \
+	  ECO_CLEAN_FLAG=$(lttpr_eco_clean) RUN_SCRIPT=$(FLOW_ROOT)/flow/lttpr/eco.tcl RUN_LOG_NAME_STEM=$(1)_eco run || { \
 	  grep -q DRT-1231 $(FLOW_BUILD)/lttpr/logs/asap7/lttpr/base/$(1)_eco.log && \
 	  $(call flow_orfs,lttpr) NUM_CORES=8 ECO_ROUTE_ITERATIONS=$(LTTPR_ECO_ITERATIONS) ECO_REPORT=$(3) \
 	    ECO_FAILED_LOG=$(FLOW_BUILD)/lttpr/logs/asap7/lttpr/base/$(1)_eco.log \
@@ -90,16 +90,21 @@ lttpr_eco_round = \
 
 # Round N reads the result of round N - 1 and its router's markers, and
 # its result is kept as 5_2_route_ecoN.odb. LTTPR_ECO_FROM=N starts again
-# at round N.
+# at round N. A round whose input has no marker and no setup, hold, slew
+# or capacitance miss keeps it and leaves a flag (flow/lttpr/eco.tcl), and
+# the rounds after it then only copy the result on, since a round that
+# repairs and routes takes 30 to 75 minutes at the top.
 LTTPR_ECO_FROM ?= 1
+lttpr_eco_clean = $(call flow_results,lttpr)/5_2_route_eco_clean
 lttpr_eco_start = $(word $(1),5_2_route_drt 5_2_route_eco1 5_2_route_eco2 5_2_route_eco3 5_2_route_eco4 5_2_route_eco5 5_2_route_eco6)
 lttpr_eco_markers = $(word $(1),5_route_drc.rpt 5_route_eco1_drc.rpt 5_route_eco2_drc.rpt 5_route_eco3_drc.rpt 5_route_eco4_drc.rpt 5_route_eco5_drc.rpt 5_route_eco6_drc.rpt)
 
 .PHONY: lttpr-eco
 lttpr-eco:
 	@test -f $(call flow_results,lttpr)/5_2_route_drt.odb || { echo "FAIL: the top has no detailed route; run make lttpr-route" >&2; exit 1; }
+	rm -f $(lttpr_eco_clean)
 	$(foreach round,$(wordlist $(LTTPR_ECO_FROM),$(LTTPR_ECO_ROUNDS),1 2 3 4 5 6 7), \
-	  $(call lttpr_eco_round,$(call lttpr_eco_start,$(round)),$(call lttpr_eco_markers,$(round)),5_route_eco$(round)_drc.rpt,0,$(if $(filter $(LTTPR_LATE_LEAVES_ROUND),$(round)),$(LTTPR_LATE_LEAVES)),$(if $(filter $(LTTPR_SPLIT_LATE_ROUND),$(round)),$(LTTPR_SPLIT_LATE))) && \
+	  { test -f $(lttpr_eco_clean) || { $(call lttpr_eco_round,$(call lttpr_eco_start,$(round)),$(call lttpr_eco_markers,$(round)),5_route_eco$(round)_drc.rpt,0,$(if $(filter $(LTTPR_LATE_LEAVES_ROUND),$(round)),$(LTTPR_LATE_LEAVES)),$(if $(filter $(LTTPR_SPLIT_LATE_ROUND),$(round)),$(LTTPR_SPLIT_LATE))); }; } && \
 	  cp $(call flow_results,lttpr)/5_2_route.odb $(call flow_results,lttpr)/5_2_route_eco$(round).odb &&) true
 	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk lttpr-fill
 

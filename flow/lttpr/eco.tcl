@@ -25,6 +25,42 @@ set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 set ::repair_routed_route_args {-congestion_iterations 10 -allow_congestion}
 source [file join [file dirname [info script]] .. repair_routed.tcl]
+
+# A round whose input has nothing left to mend ends the repair: no marker
+# from the last router, and on its extraction no setup or hold miss at
+# either corner and no slew or capacitance miss. Its input is kept as the
+# round's result, its markers as the round's, and ECO_CLEAN_FLAG tells the
+# make rule to skip the rounds after it. A round that moves or balances
+# clock leaves always runs. The round's own first edits (slew drivers,
+# root buffers off the keep-out's rows, marker cells) mend only what such
+# a miss or marker shows, so a clean input skips them too.
+proc eco_round_is_clean { spef markers } {
+  set stream [open $markers]
+  set count [regexp -all {violation type} [read $stream]]
+  close $stream
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  utl::info FLW 1210 [format "round input: %d markers, setup %.1f, hold %.1f, %d slew and %d capacitance misses" \
+    $count $setup $hold $slew $cap]
+  return [expr { $count == 0 && $setup >= 0 && $hold >= 0 && $slew == 0 && $cap == 0 }]
+}
+if { ![string length [string trim [expr {[info exists ::env(ECO_LATE_LEAVES)] ? $::env(ECO_LATE_LEAVES) : ""}]]]
+     && ![string length [string trim [expr {[info exists ::env(ECO_SPLIT_LATE)] ? $::env(ECO_SPLIT_LATE) : ""}]]]
+     && !$::env(ECO_CLOCK_BALANCE)
+     && [eco_round_is_clean $::env(RESULTS_DIR)/$::env(ECO_SPEF) $::env(REPORTS_DIR)/$::env(ECO_MARKERS)] } {
+  utl::info FLW 1211 "nothing to mend: the round keeps its input and the repair ends"
+  file copy -force $::env(REPORTS_DIR)/$::env(ECO_MARKERS) $::env(REPORTS_DIR)/$::env(ECO_REPORT)
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  if { [info exists ::env(ECO_CLEAN_FLAG)] && $::env(ECO_CLEAN_FLAG) != "" } {
+    close [open $::env(ECO_CLEAN_FLAG) w]
+  }
+  exit
+}
 reroute_marker_nets $::env(REPORTS_DIR)/$::env(ECO_MARKERS)
 # The clock gates' scan enables hang on one buffer over the die, and with
 # the gates copied by location its 16 leaf buffers took the enable 430 ps
