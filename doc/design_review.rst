@@ -373,8 +373,12 @@ The bench runs are described in Verification.
        11).
      - medium
      - Sign-off's port skew check on the extracted layout is the judge
-       (sign-off 6).
-     - sign-off 6
+       (sign-off 6). Open: in sign-off 10 (top route 16) port skew is
+       67.6 ps at SS; the 73 late registers sit under four clock gate
+       copies that take their clock late, and the earlier deskew input
+       gates hold the mean down. A lead for late gates, as for the input
+       gates, is the next step.
+     - sign-offs 6, 10
    * - DR39
      - The delay step is taken as 20 ps for a BUFx2 with its wire, but one
        took 32.4 ps at SS, and branches 5 to 15 ps early get no buffer.
@@ -422,8 +426,12 @@ The bench runs are described in Verification.
        265 new cells out of those rows in a trial gave 1,035 gcells over
        capacity. Open: the hold demand at the corner (650 misses at global
        route, led by the deskew macros' write inputs) is to be reduced at
-       its cause, and the allowance taken back.
-     - top route 14
+       its cause, and the allowance taken back. With DR43 and the input
+       gate lead the stage ends without overflow (top routes 15 and 16),
+       and the routers of top route 16's three repair rounds ended with
+       no marker; the allowance is still in the stage and was not needed.
+       Where its repair put the hold buffers was not counted.
+     - top routes 14, 16
    * - DR43
      - The deskew macros' clock buffers hung on the input net of their
        lane's nearest input gate copy. On the rebuilt lane's placement that
@@ -446,6 +454,9 @@ The bench runs are described in Verification.
        The deskew input gates now take their clock from feeders 30 ps
        earlier (``INPUT_GATE_LEAD``); at global route that stage then ended
        at +1.2 ps of setup at SS and -2.9 ps of hold at FF without overflow,
-       with the registers spread over 129.7 ps at SS. Not yet routed
-       through.
-     - top route 15
+       with the registers spread over 129.7 ps at SS. Top route 16
+       routed through with it: three repair rounds left +4.4 ps of hold at
+       FF and no marker, and sign-off 10 passed slack, routing, DRC and
+       LVS. Closed for the top's own timing; the port skew it costs is
+       open under DR38.
+     - top routes 15, 16

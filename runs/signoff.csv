@@ -29,19 +29,19 @@ lane_eco,timed_endpoints,9697
 lane_eco,wire_length_um,90581.4
 lttpr,bench_cycles_per_block,7
 lttpr,bench_latency_cycles,27
-lttpr,cell_area_um2,2554.84
+lttpr,cell_area_um2,2542.31
 lttpr,core_area_um2,26334.5
 lttpr,die_area_um2,27084
 lttpr,excepted_endpoints,1366
 lttpr,exceptions,14
-lttpr,hold_slack_ns,0.000152
+lttpr,hold_slack_ns,0.00442
 lttpr,max_delays_ns,10.941
 lttpr,period_ns,0.941
-lttpr,power_mw,167.738
-lttpr,setup_slack_ns,0.00387
+lttpr,power_mw,167.826
+lttpr,setup_slack_ns,0.018411
 lttpr,synth_cells,12883
-lttpr,timed_endpoints,17826
-lttpr,wire_length_um,331861
+lttpr,timed_endpoints,17823
+lttpr,wire_length_um,325366
 lttpr_eco,bench_cycles_per_block,7
 lttpr_eco,bench_latency_cycles,27
 lttpr_eco,cell_area_um2,2554.84

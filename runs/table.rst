@@ -36,8 +36,9 @@ top route 13 is top route 12 with a sixth repair round, and was not kept.
 Lane route 8 and ECO 2 are the lane and the ECO rebuilt from an empty
 build folder; their figures are sign-off's. Top routes 14 and 15 are on
 lane route 8; top route 14's global route overflow is gcells over
-capacity after the repair with congestion allowed, and top route 15's
-detailed route figures are the first repair round's extraction.
+capacity after the repair with congestion allowed, and the detailed route
+figures of top routes 15 and 16 are the first repair round's extraction.
+Top route 16's final figures are sign-off 10's.
 
 ===============  =========  ===========  ============  ==========  ========  =====  ==========
 run              stage      WNS (ps)     TNS (ps)      hold (ps)   overflow  DRC    area (um2)
@@ -118,4 +119,10 @@ lttpr-route-15   global     -133.5       -133.7        -70.2       0         -- 
                  route
 lttpr-route-15   detailed   -37.2        not read      -13.1       --        2      --
                  route
+lttpr-route-16   global     +1.2         0             -2.9        0         --     --
+                 route
+lttpr-route-16   detailed   +36.1        not read      -51.6       --        0      --
+                 route
+lttpr-route-16   final,     +18.4        0             +4.4        --        0      2,542
+                 repaired
 ===============  =========  ===========  ============  ==========  ========  =====  ==========

@@ -8,7 +8,7 @@ levels: `lane`, a hardened partition placed four times, and the top `lttpr`.
 
 ![top after routing](runs/lttpr.png)
 
-The top of sign-off 6 (top route 11, on the 54% outline of 232.74 x
+The top of sign-off 10 (top route 16, on the 54% outline of 232.74 x
 116.37 um), drawn from its GDS: the four lanes with their own wiring in
 grey, the top's M6 in blue and M7 in red over them, the top's cells dark in
 the channels and the north band, the eight deskew macros in the column
@@ -23,18 +23,20 @@ committed flow, stage by stage in the order of `make signoff`: the lane
 of lane route 8 (`runs/lane-route-8.rst`, sign-off 9) and the ECO lane of
 ECO 2 (`runs/eco-2.rst`) both end SIGNOFF PASS. The lane of lane route 7,
 on which the earlier tops were built, had been made from an older
-detailed route, so the rebuilt lane is a new layout. The top built on it
-(top routes 14 and 15) did not get through its repair rounds (DR42, DR43
-and DR38), and `make` does not yet build a top that can be signed off. The top's latest figures are therefore
-those of top route 12 on lane route 7 (sign-off 7, `runs/signoff-7.rst`):
-port skew and VSS drop miss there and are listed in `signoff/pending`.
+detailed route, so the rebuilt lane is a new layout. Top routes 14 and 15
+on it did not get through their repair rounds (DR42, DR43 and DR38); top
+route 16 (`runs/lttpr-route-16.rst`), with the deskew input gates clocked
+earlier, did, and its sign-off (sign-off 10) passes every check but port
+skew (67.6 ps at SS) and VSS drop (1.84%), both listed in
+`signoff/pending`. Flat timing on it (flat timing 8) fails. The ECO top
+was not yet signed off on this layout.
 The release run (`make signoff` with `SIGNOFF_RELEASE=1` from a clean
 checkout) has not been run. The RTL is frozen at `213a2b5`. Each row
 names its run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps | lane: +21.0 ps setup at SS, +5.3 ps hold at FF; ECO lane: +21.9 ps, +4.9 ps; top on lane route 7: +3.9 ps setup at SS, +0.2 ps hold at FF; flat, every net annotated, on that top: -33.2 ps setup at SS, -15.6 ps hold at FF, lane output hold budget missed by up to 54.5 ps | `lane-route-8`, `eco-2`, `signoff-7`, `flat-timing-7` |
+| core clock | 941 ps | lane: +21.0 ps setup at SS, +5.3 ps hold at FF; ECO lane: +21.9 ps, +4.9 ps; top on lane route 8: +18.4 ps setup at SS, +4.4 ps hold at FF; flat, every net annotated, on that top: -49.7 ps setup at SS, -7.1 ps hold at FF, lane receive input setup budget missed by up to 105.1 ps, lane output hold budget by up to 48.7 ps (shift) | `lane-route-8`, `eco-2`, `lttpr-route-16` (sign-off 10, flat timing 8) |
 | throughput | one block per 7 cycles | 7.00 cycles per block | bench `workload` |
 | latency | at most 28 cycles | 27 cycles | `lane-route-8`, `eco-2` |
 | lane size | about 22,000 cells | 12,992 cells at synthesis, 16,328 after routing and repair | `lane-route-8` |
@@ -44,14 +46,26 @@ names its run.
 | utilization | 54% at the start | lane rows 54% of the synthesized cells by construction; top rows 53.1% at placement | floorplan, `lttpr-route-7` |
 | channels | at most 12 um | 8.0 um between lanes; 4.3 um from the array to the keep-out | floorplan |
 | scan chains | at most 300 flops, none across the lane boundary | lane 8 chains of 223 or 224 flops, top 11 chains on `core_clk` and one of 88 on `reg_clk` | `checks-1`, `eco-1` |
-| static IR drop | 2% a rail (lane 0.5%, top 1.5%) | lane and ECO lane 0.43%; top on lane route 7: VDD within its limit, 1.84% VSS, with the macros counted at 8.84 mW | `lane-route-8`, `eco-2`, `signoff-7` |
-| DRC | clean | lane and ECO lane clean (router, deck, LVS); top on lane route 7 clean (no router marker, deck and LVS pass) | `lane-route-8`, `eco-2`, `signoff-7` |
-| clock tree | port registers within 5% of the period (47 ps) of their mean; clock slew at most 60 ps | lane: 32.8 ps port skew, 25.6 ps clock slew; top on lane route 7: 50.1 ps port skew at FF, 47.4 ps at TT | `lane-route-8`, `signoff-7` |
+| static IR drop | 2% a rail (lane 0.5%, top 1.5%) | lane and ECO lane 0.43%; top on lane route 8: VDD within its limit, 1.84% VSS, with the macros counted at 8.84 mW | `lane-route-8`, `eco-2`, `lttpr-route-16` |
+| DRC | clean | lane and ECO lane clean (router, deck, LVS); top on lane route 8 clean (no router marker, deck and LVS pass) | `lane-route-8`, `eco-2`, `lttpr-route-16` |
+| clock tree | port registers within 5% of the period (47 ps) of their mean; clock slew at most 60 ps | lane: 32.8 ps port skew, 25.6 ps clock slew; top on lane route 8: 67.6 ps port skew at SS, 54.8 ps at TT, 47.3 ps at FF; 26.4 ps clock slew | `lane-route-8`, `lttpr-route-16` |
 | coverage | 90% of lines and branches | lane 97.9% and 96.3%, ECO lane 99.5% and 99.5%, top 97.0% and 96.2% | `lane-route-8`, `eco-2`, `signoff-6` |
 | mutants | 85% of all, 70% of control | lane 28/30 and 15/20, ECO lane 26/30 and 15/20, top 26/30 and 14/20 | `lane-route-8`, `eco-2`, `signoff-6` |
 
 ## Latest runs
 
+- Top route 16 (`runs/lttpr-route-16.rst`), the top on lane route 8 with
+  the deskew input gates clocked 30 ps or more earlier (`INPUT_GATE_LEAD`):
+  its detailed route ended with no marker, and three repair rounds (48, 36
+  and 35 minutes) took it from -51.6 ps to +4.4 ps of hold at FF with no
+  marker left; the fourth round found nothing to mend and ended the repair
+  (new: a round whose input is clean keeps it). Sign-off 10 on it passes
+  slack (+18.4 ps setup at SS, +4.4 ps hold at FF), electrical, routing,
+  DRC and LVS; port skew (67.6 ps at SS, 73 registers under four late clock
+  gate copies) and VSS drop (1.84%) are open and listed. Flat timing 8 on
+  it fails: -49.7 ps setup at SS, where the top's hold buffers on the
+  lanes' receive inputs spend the lanes' input setup budget, and -7.1 ps
+  hold at FF.
 - Lane route 8 (`runs/lane-route-8.rst`): the lane built from an empty
   build folder signs off with +21.0 ps setup at SS and +5.3 ps hold at FF.
 - ECO 2 (`runs/eco-2.rst`): the ECO's repair now times the changed
@@ -78,16 +92,15 @@ names its run.
   register among the 40 worst, and the global route stage on it ended at
   +1.2 ps of setup at SS and -2.9 ps of hold at FF without overflow
   (top route 15: -133.5 and -70.2 ps). Its detailed route ended with no
-  marker, and its extraction read +36.1 ps of setup at SS and -51.6 ps of
-  hold at FF, led by the receive words into lane 0; its repair rounds have
-  not been run through.
+  marker; top route 16 is its continuation.
 - Top route 14 (`runs/lttpr-route-14.rst`) did not get through routing
   (DR42); its cause is DR43.
 - Top repair rounds: a sixth round can move the core clock's late leaves
   to a copy of their parent at their grandparent's output
   (`split_late_parents` in `flow/lttpr/eco.tcl`), the third attempt at port
   skew after top routes 12 and 13; it is off by default and has not been
-  run.
+  run. On top route 16 it would not reach the late registers, whose
+  parents hang on clock gates.
 
 ## Status
 
@@ -109,28 +122,32 @@ names its run.
 - Top: the outline of 232.74 x 116.37 um (DR22, reviewed as DR23 to DR27)
   puts the top's rows at 53.1% at placement. The clock gates are copied by
   location before the tree (DR35 to DR40), and five repair rounds after
-  routing fix setup, hold and slew (`runs/lttpr-route-12.rst`). On lane
-  route 7, sign-off 7 read +3.9 ps setup at SS and +0.2 ps hold at FF, no
-  slew miss, VDD drop within its limit, DRC and LVS clean; port skew
-  (50.1 ps at FF against 47.05 ps) and VSS drop at the deskew macros
-  (1.84%) miss and are listed in `signoff/pending`. Two attempts at the
-  port skew (top routes 12 and 13) failed; the third is written and not
-  yet run. On lane route 8 (top route 15) the deskew macros take their
-  clock from feeders 40 ps ahead of their write data's registers (DR43);
-  the repair rounds there still put the east lanes' output hold buffers at
-  the keep-out's corner (DR38). The deskew input gates now take their
-  clock 30 ps earlier (`INPUT_GATE_LEAD`), judged so far at global route
-  only. The drop check counts each deskew macro at 8.84 mW, its Liberty
+  routing fix setup, hold and slew, and stop at the first round that
+  finds nothing to mend. On lane route 8 the deskew macros take their
+  clock from feeders 40 ps ahead of their write data's registers (DR43)
+  and the deskew input gates from feeders 30 ps earlier
+  (`INPUT_GATE_LEAD`). Top route 16 (`runs/lttpr-route-16.rst`), sign-off
+  10: +18.4 ps setup at SS and +4.4 ps hold at FF, no slew miss, VDD drop
+  within its limit, DRC and LVS clean; port skew (67.6 ps at SS against
+  47.05 ps) and VSS drop at the deskew macros (1.84%) miss and are listed
+  in `signoff/pending`. Two attempts at the port skew (top routes 12 and
+  13) failed; the third (`split_late_parents`) is written, not run, and
+  does not reach the late registers of top route 16, which sit under four
+  clock gate copies that take their clock late. The drop check counts each deskew macro at 8.84 mW, its Liberty
   power plus the limits' 3 mW, where the specification gives 3 mW; this is
   listed with the drop row.
 - ECO top: `signoff/lttpr_eco.toml` reads the top's DEF with the ECO
   lanes' abstract and views. On top route 12 with the ECO lane of ECO 1 it
-  missed hold by 2.0 ps at FF (DR41), besides the top's listed items.
-- Flat timing 7 (`runs/flat-timing-7.rst`) on the top of sign-off 7, every
-  net annotated: SS setup -33.2 ps (its paths not yet read), FF hold
-  -15.6 ps on lane-to-top paths, and the lane output hold budgets missed
-  by up to 54.5 ps (func) and 99.5 ps (shift), since the top's
-  lane-facing capture registers are clocked later than the lanes (DR38).
+  missed hold by 2.0 ps at FF (DR41), besides the top's listed items. On
+  top route 16 the ECO lane was applied again under the top's wires; its
+  sign-off rows in `signoff/pending` still give top route 12's figures.
+- Flat timing 8 (`runs/lttpr-route-16.rst`) on the top of sign-off 10,
+  every net annotated: SS setup -49.7 ps from `tx_ready1` into lane 1
+  through the top's hold buffers on the lanes' receive inputs, which miss
+  the lanes' input setup budget by up to 105.1 ps; FF hold -7.1 ps; lane
+  input hold budgets missed by up to 10.9 ps and output hold budgets by up
+  to 48.7 ps (shift at SS). Flat timing 7 (`runs/flat-timing-7.rst`), on
+  sign-off 7, had missed the output hold budgets by up to 99.5 ps (DR38).
 - Hand-off: `make handoff` writes every view of both levels as released
   (`doc/integration.rst`); it has not been run on the released databases.
 - `signoff` is the project's sign-off. No row of `signoff/pending` has a
