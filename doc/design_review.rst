@@ -407,8 +407,10 @@ The bench runs are described in Verification.
        counters and their ports join the repair region. In a trial on lane
        route 8, without the top's wires, every counter output left 47.9 to
        57.8 ps of hold slack at FF against the budget, where the frozen
-       lane leaves 29.0 to 43.2 ps.
-     - ECO 2
+       lane leaves 29.0 to 43.2 ps. Applied under top route 16's wires,
+       the ECO top met hold at FF (+4.4 ps, its sign-off in
+       ``runs/lttpr-route-16.rst``).
+     - ECO 2, top route 16
    * - DR42
      - The top's global route stage repairs on incremental routes. The hold
        repair's own route updates run under the flags of

@@ -143,6 +143,32 @@ and flat timing differ on this path was not read. The remaining output hold miss
 smaller than in flat timing 7, since the deskew input registers now take
 their clock earlier.
 
+ECO on top route 16
+-------------------
+
+``make lane-eco-apply lane-eco-abstract lttpr-eco-gds`` applied the ECO
+again on the lane of lane route 8 under top route 16's wires (62 cells
+copied, 53 dead cells removed, 87 added in all, none resized). The
+ECO lane's sign-off (``signoff/lane_eco.toml``)::
+
+   figures: ... cell_area_um2=2175 ... setup_slack_ns=0.021916 hold_slack_ns=0.004853 ...
+   SIGNOFF PASS lane_eco: 29 passed
+
+The ECO top's (``signoff/lttpr_eco.toml``)::
+
+   FAIL  slack        36 of 37 items passed
+         fail pending/hold/*: nothing fails under the pending row lttpr_eco:slack:hold/*: remove the row
+   OPEN  clocks       13 of 16 items passed   (port skew as in sign-off 10)
+   OPEN  ir           1 of 2 items passed     (drop/VSS 1.8386 %)
+   PASS  drc          3 of 3 items passed
+   figures: ... setup_slack_ns=0.018404 hold_slack_ns=0.004414 ...
+   SIGNOFF FAIL lttpr_eco (not signed off): 27 passed; failed: slack; open: ir, clocks
+
+The ECO top's hold miss of top route 12 (-2.0 ps through the ECO lane of
+ECO 1, DR41) is gone, and its pending row was removed after the run; the
+run was not repeated with the new rows, which give the ECO top sign-off
+10's port skew and drop.
+
 Result and next steps
 ---------------------
 
@@ -152,5 +178,4 @@ passing. It is not signed off: port skew (67.6 ps at SS) and VSS drop
 (1.84%) are open, and flat timing fails. Next, in order: the lead for late
 clock gates (port skew); the top's hold repair at the lanes' receive
 inputs held to the budget's window, or the lanes' clock pins moved to the
-budget's reference, so that the flat input setup budget holds; then the
-ECO top on this layout.
+budget's reference, so that the flat input setup budget holds.

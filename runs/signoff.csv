@@ -20,13 +20,13 @@ lane_eco,core_area_um2,4003.08
 lane_eco,die_area_um2,4292.35
 lane_eco,excepted_endpoints,0
 lane_eco,exceptions,1
-lane_eco,hold_slack_ns,0.004866
+lane_eco,hold_slack_ns,0.004853
 lane_eco,period_ns,0.941
-lane_eco,power_mw,22.7624
-lane_eco,setup_slack_ns,0.021925
+lane_eco,power_mw,22.7623
+lane_eco,setup_slack_ns,0.021916
 lane_eco,synth_cells,13022
 lane_eco,timed_endpoints,9697
-lane_eco,wire_length_um,90581.4
+lane_eco,wire_length_um,90572.7
 lttpr,bench_cycles_per_block,7
 lttpr,bench_latency_cycles,27
 lttpr,cell_area_um2,2542.31
@@ -44,16 +44,16 @@ lttpr,timed_endpoints,17823
 lttpr,wire_length_um,325366
 lttpr_eco,bench_cycles_per_block,7
 lttpr_eco,bench_latency_cycles,27
-lttpr_eco,cell_area_um2,2554.84
+lttpr_eco,cell_area_um2,2542.31
 lttpr_eco,core_area_um2,26334.5
 lttpr_eco,die_area_um2,27084
 lttpr_eco,excepted_endpoints,1366
 lttpr_eco,exceptions,14
-lttpr_eco,hold_slack_ns,-0.001993
+lttpr_eco,hold_slack_ns,0.004414
 lttpr_eco,max_delays_ns,10.941
 lttpr_eco,period_ns,0.941
-lttpr_eco,power_mw,167.741
-lttpr_eco,setup_slack_ns,0.00387
+lttpr_eco,power_mw,167.831
+lttpr_eco,setup_slack_ns,0.018404
 lttpr_eco,synth_cells,12883
-lttpr_eco,timed_endpoints,17826
-lttpr_eco,wire_length_um,331861
+lttpr_eco,timed_endpoints,17823
+lttpr_eco,wire_length_um,325366
