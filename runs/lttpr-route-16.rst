@@ -169,6 +169,12 @@ ECO 1, DR41) is gone, and its pending row was removed after the run; the
 run was not repeated with the new rows, which give the ECO top sign-off
 10's port skew and drop.
 
+``make flat-timing-eco CHECK_THREADS=6`` (the ECO lanes inside this top,
+every net annotated) read within 0.4 ps of flat timing 8: -49.4 ps setup
+at SS (receive input setup budget missed by up to 104.7 ps), -7.1 ps hold
+at FF, output hold budgets missed by up to 48.6 ps (shift at SS). It
+fails for the same causes.
+
 Result and next steps
 ---------------------
 

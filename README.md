@@ -152,7 +152,9 @@ names its run.
   the lanes' input setup budget by up to 105.1 ps; FF hold -7.1 ps; lane
   input hold budgets missed by up to 10.9 ps and output hold budgets by up
   to 48.7 ps (shift at SS). Flat timing 7 (`runs/flat-timing-7.rst`), on
-  sign-off 7, had missed the output hold budgets by up to 99.5 ps (DR38).
+  sign-off 7, had missed the output hold budgets by up to 99.5 ps (DR38). The
+  same check on the ECO lanes (`make flat-timing-eco`) reads within 0.4 ps
+  of flat timing 8.
 - Hand-off: `make handoff` writes every view of both levels as released
   (`doc/integration.rst`); it has not been run on the released databases.
 - `signoff` is the project's sign-off. No row of `signoff/pending` has a
