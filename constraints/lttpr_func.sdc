@@ -19,8 +19,19 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-set reg_outside [at_mean_arrival reg_clk]
+# The ports count from the register nearest the mean clock arrival of the
+# top's own registers (the lanes are blocks here). Flat timing, where the
+# lanes' registers would join that mean, names the sign-off's register in
+# ::top_port_reference.
+proc top_outside {clock} {
+  if {[info exists ::top_port_reference($clock)]} {
+    set ::top_port_reference_used($clock) 1
+    return [list -clock $clock -reference_pin [get_pins $::top_port_reference($clock)]]
+  }
+  return [at_mean_arrival $clock]
+}
+set core_outside [top_outside core_clk]
+set reg_outside [top_outside reg_clk]
 
 # receive phys
 set_input_delay {*}$core_outside -max 330 [get_ports {rx_data*[*] rx_valid*}]

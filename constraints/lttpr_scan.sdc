@@ -1,6 +1,6 @@
 # scan ports; lane chains on bits 31 to 0, the top's core_clk chains on 42 to 32, its reg_clk chain on 43
-set scan_core_outside [at_mean_arrival core_clk]
-set scan_reg_outside [at_mean_arrival reg_clk]
+set scan_core_outside [top_outside core_clk]
+set scan_reg_outside [top_outside reg_clk]
 
 # The top keeps 60% of the period for the route to a lane's scan pins,
 # which take the lane's own 35% split on the remainder.

@@ -65,11 +65,23 @@ lttpr-route: | $(call flow_results,lttpr)/5_1_grt.odb
 # (647 markers after seven iterations): 331 of its 546 hold buffers stood
 # at the keep-out's north-west corner, on lanes 1 and 3's outputs to the
 # deskew input registers.
-LTTPR_ECO_ROUNDS ?= 5
+# The sixth round leads the late clock gates instead
+# (LTTPR_GATE_LEAD_ROUND; flow/lttpr/eco.tcl): a gate whose latest
+# register arrives more than the first of LTTPR_GATE_LEAD's figures in ps
+# after the mean is sized up, and one still more than the second after it
+# is fed from a net higher up its tree, to bring it within the third, from
+# a driver within the fourth in um. That round repairs no
+# timing and runs even after a round that found nothing left to mend; the
+# seventh and eighth repair its result. The split of late parents is off
+# (LTTPR_SPLIT_LATE_ROUND = 0): it does not reach the registers below
+# clock gates that were late in top route 16.
+LTTPR_ECO_ROUNDS ?= 8
 LTTPR_LATE_LEAVES_ROUND ?= 0
 LTTPR_LATE_LEAVES ?= 36
-LTTPR_SPLIT_LATE_ROUND ?= 6
+LTTPR_SPLIT_LATE_ROUND ?= 0
 LTTPR_SPLIT_LATE ?= 36
+LTTPR_GATE_LEAD_ROUND ?= 6
+LTTPR_GATE_LEAD ?= 40 47 25 80
 
 # A round's router runs up to 20 iterations: in top route 9 the first
 # round's router was left with 1,262 markers after 8, still falling, and
@@ -82,7 +94,7 @@ lttpr_eco_round = \
 	$(call flow_orfs,lttpr) NUM_CORES=8 ECO_ROUTE_ITERATIONS=$(LTTPR_ECO_ITERATIONS) ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 \
 	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_ODB=$(1).odb ECO_SPEF=$(1).spef \
 	  ECO_MARKERS=$(2) ECO_REPORT=$(3) ECO_CLOCK_BALANCE=$(4) ECO_LATE_LEAVES=$(5) ECO_SPLIT_LATE=$(6) \
-	  ECO_CLEAN_FLAG=$(lttpr_eco_clean) RUN_SCRIPT=$(FLOW_ROOT)/flow/lttpr/eco.tcl RUN_LOG_NAME_STEM=$(1)_eco run || { \
+	  ECO_GATE_LEAD="$(7)" ECO_CLEAN_FLAG=$(lttpr_eco_clean) RUN_SCRIPT=$(FLOW_ROOT)/flow/lttpr/eco.tcl RUN_LOG_NAME_STEM=$(1)_eco run || { \
 	  grep -q DRT-1231 $(FLOW_BUILD)/lttpr/logs/asap7/lttpr/base/$(1)_eco.log && \
 	  $(call flow_orfs,lttpr) NUM_CORES=8 ECO_ROUTE_ITERATIONS=$(LTTPR_ECO_ITERATIONS) ECO_REPORT=$(3) \
 	    ECO_FAILED_LOG=$(FLOW_BUILD)/lttpr/logs/asap7/lttpr/base/$(1)_eco.log \
@@ -96,15 +108,17 @@ lttpr_eco_round = \
 # repairs and routes takes 30 to 75 minutes at the top.
 LTTPR_ECO_FROM ?= 1
 lttpr_eco_clean = $(call flow_results,lttpr)/5_2_route_eco_clean
-lttpr_eco_start = $(word $(1),5_2_route_drt 5_2_route_eco1 5_2_route_eco2 5_2_route_eco3 5_2_route_eco4 5_2_route_eco5 5_2_route_eco6)
-lttpr_eco_markers = $(word $(1),5_route_drc.rpt 5_route_eco1_drc.rpt 5_route_eco2_drc.rpt 5_route_eco3_drc.rpt 5_route_eco4_drc.rpt 5_route_eco5_drc.rpt 5_route_eco6_drc.rpt)
+lttpr_eco_start = $(word $(1),5_2_route_drt $(foreach round,1 2 3 4 5 6 7,5_2_route_eco$(round)))
+lttpr_eco_markers = $(word $(1),5_route_drc.rpt $(foreach round,1 2 3 4 5 6 7,5_route_eco$(round)_drc.rpt))
+# a round's command; the gate lead round runs whatever the rounds before found
+lttpr_eco_step = $(if $(filter $(LTTPR_GATE_LEAD_ROUND),$(1)),rm -f $(lttpr_eco_clean) && $(2),{ test -f $(lttpr_eco_clean) || { $(2); }; })
 
 .PHONY: lttpr-eco
 lttpr-eco:
 	@test -f $(call flow_results,lttpr)/5_2_route_drt.odb || { echo "FAIL: the top has no detailed route; run make lttpr-route" >&2; exit 1; }
 	rm -f $(lttpr_eco_clean)
-	$(foreach round,$(wordlist $(LTTPR_ECO_FROM),$(LTTPR_ECO_ROUNDS),1 2 3 4 5 6 7), \
-	  { test -f $(lttpr_eco_clean) || { $(call lttpr_eco_round,$(call lttpr_eco_start,$(round)),$(call lttpr_eco_markers,$(round)),5_route_eco$(round)_drc.rpt,0,$(if $(filter $(LTTPR_LATE_LEAVES_ROUND),$(round)),$(LTTPR_LATE_LEAVES)),$(if $(filter $(LTTPR_SPLIT_LATE_ROUND),$(round)),$(LTTPR_SPLIT_LATE))); }; } && \
+	$(foreach round,$(wordlist $(LTTPR_ECO_FROM),$(LTTPR_ECO_ROUNDS),1 2 3 4 5 6 7 8), \
+	  $(call lttpr_eco_step,$(round),$(call lttpr_eco_round,$(call lttpr_eco_start,$(round)),$(call lttpr_eco_markers,$(round)),5_route_eco$(round)_drc.rpt,0,$(if $(filter $(LTTPR_LATE_LEAVES_ROUND),$(round)),$(LTTPR_LATE_LEAVES)),$(if $(filter $(LTTPR_SPLIT_LATE_ROUND),$(round)),$(LTTPR_SPLIT_LATE)),$(if $(filter $(LTTPR_GATE_LEAD_ROUND),$(round)),$(LTTPR_GATE_LEAD)))) && \
 	  cp $(call flow_results,lttpr)/5_2_route.odb $(call flow_results,lttpr)/5_2_route_eco$(round).odb &&) true
 	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk lttpr-fill
 

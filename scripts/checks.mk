@@ -141,6 +141,7 @@ FLAT_LANE_SPEF_SS ?= $(FLAT_LANE_OUT)/parasitics/SS.spef
 FLAT_LANE_SPEF_FF ?= $(FLAT_LANE_OUT)/parasitics/FF.spef
 FLAT_TOP_SPEF_SS ?= $(FLAT_TOP_OUT)/parasitics/SS.spef
 FLAT_TOP_SPEF_FF ?= $(FLAT_TOP_OUT)/parasitics/FF.spef
+FLAT_TOP_TIMING ?= $(FLAT_TOP_OUT)/timing
 FLAT_LANES ?= u_lane0 u_lane1 u_lane2 u_lane3
 FLAT_BUDGETS ?= $(FLOW_ROOT)/signoff/lane_common.toml
 FLAT_DIR ?= $(CHECKS)/flat
@@ -150,8 +151,9 @@ flat_lines = "^(ok|FAIL|note|budget|Error)"
 flat_stitch = python3 $(FLOW_ROOT)/scripts/stitch_spef.py --top $(FLAT_TOP_SPEF_$(1)) \
 	$(foreach lane,$(FLAT_LANES),--block $(lane)=$(FLAT_LANE_SPEF_$(1))) --output $(2)/$(1).spef
 
-# corner, mode, folder
+# corner, mode, folder, and the top sign-off's timing folder if not FLAT_TOP_TIMING
 flat_session = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SPEF=$(3)/$(1).spef FLAT_REPORTS=$(3) \
+	FLAT_TOP_TIMING=$(or $(4),$(FLAT_TOP_TIMING)) \
 	FLAT_LIBS="$(call flat_libs,$(1))" FLAT_SDC="$(flat_sdc_$(2))" FLAT_BUDGETS=$(3)/lane_budgets.txt \
 	FLAT_NETLISTS="$(FLAT_LANE_NETLIST) $(FLAT_TOP_NETLIST)" FLAT_LANES="$(FLAT_LANES)" \
 	sta -threads $(CHECK_THREADS) -no_splash -exit $(FLOW_ROOT)/scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1
@@ -197,6 +199,14 @@ flat-timing-bad: $(mended_libs)
 	! $(call flat_session,FF,func,$(CHECKS)/flat-bad-net)
 	grep -E $(flat_lines) $(CHECKS)/flat-bad-net/FF_func.log
 	grep -q "FAIL: FF func annotation: [1-9]" $(CHECKS)/flat-bad-net/FF_func.log
+	rm -rf $(CHECKS)/flat-bad-net/timing
+	mkdir -p $(CHECKS)/flat-bad-net/timing/func/FF
+	{ cat $(FLAT_TOP_TIMING)/func/FF/effective.sdc; \
+	  echo 'set_input_delay 0 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {another/CLK}] [get_ports {tx_ready0}]'; } \
+	  > $(CHECKS)/flat-bad-net/timing/func/FF/effective.sdc
+	! $(call flat_session,FF,func,$(CHECKS)/flat-bad-net,$(CHECKS)/flat-bad-net/timing)
+	grep -E $(flat_lines) $(CHECKS)/flat-bad-net/FF_func.log
+	grep -q "FAIL: core_clk has 2 reference pins" $(CHECKS)/flat-bad-net/FF_func.log
 
 # Every level and the ECO are rebuilt to GDS before the four sign-off runs
 # and the checks above. This takes hours and runs outside CI. With

@@ -6,7 +6,8 @@ set spef $::env(FLAT_SPEF)
 
 # every input must be there; a session with one missing fails
 set missing {}
-foreach file [concat $::env(FLAT_LIBS) $::env(FLAT_NETLISTS) $spef $::env(FLAT_SDC) $::env(FLAT_BUDGETS)] {
+set top_sdc $::env(FLAT_TOP_TIMING)/$mode/$corner/effective.sdc
+foreach file [concat $::env(FLAT_LIBS) $::env(FLAT_NETLISTS) $spef $::env(FLAT_SDC) $::env(FLAT_BUDGETS) $top_sdc] {
   if { ![file exists $file] } {
     lappend missing $file
   }
@@ -55,6 +56,41 @@ if { $lanes != [lsort $::env(FLAT_LANES)] } {
   fail "lane instances $lanes, but the parasitics were stitched for $::env(FLAT_LANES)"
 }
 
+# The top's port budgets count from the register nearest the mean clock
+# arrival of the top's own registers, which the top's sign-off picks with
+# the lanes as blocks. Over the flat netlist the mean takes in the lanes'
+# registers too: flat timing 8 took a lane register whose late clock
+# arrival at SS is 500.1 ps, where the sign-off's register takes 475.5 ps
+# (flat timing 9), and timed every top input 24.7 ps later. So the sign-off's own reference at this corner and mode,
+# read from the constraints it timed, is named to the top's constraints
+# (their proc top_outside), and each clock must have exactly one.
+set stream [open $top_sdc]
+set references {}
+foreach line [split [read $stream] "\n"] {
+  if { [string first "-reference_pin" $line] < 0 } {
+    continue
+  }
+  if { ![regexp {\-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin] } {
+    fail "can't parse '$line' in $top_sdc"
+  }
+  dict set references $clock $pin 1
+}
+close $stream
+if { [dict size $references] == 0 } {
+  fail "no reference pin in $top_sdc"
+}
+dict for {clock pins} $references {
+  if { [dict size $pins] != 1 } {
+    fail "$clock has [dict size $pins] reference pins in $top_sdc: [dict keys $pins]"
+  }
+  set pin [lindex [dict keys $pins] 0]
+  if { [get_pins -quiet $pin] == "" } {
+    fail "the sign-off's reference pin $pin of $clock is not in the flat netlist"
+  }
+  set ::top_port_reference($clock) $pin
+  puts "note: the top's ports on $clock count from $pin, as in its sign-off"
+}
+
 # The stitched SPEF is read again after the constraints, because the
 # port loads that they set are timed wrongly until then.
 quiet [list read_spef $spef]
@@ -63,6 +99,11 @@ foreach sdc $::env(FLAT_SDC) {
   read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
+foreach clock [array names ::top_port_reference] {
+  if { ![info exists ::top_port_reference_used($clock)] } {
+    fail "the constraints never asked for the reference of $clock"
+  }
+}
 quiet [list read_spef $spef]
 
 # parasitic annotation

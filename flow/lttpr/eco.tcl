@@ -51,6 +51,7 @@ proc eco_round_is_clean { spef markers } {
 }
 if { ![string length [string trim [expr {[info exists ::env(ECO_LATE_LEAVES)] ? $::env(ECO_LATE_LEAVES) : ""}]]]
      && ![string length [string trim [expr {[info exists ::env(ECO_SPLIT_LATE)] ? $::env(ECO_SPLIT_LATE) : ""}]]]
+     && ![string length [string trim [expr {[info exists ::env(ECO_GATE_LEAD)] ? $::env(ECO_GATE_LEAD) : ""}]]]
      && !$::env(ECO_CLOCK_BALANCE)
      && [eco_round_is_clean $::env(RESULTS_DIR)/$::env(ECO_SPEF) $::env(REPORTS_DIR)/$::env(ECO_MARKERS)] } {
   utl::info FLW 1211 "nothing to mend: the round keeps its input and the repair ends"
@@ -581,6 +582,198 @@ proc split_late_parents { late_limit } {
   global_connect
 }
 
+# Late clock gates are sized up, and where that is not enough, take their
+# clock from a feeder higher up their tree. In top route 16 the port
+# registers that arrived beyond sign-off's 47.05 ps of the mean at SS (73
+# of 2777) sat under four clock gate copies: the repeater registers' bank
+# gate copy 0 (54 registers, 492 to 495 ps against a mean of 443.7 ps),
+# two deskew transmit gate copies (14) and the AUX snoop's _2002_ copy 0
+# (5, up to 511.2 ps), behind ICGx1 gates that drive a BUFx24 each
+# (sign-off 10). Neither late leaves hung one level higher (top route 13,
+# which lengthened their grandparent's net) nor their parents' copies
+# (split_late_parents) reach a register below a clock gate.
+#
+# A gate whose latest register arrives more than late_limit ps after the
+# mean of the top's registers (late arrivals at SS on the round's
+# extraction) becomes an ICGx4 in SLVT, of the same function and 0.16 um
+# wider, where the timer finds that earlier on the extracted wires: on top
+# route 16 it brought the gates' registers 8 to 15 ps earlier. A gate
+# still more than feed_limit ps after the mean then gets a feeder of its
+# own, a BUFx24 beside the driver of a net higher up its tree, as the
+# deskew input gates at the tree (INPUT_GATE_LEAD in flow/lttpr/cts_repair.tcl). On top route 16 the
+# feeders' stages took 31 ps plus 0.3 ps per um from the feeder to the
+# gate at SS, and the gate takes the lowest net whose lead by that figure
+# brings its latest register within target ps after the mean, or else the
+# net of the largest lead, never one that would bring its earliest
+# register more than target ps before the mean or whose driver stands more
+# than reach um away. Each net above takes one feeder at most: a first try
+# put five feeders on one net, whose new route delayed the other leaves
+# below it by up to 40 ps. The new and changed clock nets have no wire
+# until they are routed and extracted, so the round repairs no timing
+# (flow/repair_routed.tcl).
+proc gate_register_latest { registers } {
+  sta::worst_slack_cmd max
+  set latest ""
+  foreach name $registers {
+    set pin [sta::find_pin "[string map {\\ {}} $name]/CLK"]
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if { $path == "NULL" } {
+      continue
+    }
+    set arrival [expr { [$path arrival] * 1e12 }]
+    if { $latest == "" || $arrival > $latest } {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+proc lead_late_gates { late_limit feed_limit target reach } {
+  source [file join $::eco_dir clock_balance.tcl]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set latencies [clock_register_latencies]
+  set mean [clock_mean $latencies]
+  # the registers below each gate, through buffers only
+  set groups [dict create]
+  dict for {name latency} $latencies {
+    set iterm [[$block findInst $name] findITerm CLK]
+    for { set depth 0 } { $depth < 40 } { incr depth } {
+      set output [[$iterm getNet] getFirstOutput]
+      if { $output == "NULL" } {
+        break
+      }
+      set driver [$output getInst]
+      set master [[$driver getMaster] getName]
+      if { [string match ICG* $master] } {
+        dict lappend groups [$driver getName] $name
+        break
+      }
+      if { ![string match BUF* $master] } {
+        break
+      }
+      set iterm [$driver findITerm A]
+    }
+  }
+  set strong ICGx4_ASAP7_75t_SL
+  set sized 0
+  set late {}
+  dict for {name registers} $groups {
+    set values [lmap register $registers { dict get $latencies $register }]
+    set latest [tcl::mathfunc::max {*}$values]
+    if { $latest <= $mean + $late_limit } {
+      continue
+    }
+    set gate [$block findInst $name]
+    set before [[$gate getMaster] getName]
+    if { $before != $strong } {
+      replace_cell [get_cells [string map {\\ {}} $name]] $strong
+      set now [gate_register_latest $registers]
+      if { $now < $latest } {
+        utl::info FLW 1224 [format "clock gate %s: %s to %s, %d registers up to %.1f ps after the mean of %.1f ps, now %.1f" \
+          $name $before $strong [llength $registers] [expr { $latest - $mean }] $mean [expr { $now - $mean }]]
+        set latest $now
+        incr sized
+      } else {
+        replace_cell [get_cells [string map {\\ {}} $name]] $before
+      }
+    }
+    if { $latest > $mean + $feed_limit } {
+      lappend late [list $name $registers $latest [expr { [tcl::mathfunc::max {*}$values] - $latest }]]
+    }
+  }
+
+  set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+  set led 0
+  set count 0
+  set fed [dict create]
+  foreach entry [lsort -real -decreasing -index 2 $late] {
+    lassign $entry name registers latest gained
+    set earliest [expr { [tcl::mathfunc::min {*}[lmap register $registers { dict get $latencies $register }]] - $gained }]
+    set gate [$block findInst $name]
+    set clock_pin [$gate findITerm CLK]
+    set original [$clock_pin getNet]
+    set output [$original getFirstOutput]
+    if { $output == "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]] } {
+      utl::info FLW 1220 "clock gate $name: its clock comes from no buffer, left as it is"
+      continue
+    }
+    set last [$output getInst]
+    set arrival [sta::find_pin "[string map {\\ {}} $name]/CLK"]
+    set arrival [expr { [[sta::vertex_worst_arrival_path_rf [lindex [$arrival vertices] 0] rise max] arrival] * 1e12 }]
+    lassign [$gate getLocation] x y
+    set need [expr { $latest - $mean - $target }]
+    set chosen ""
+    set best ""
+    # the net that feeds the gate's own tree buffer, then those above it
+    set above [[$last findITerm A] getNet]
+    set candidates {}
+    if { $above != "NULL" && [$above getFirstOutput] != "NULL"
+         && [string match BUF* [[[[$above getFirstOutput] getInst] getMaster] getName]] } {
+      lappend candidates [list $above [[$above getFirstOutput] getInst]]
+    }
+    lappend candidates {*}[clock_ancestor_nets $last]
+    foreach candidate $candidates {
+      lassign $candidate net driver
+      if { [dict exists $fed [$net getName]] } {
+        continue
+      }
+      lassign [$driver getLocation] dx dy
+      set distance [expr { double(abs($dx - $x) + abs($dy - $y)) / $dbu }]
+      if { $distance > $reach } {
+        continue
+      }
+      set lead [expr { $arrival - ([clock_output_arrival $driver] + 31.0 + 0.3 * $distance) }]
+      if { $lead <= 0 || $earliest - $lead < $mean - $target } {
+        continue
+      }
+      if { $best == "" || $lead > [lindex $best 1] } {
+        set best [list $net $lead $driver]
+      }
+      if { $lead >= $need } {
+        set chosen [list $net $lead $driver]
+        break
+      }
+    }
+    if { $chosen == "" } {
+      set chosen $best
+    }
+    if { $chosen == "" } {
+      utl::info FLW 1221 [format "clock gate %s: latest register %.1f ps after the mean, no free net above within reach" \
+        $name [expr { $latest - $mean }]]
+      continue
+    }
+    lassign $chosen net lead driver
+    dict set fed [$net getName] 1
+    while { [$block findInst late_gate_feeder_$count] != "NULL" || [$block findNet late_gate_feed_$count] != "NULL" } {
+      incr count
+    }
+    set feeder [odb::dbInst_create $block $master late_gate_feeder_$count]
+    set feed [odb::dbNet_create $block late_gate_feed_$count]
+    $feed setSigType CLOCK
+    [$feeder findITerm A] connect $net
+    [$feeder findITerm Y] connect $feed
+    $clock_pin disconnect
+    $clock_pin connect $feed
+    # beside the driver's output; the round's legalization finds its site
+    lassign [[$driver findITerm Y] getAvgXY] found fx fy
+    $feeder setLocation [expr { round($fx) }] [expr { round($fy) }]
+    $feeder setPlacementStatus PLACED
+    foreach changed [list $original $net] {
+      if { [$changed getWire] != "NULL" } {
+        odb::dbWire_destroy [$changed getWire]
+      }
+    }
+    utl::info FLW 1222 [format "clock gate %s: %d registers %.1f to %.1f ps after the mean of %.1f ps, fed from %s (%s) for a lead of %.1f ps" \
+      $name [llength $registers] [expr { $earliest - $mean }] [expr { $latest - $mean }] $mean [$net getName] \
+      [$driver getName] $lead]
+    incr led
+    incr count
+  }
+  utl::info FLW 1223 "$sized late clock gates sized up, $led fed from higher up their trees"
+  global_connect
+}
+
 set ::eco_dir [file dirname [info script]]
 if { [info exists ::env(ECO_LATE_LEAVES)] && $::env(ECO_LATE_LEAVES) != "" } {
   set first "$first; rehang_late_leaves $::env(ECO_LATE_LEAVES)"
@@ -588,19 +781,25 @@ if { [info exists ::env(ECO_LATE_LEAVES)] && $::env(ECO_LATE_LEAVES) != "" } {
 if { [info exists ::env(ECO_SPLIT_LATE)] && $::env(ECO_SPLIT_LATE) != "" } {
   set first "$first; split_late_parents $::env(ECO_SPLIT_LATE)"
 }
+if { [info exists ::env(ECO_GATE_LEAD)] && $::env(ECO_GATE_LEAD) != "" } {
+  set first "$first; lead_late_gates $::env(ECO_GATE_LEAD)"
+}
 
 # the clock balance on the extracted wires, where the round asks for it
 if { $::env(ECO_CLOCK_BALANCE) } {
   source [file join [file dirname [info script]] clock_balance.tcl]
   set first "$first; balance_clock_routed 20.0 20.0 BUFx2_ASAP7_75t_L clock_balance"
 }
-# The round that splits the late parents leaves timing to the next round:
-# the clock nets it changes have no wire until they are routed and
-# extracted, and the repair would size setup and hold on clock arrivals
-# without that wire (top route 13 was left with -20.2 ps of hold at FF).
+# The rounds that split the late parents or lead the late gates leave
+# timing to the next round: the clock nets they change have no wire until
+# they are routed and extracted, and the repair would size setup and hold
+# on clock arrivals without that wire (top route 13 was left with -20.2 ps
+# of hold at FF).
 set timing 1
-if { [info exists ::env(ECO_SPLIT_LATE)] && $::env(ECO_SPLIT_LATE) != "" } {
-  set timing 0
+foreach name {ECO_SPLIT_LATE ECO_GATE_LEAD} {
+  if { [info exists ::env($name)] && $::env($name) != "" } {
+    set timing 0
+  }
 }
 repair_routed $::env(RESULTS_DIR)/$::env(ECO_SPEF) $::env(ECO_SLEW_MARGIN) $::env(ECO_CAP_MARGIN) \
   $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 1 $first $timing
