@@ -68,9 +68,10 @@ lttpr-route: | $(call flow_results,lttpr)/5_1_grt.odb
 # The sixth round leads the late clock gates instead
 # (LTTPR_GATE_LEAD_ROUND; flow/lttpr/eco.tcl): a gate whose latest
 # register arrives more than the first of LTTPR_GATE_LEAD's figures in ps
-# after the mean is sized up, and one still more than the second after it
-# is fed from a net higher up its tree, to bring it within the third, from
-# a driver within the fourth in um. That round repairs no
+# after the mean is sized up, and a gate, or a register leaf with no gate
+# above it, whose registers arrive more than the second after it is fed
+# from a net higher up its tree, to bring it within the third, from a
+# driver within the fourth in um. That round repairs no
 # timing and runs even after a round that found nothing left to mend; the
 # seventh and eighth repair its result. The split of late parents is off
 # (LTTPR_SPLIT_LATE_ROUND = 0): it does not reach the registers below
@@ -81,7 +82,7 @@ LTTPR_LATE_LEAVES ?= 36
 LTTPR_SPLIT_LATE_ROUND ?= 0
 LTTPR_SPLIT_LATE ?= 36
 LTTPR_GATE_LEAD_ROUND ?= 6
-LTTPR_GATE_LEAD ?= 40 47 25 80
+LTTPR_GATE_LEAD ?= 40 38 25 80
 
 # A round's router runs up to 20 iterations: in top route 9 the first
 # round's router was left with 1,262 markers after 8, still falling, and

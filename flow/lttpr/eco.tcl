@@ -597,8 +597,9 @@ proc split_late_parents { late_limit } {
 # mean of the top's registers (late arrivals at SS on the round's
 # extraction) becomes an ICGx4 in SLVT, of the same function and 0.16 um
 # wider, where the timer finds that earlier on the extracted wires: on top
-# route 16 it brought the gates' registers 8 to 15 ps earlier. A gate
-# still more than feed_limit ps after the mean then gets a feeder of its
+# route 16 it brought the gates' registers 13 to 23 ps earlier. A gate
+# still more than feed_limit ps after the mean, or a register leaf buffer
+# with no gate above it whose registers are, then gets a feeder of its
 # own, a BUFx24 beside the driver of a net higher up its tree, as the
 # deskew input gates at the tree (INPUT_GATE_LEAD in flow/lttpr/cts_repair.tcl). On top route 16 the
 # feeders' stages took 31 ps plus 0.3 ps per um from the feeder to the
@@ -634,10 +635,12 @@ proc lead_late_gates { late_limit feed_limit target reach } {
   set dbu [$block getDbUnitsPerMicron]
   set latencies [clock_register_latencies]
   set mean [clock_mean $latencies]
-  # the registers below each gate, through buffers only
+  # the registers below each gate, through buffers only, and those of a
+  # register leaf with no gate above it below that leaf buffer
   set groups [dict create]
   dict for {name latency} $latencies {
     set iterm [[$block findInst $name] findITerm CLK]
+    set unit ""
     for { set depth 0 } { $depth < 40 } { incr depth } {
       set output [[$iterm getNet] getFirstOutput]
       if { $output == "NULL" } {
@@ -646,14 +649,24 @@ proc lead_late_gates { late_limit feed_limit target reach } {
       set driver [$output getInst]
       set master [[$driver getMaster] getName]
       if { [string match ICG* $master] } {
-        dict lappend groups [$driver getName] $name
+        set unit [$driver getName]
         break
       }
       if { ![string match BUF* $master] } {
         break
       }
+      if { $depth == 0 } {
+        set leaf [$driver getName]
+      }
       set iterm [$driver findITerm A]
     }
+    if { $unit == "" && [info exists leaf] } {
+      set unit $leaf
+    }
+    if { $unit != "" } {
+      dict lappend groups $unit $name
+    }
+    unset -nocomplain leaf
   }
   set strong ICGx4_ASAP7_75t_SL
   set sized 0
@@ -666,7 +679,7 @@ proc lead_late_gates { late_limit feed_limit target reach } {
     }
     set gate [$block findInst $name]
     set before [[$gate getMaster] getName]
-    if { $before != $strong } {
+    if { [string match ICG* $before] && $before != $strong } {
       replace_cell [get_cells [string map {\\ {}} $name]] $strong
       set now [gate_register_latest $registers]
       if { $now < $latest } {
@@ -691,7 +704,7 @@ proc lead_late_gates { late_limit feed_limit target reach } {
     lassign $entry name registers latest gained
     set earliest [expr { [tcl::mathfunc::min {*}[lmap register $registers { dict get $latencies $register }]] - $gained }]
     set gate [$block findInst $name]
-    set clock_pin [$gate findITerm CLK]
+    set clock_pin [clock_input_pin $gate]
     set original [$clock_pin getNet]
     set output [$original getFirstOutput]
     if { $output == "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]] } {
@@ -699,7 +712,7 @@ proc lead_late_gates { late_limit feed_limit target reach } {
       continue
     }
     set last [$output getInst]
-    set arrival [sta::find_pin "[string map {\\ {}} $name]/CLK"]
+    set arrival [sta::find_pin "[string map {\\ {}} $name]/[[$clock_pin getMTerm] getName]"]
     set arrival [expr { [[sta::vertex_worst_arrival_path_rf [lindex [$arrival vertices] 0] rise max] arrival] * 1e12 }]
     lassign [$gate getLocation] x y
     set need [expr { $latest - $mean - $target }]
