@@ -373,12 +373,18 @@ The bench runs are described in Verification.
        11).
      - medium
      - Sign-off's port skew check on the extracted layout is the judge
-       (sign-off 6). Open: in sign-off 10 (top route 16) port skew is
-       67.6 ps at SS; the 73 late registers sit under four clock gate
-       copies that take their clock late, and the earlier deskew input
-       gates hold the mean down. A lead for late gates, as for the input
-       gates, is the next step.
-     - sign-offs 6, 10
+       (sign-off 6). In sign-off 10 (top route 16) port skew was 67.6 ps
+       at SS, with 73 late registers under four clock gate copies (ICGx1
+       gates that drive a BUFx24 each) that took their clock late. The
+       sixth repair round now sizes each gate whose registers arrive over
+       40 ps after the mean (late, at SS) up to ICGx4 in SLVT, and feeds a
+       gate or ungated leaf still over 38 ps from a net higher up its
+       tree, one feeder a net (``lead_late_gates`` in
+       ``flow/lttpr/eco.tcl``). In sign-off 12 (top route 18), SS (42.8 ps)
+       and TT (44.4 ps) pass. Open: FF misses by 0.2 ps (47.27 ps) at
+       the ungated leaf ``clkbuf_leaf_41_core_clk_regs``, which has no net
+       above it within reach that gains.
+     - sign-offs 6, 10, 11, 12
    * - DR39
      - The delay step is taken as 20 ps for a BUFx2 with its wire, but one
        took 32.4 ps at SS, and branches 5 to 15 ps early get no buffer.

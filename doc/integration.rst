@@ -417,14 +417,23 @@ across both levels. The check times the top's netlist with each lane's netlist a
 parasitics in its place, stitched into one SPEF a corner, at SS and FF in
 both modes, and prints each lane port group's margin against its budget.
 Flat timing 3 found the earlier budgets short at the channel outputs' hold
-and at the west lanes' transmit words, which led to the present ones. With
-the lanes of lane route 7 in the top of sign-off 6 (flat timing 5) the
-budgets are missed: the transmit ready input's setup by up to 60.5 ps, a
-transmit word's setup by 32.9 ps, and the channel outputs' 45 ps hold budget
-by 62.8 to 94.2 ps. The top's registers moved from the mean that the lanes'
-clock branch was balanced against when the tree was built (DR38), so the
-one set of budgets is not yet shown to hold in all four placements. This
-is open, and ``make flat-timing-eco`` checks the same on the ECO lanes.
+and at the west lanes' transmit words, which led to the present ones.
+
+The check counts the top's ports from the register that the top's
+sign-off uses. On the lanes of lane route 8 in the top of sign-off 12
+(flat timing 10), the budgets are missed:
+
+- the receive words' input setup, by up to 78.8 ps at SS, through the
+  top's hold buffers for the lane's hold requirement at those inputs
+- the transmit words' output setup, by 49.0 ps
+- the lane inputs' hold, by up to 10.7 ps at FF
+- the channel outputs' hold, by up to 48.8 ps in shift mode at SS
+
+Flat setup at SS misses by 23.5 ps and flat hold at FF by 6.0 ps. The
+lane's view asks less at its inputs than its netlist does, since the view's
+constraints carry no on-chip variation and are written at an ideal input
+slew. So the one set of budgets is not yet shown to hold in all four
+placements. This is open, and ``make flat-timing-eco`` checks the same on the ECO lanes.
 
 
 Pin order

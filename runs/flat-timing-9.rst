@@ -1,5 +1,5 @@
-Flat timing 9, on the top of sign-off 10 (top route 16)
-======================================================
+Flat timing 9 and 10, on the tops of sign-offs 10 and 12
+=========================================================
 
 What changed in the check
 -------------------------
@@ -106,3 +106,21 @@ made:
   on input slew, with the top repaired against them
 - a lane input hold requirement, or budget window, that the top can meet
   without delaying the receive words past their setup budget.
+
+Flat timing 10, on the top of sign-off 12 (top route 18)
+--------------------------------------------------------
+``make flat-timing CHECK_THREADS=4`` on sign-off 12 (lane: sign-off 9),
+with the reference pins read as above. Every net was annotated at both
+corners (``build/flat18.log``):
+
+- SS func setup: -23.5 ps, at the same path as flat timing 9.
+- SS func and shift hold: +13.0 ps.
+- Receive input setup budget missed by 65.7 to 78.8 ps.
+- Transmit output setup budget missed by 49.0 ps at SS and 1.9 ps at FF.
+- Output hold budgets missed by up to 3.8 ps (func) and 48.8 ps (shift,
+  at SS), and by up to 12.4 ps at FF (shift).
+- FF hold: -6.0 ps.
+- Lane input hold budgets missed by 7.1 to 10.7 ps.
+
+The causes are those read above. The sized clock gates and the feeders
+of top route 18 moved no figure by more than 1.7 ps.

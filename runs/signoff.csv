@@ -29,31 +29,31 @@ lane_eco,timed_endpoints,9697
 lane_eco,wire_length_um,90572.7
 lttpr,bench_cycles_per_block,7
 lttpr,bench_latency_cycles,27
-lttpr,cell_area_um2,2542.31
+lttpr,cell_area_um2,2545.22
 lttpr,core_area_um2,26334.5
 lttpr,die_area_um2,27084
 lttpr,excepted_endpoints,1366
 lttpr,exceptions,14
-lttpr,hold_slack_ns,0.00442
+lttpr,hold_slack_ns,0.005161
 lttpr,max_delays_ns,10.941
 lttpr,period_ns,0.941
-lttpr,power_mw,167.826
-lttpr,setup_slack_ns,0.018411
+lttpr,power_mw,167.88
+lttpr,setup_slack_ns,0.012925
 lttpr,synth_cells,12883
 lttpr,timed_endpoints,17823
-lttpr,wire_length_um,325366
+lttpr,wire_length_um,325412
 lttpr_eco,bench_cycles_per_block,7
 lttpr_eco,bench_latency_cycles,27
-lttpr_eco,cell_area_um2,2542.31
+lttpr_eco,cell_area_um2,2545.22
 lttpr_eco,core_area_um2,26334.5
 lttpr_eco,die_area_um2,27084
 lttpr_eco,excepted_endpoints,1366
 lttpr_eco,exceptions,14
-lttpr_eco,hold_slack_ns,0.004414
+lttpr_eco,hold_slack_ns,0.005177
 lttpr_eco,max_delays_ns,10.941
 lttpr_eco,period_ns,0.941
-lttpr_eco,power_mw,167.831
-lttpr_eco,setup_slack_ns,0.018404
+lttpr_eco,power_mw,167.885
+lttpr_eco,setup_slack_ns,0.012925
 lttpr_eco,synth_cells,12883
 lttpr_eco,timed_endpoints,17823
-lttpr_eco,wire_length_um,325366
+lttpr_eco,wire_length_um,325412

@@ -125,4 +125,8 @@ lttpr-route-16   detailed   +36.1        not read      -51.6       --        0  
                  route
 lttpr-route-16   final,     +18.4        0             +4.4        --        0      2,542
                  repaired
+lttpr-route-17   final,     +11.9        0             +5.1        --        0      2,544
+                 repaired
+lttpr-route-18   final,     +12.9        0             +5.2        --        0      2,545
+                 repaired
 ===============  =========  ===========  ============  ==========  ========  =====  ==========

@@ -8,7 +8,7 @@ levels: `lane`, a hardened partition placed four times, and the top `lttpr`.
 
 ![top after routing](runs/lttpr.png)
 
-The top of sign-off 10 (top route 16, on the 54% outline of 232.74 x
+The top of sign-off 12 (top route 18, on the 54% outline of 232.74 x
 116.37 um), drawn from its GDS: the four lanes with their own wiring in
 grey, the top's M6 in blue and M7 in red over them, the top's cells dark in
 the channels and the north band, the eight deskew macros in the column
@@ -26,18 +26,20 @@ on which the earlier tops were built, had been made from an older
 detailed route, so the rebuilt lane is a new layout. Top routes 14 and 15
 on it did not get through their repair rounds (DR42, DR43 and DR38); top
 route 16 (`runs/lttpr-route-16.rst`), with the deskew input gates clocked
-earlier, did, and its sign-off (sign-off 10) passes every check but port
-skew (67.6 ps at SS) and VSS drop (1.84%), both listed in
-`signoff/pending`. Flat timing on it (flat timing 8) fails. The ECO
-lane, applied again under that top's wires, signs off; the ECO top has
-the same two open items (`runs/lttpr-route-16.rst`).
+earlier, did. Top route 18 (`runs/lttpr-route-17.rst`) continues it with
+its late clock gates sized up and fed from higher up their trees. Its
+sign-off (sign-off 12) passes every check except port skew at FF (47.27 ps
+against 47.05 ps; SS and TT pass) and VSS drop (1.84%). Both are listed
+in `signoff/pending`. Flat timing on it (flat timing 10) fails. The ECO
+lane, applied again under that top's wires, signs off. The ECO top has
+the same two open items.
 The release run (`make signoff` with `SIGNOFF_RELEASE=1` from a clean
 checkout) has not been run. The RTL is frozen at `213a2b5`. Each row
 names its run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps | lane: +21.0 ps setup at SS, +5.3 ps hold at FF; ECO lane: +21.9 ps, +4.9 ps; top on lane route 8: +18.4 ps setup at SS, +4.4 ps hold at FF; flat, every net annotated, on that top: -49.7 ps setup at SS, -7.1 ps hold at FF, lane receive input setup budget missed by up to 105.1 ps, lane output hold budget by up to 48.7 ps (shift) | `lane-route-8`, `eco-2`, `lttpr-route-16` (sign-off 10, flat timing 8) |
+| core clock | 941 ps | lane: +21.0 ps setup at SS, +5.3 ps hold at FF; ECO lane: +21.9 ps, +4.9 ps; top on lane route 8: +12.9 ps setup at SS, +5.2 ps hold at FF; flat, every net annotated, on that top: -23.5 ps setup at SS, -6.0 ps hold at FF, lane receive input setup budget missed by up to 78.8 ps, lane output hold budget by up to 48.8 ps (shift) | `lane-route-8`, `eco-2`, `lttpr-route-17` (sign-off 12, flat timing 10) |
 | throughput | one block per 7 cycles | 7.00 cycles per block | bench `workload` |
 | latency | at most 28 cycles | 27 cycles | `lane-route-8`, `eco-2` |
 | lane size | about 22,000 cells | 12,992 cells at synthesis, 16,328 after routing and repair | `lane-route-8` |
@@ -47,14 +49,42 @@ names its run.
 | utilization | 54% at the start | lane rows 54% of the synthesized cells by construction; top rows 53.1% at placement | floorplan, `lttpr-route-7` |
 | channels | at most 12 um | 8.0 um between lanes; 4.3 um from the array to the keep-out | floorplan |
 | scan chains | at most 300 flops, none across the lane boundary | lane 8 chains of 223 or 224 flops, top 11 chains on `core_clk` and one of 88 on `reg_clk` | `checks-1`, `eco-1` |
-| static IR drop | 2% a rail (lane 0.5%, top 1.5%) | lane and ECO lane 0.43%; top on lane route 8: VDD within its limit, 1.84% VSS, with the macros counted at 8.84 mW | `lane-route-8`, `eco-2`, `lttpr-route-16` |
-| DRC | clean | lane and ECO lane clean (router, deck, LVS); top on lane route 8 clean (no router marker, deck and LVS pass) | `lane-route-8`, `eco-2`, `lttpr-route-16` |
-| clock tree | port registers within 5% of the period (47 ps) of their mean; clock slew at most 60 ps | lane: 32.8 ps port skew, 25.6 ps clock slew; top on lane route 8: 67.6 ps port skew at SS, 54.8 ps at TT, 47.3 ps at FF; 26.4 ps clock slew | `lane-route-8`, `lttpr-route-16` |
+| static IR drop | 2% a rail (lane 0.5%, top 1.5%) | lane and ECO lane 0.43%; top on lane route 8: VDD 1.43%, VSS 1.84%, with the macros counted at 8.84 mW | `lane-route-8`, `eco-2`, `lttpr-route-17` (sign-off 12) |
+| DRC | clean | lane and ECO lane clean (router, deck, LVS); top on lane route 8 clean (no router marker, deck and LVS pass) | `lane-route-8`, `eco-2`, `lttpr-route-17` (sign-off 12) |
+| clock tree | port registers within 5% of the period (47 ps) of their mean; clock slew at most 60 ps | lane: 32.8 ps port skew, 25.6 ps clock slew; top on lane route 8: 42.8 ps port skew at SS, 44.4 ps at TT, 47.27 ps at FF; 26.4 ps clock slew | `lane-route-8`, `lttpr-route-17` (sign-off 12) |
 | coverage | 90% of lines and branches | lane 97.9% and 96.3%, ECO lane 99.5% and 99.5%, top 97.0% and 96.2% | `lane-route-8`, `eco-2`, `signoff-6` |
 | mutants | 85% of all, 70% of control | lane 28/30 and 15/20, ECO lane 26/30 and 15/20, top 26/30 and 14/20 | `lane-route-8`, `eco-2`, `signoff-6` |
 
 ## Latest runs
 
+- Top routes 17 and 18 (`runs/lttpr-route-17.rst`), the third attempt at
+  port skew. A new sixth repair round (`lead_late_gates` in
+  `flow/lttpr/eco.tcl`) works on top route 16's repaired top:
+  - each clock gate whose registers arrive more than 40 ps after the mean
+    becomes an ICGx4 in SLVT, 13 to 23 ps earlier on the extracted wires
+  - a gate or ungated leaf still more than 38 ps after the mean is fed
+    from a net higher up its tree, one feeder a net
+
+  The seventh round repairs timing. Sign-off 12 on top route 18:
+  - slack: +12.9 ps setup at SS, +5.2 ps hold at FF
+  - port skew: 42.8 ps at SS and 44.4 ps at TT (both pass), 47.27 ps at
+    FF, 0.2 ps over the limit, at one ungated leaf
+  - DRC and LVS clean
+
+  Top route 17, with a feed limit of 47 ps, read 47.16 ps at SS and 47.10
+  ps at FF (sign-off 11). A first try that fed 13 gates, five from one net,
+  delayed that net's other leaves by up to 40 ps and was stopped.
+- Flat timing 9 and 10 (`runs/flat-timing-9.rst`). The check now counts
+  the top's ports from the register that the top's own sign-off uses.
+  Flat timing 8 had counted them from a register in a lane, 24.7 ps
+  later at SS.
+  - SS setup: -23.5 ps on top route 18 (flat timing 8: -49.7 ps).
+  - The rest of the gap to the lane's view is in that view's input
+    constraints, which carry no on-chip variation and are written at an
+    ideal input slew.
+  - The receive input setup budget misses (up to 78.8 ps) come from the
+    top's hold buffers for the lane's 79 ps hold requirement at those
+    inputs.
 - Top route 16 (`runs/lttpr-route-16.rst`), the top on lane route 8 with
   the deskew input gates clocked 30 ps or more earlier (`INPUT_GATE_LEAD`):
   its detailed route ended with no marker, and three repair rounds (48, 36
@@ -96,12 +126,6 @@ names its run.
   marker; top route 16 is its continuation.
 - Top route 14 (`runs/lttpr-route-14.rst`) did not get through routing
   (DR42); its cause is DR43.
-- Top repair rounds: a sixth round can move the core clock's late leaves
-  to a copy of their parent at their grandparent's output
-  (`split_late_parents` in `flow/lttpr/eco.tcl`), the third attempt at port
-  skew after top routes 12 and 13; it is off by default and has not been
-  run. On top route 16 it would not reach the late registers, whose
-  parents hang on clock gates.
 
 ## Status
 
@@ -127,36 +151,52 @@ names its run.
   finds nothing to mend. On lane route 8 the deskew macros take their
   clock from feeders 40 ps ahead of their write data's registers (DR43)
   and the deskew input gates from feeders 30 ps earlier
-  (`INPUT_GATE_LEAD`). Top route 16 (`runs/lttpr-route-16.rst`), sign-off
-  10: +18.4 ps setup at SS and +4.4 ps hold at FF, no slew miss, VDD drop
-  within its limit, DRC and LVS clean; port skew (67.6 ps at SS against
-  47.05 ps) and VSS drop at the deskew macros (1.84%) miss and are listed
-  in `signoff/pending`. Two attempts at the port skew (top routes 12 and
-  13) failed; the third (`split_late_parents`) is written, not run, and
-  does not reach the late registers of top route 16, which sit under four
-  clock gate copies that take their clock late. The drop check counts each deskew macro at 8.84 mW, its Liberty
+  (`INPUT_GATE_LEAD`). A sixth repair round sizes up late clock gates and
+  feeds the latest from higher up their trees. Top route 18
+  (`runs/lttpr-route-17.rst`), sign-off 12:
+  - passing: +12.9 ps setup at SS and +5.2 ps hold at FF, no slew miss,
+    VDD drop 1.43%, DRC and LVS clean, port skew at SS (42.8 ps) and TT
+    (44.4 ps)
+  - listed in `signoff/pending`: port skew at FF (47.27 ps against 47.05
+    ps, at the ungated leaf `clkbuf_leaf_41_core_clk_regs`) and VSS drop
+    at the deskew macros (1.84%)
+
+  Top routes 12, 13 and 17 to 18 are the three attempts at port skew.
+  The drop check counts each deskew macro at 8.84 mW, its Liberty
   power plus the limits' 3 mW, where the specification gives 3 mW; this is
   listed with the drop row.
 - ECO top: `signoff/lttpr_eco.toml` reads the top's DEF with the ECO
   lanes' abstract and views. On top route 12 with the ECO lane of ECO 1 it
-  missed hold by 2.0 ps at FF (DR41), besides the top's listed items. On
-  top route 16 the ECO lane was applied again under the top's wires and
-  signs off (`lane_eco`, SIGNOFF PASS, +21.9 ps setup, +4.9 ps hold); the
-  ECO top then read +18.4 ps setup at SS and +4.4 ps hold at FF, passed
-  DRC and LVS, and failed only on its stale hold row, removed after the
-  run (the run was not repeated), besides the top's listed port skew and
-  drop.
-- Flat timing 8 (`runs/lttpr-route-16.rst`) on the top of sign-off 10,
-  every net annotated: SS setup -49.7 ps from `tx_ready1` into lane 1
-  through the top's hold buffers on the lanes' receive inputs, which miss
-  the lanes' input setup budget by up to 105.1 ps; FF hold -7.1 ps; lane
-  input hold budgets missed by up to 10.9 ps and output hold budgets by up
-  to 48.7 ps (shift at SS). Flat timing 7 (`runs/flat-timing-7.rst`), on
-  sign-off 7, had missed the output hold budgets by up to 99.5 ps (DR38). The
-  same check on the ECO lanes (`make flat-timing-eco`) reads within 0.4 ps
-  of flat timing 8.
+  missed hold by 2.0 ps at FF (DR41). On top route 18 the ECO lane was
+  applied again under the top's wires and signs off (`lane_eco`, SIGNOFF
+  PASS, 29 checks, +21.9 ps setup, +4.9 ps hold). The ECO top then ended
+  SIGNOFF OPEN with 28 passed: +12.9 ps setup at SS, +5.2 ps hold at FF,
+  DRC and LVS clean, with the top's two listed items open
+  (`runs/lttpr-route-17.rst`).
+- Flat timing 10 (`runs/flat-timing-9.rst`) on the top of sign-off 12,
+  every net annotated. The top's ports count from the sign-off's own
+  reference register.
+  - SS setup: -23.5 ps, from `tx_ready1` into lane 1. The lane's view
+    asks 61.5 ps less there than the flat netlist does: its input
+    constraints carry no on-chip variation, and are written at an ideal
+    input slew.
+  - Receive input setup budget: missed by up to 78.8 ps, through the
+    top's hold buffers for the lane's 79 ps hold requirement.
+  - FF hold: -6.0 ps.
+  - Lane input hold budgets: missed by up to 10.7 ps.
+  - Output hold budgets: missed by up to 48.8 ps (shift at SS).
+
+  Flat timing 7 (`runs/flat-timing-7.rst`) had missed the output hold
+  budgets by up to 99.5 ps (DR38). The same check on the ECO lanes
+  (`make flat-timing-eco`) reads within 0.1 ps of flat timing 10, except
+  FF hold's total (-93.4 ps against -90.6 ps).
 - Hand-off: `make handoff` writes every view of both levels as released
-  (`doc/integration.rst`); it has not been run on the released databases.
+  (`doc/integration.rst`). It ran on top route 18 and its ECO lanes
+  (`build/handoff18.log`, 11 minutes on two threads): 18 files, every
+  view read back, and the top's GDS holds the released lane.
+  `make pin-tables` wrote the pin order again from that top's final
+  database (`doc/pins_lttpr.rst`). The committed table had been written
+  before top route 14's new placement.
 - `signoff` is the project's sign-off. No row of `signoff/pending` has a
   `tool:` reason, and nothing in the project stands in for any of its
   checks.
