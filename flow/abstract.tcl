@@ -39,10 +39,80 @@ if { $source == "3_place" } {
 file mkdir $::env(ABSTRACT_DIR)
 write_timing_model -library_name lane_$corner $::env(ABSTRACT_DIR)/lane_$corner.lib
 
-# the sign-off's 5% on-chip variation on the clock-to-output arcs
+# The view's input constraints as the sign-off times them. write_timing_model
+# times without the derates, and the top's timer applies none to a view's
+# arcs; and the view has no driving cell, so its constraints are scalars at
+# an ideal input slew, where the top's drivers give the lane's inputs up to
+# its slew limit (at SS about 0.3 ps more setup a ps of slew on tx_ready).
+# Each data input's worst setup and hold slack, for a rising and a falling
+# input, is taken against an input delay of 0 from the clock port's edge:
+# without the derates at an ideal slew, and with them at each slew of
+# view_slews. The difference is added to the pin's constraint, which
+# becomes a table on the input's slew (flow/ocv_view.py), at every corner,
+# since the derates hold at each. Clock-to-output arcs are scaled by the
+# derate, late in the slow view and early in the fast one; the typical
+# view's stay as timed.
 set ocv [dict get {slow 1.05 typical 1.0 fast 0.95} $corner]
-if { $ocv != 1.0 } {
-  puts [exec python3 [file join [file dirname [info script]] ocv_view.py] $::env(ABSTRACT_DIR)/lane_$corner.lib $ocv]
+if { true } {
+  set view_slews {0 10 20 40 80 160 320}
+  set data_inputs [all_inputs -no_clocks]
+  set clocks [all_clocks]
+  if { [llength $clocks] != 1 } {
+    utl::error FLW 1105 "the view's variation takes one clock, the constraints have [llength $clocks]"
+  }
+  set_input_delay 0 -clock $clocks $data_inputs
+  set properties {slack_max_rise slack_max_fall slack_min_rise slack_min_fall}
+  set checks {setup_rise setup_fall hold_rise hold_fall}
+  proc input_slacks { ports properties } {
+    set slacks {}
+    foreach port $ports {
+      foreach property $properties {
+        set value [get_property $port $property]
+        if { ![string is double -strict $value] || abs($value) > 1e6 } {
+          set value -
+        }
+        dict set slacks [get_full_name $port] $property $value
+      }
+    }
+    return $slacks
+  }
+  foreach slew $view_slews {
+    set_input_transition $slew $data_inputs
+    set derated($slew) [input_slacks $data_inputs $properties]
+  }
+  unset_timing_derate
+  set_input_transition 0 $data_inputs
+  set plain [input_slacks $data_inputs $properties]
+  set corrections $::env(OBJECTS_DIR)/abstract_${corner}_ocv.txt
+  set stream [open $corrections w]
+  puts $stream "# ps added to the view's input constraints at $corner, at each input slew"
+  puts $stream "slews: $view_slews"
+  set written 0
+  dict for {port values} $plain {
+    foreach property $properties check $checks {
+      set plain_slack [dict get $values $property]
+      set line "$port $check"
+      foreach slew $view_slews {
+        set derated_slack [dict get $derated($slew) $port $property]
+        if { $plain_slack == "-" || $derated_slack == "-" } {
+          set line ""
+          break
+        }
+        append line [format " %.3f" [expr { $plain_slack - $derated_slack }]]
+      }
+      if { $line != "" } {
+        puts $stream $line
+        incr written
+      }
+    }
+  }
+  close $stream
+  if { $written == 0 } {
+    utl::error FLW 1107 "no data input of the lane has a constrained slack at $corner"
+  }
+  utl::info FLW 1108 "variation and slew of $written input constraints at $corner in $corrections"
+  puts [exec python3 [file join [file dirname [info script]] ocv_view.py] \
+          $::env(ABSTRACT_DIR)/lane_$corner.lib $ocv $corrections]
 }
 # M1 to M4 are obstructed in full. The routed lane's M5 is obstructed by
 # its own shapes, bloated by the spacing rule: above an obstruction that
