@@ -690,6 +690,22 @@ proc lead_late_gates { late_limit feed_limit target reach } {
       } else {
         replace_cell [get_cells [string map {\\ {}} $name]] $before
       }
+    } elseif { [regexp {^(BUF\w+_ASAP7_75t_)(L|R)$} $before whole stem vt] } {
+      # An ungated leaf takes the same buffer in SLVT, with about the same
+      # input load on its parent net, where the timer finds its registers
+      # earlier (top route 18 left leaf 41 0.2 ps over at FF, with no net
+      # above it that gains from a feeder).
+      set faster ${stem}SL
+      replace_cell [get_cells [string map {\\ {}} $name]] $faster
+      set now [gate_register_latest $registers]
+      if { $now < $latest } {
+        utl::info FLW 1225 [format "leaf buffer %s: %s to %s, %d registers up to %.1f ps after the mean of %.1f ps, now %.1f" \
+          $name $before $faster [llength $registers] [expr { $latest - $mean }] $mean [expr { $now - $mean }]]
+        set latest $now
+        incr sized
+      } else {
+        replace_cell [get_cells [string map {\\ {}} $name]] $before
+      }
     }
     if { $latest > $mean + $feed_limit } {
       lappend late [list $name $registers $latest [expr { [tcl::mathfunc::max {*}$values] - $latest }]]
@@ -783,7 +799,7 @@ proc lead_late_gates { late_limit feed_limit target reach } {
     incr led
     incr count
   }
-  utl::info FLW 1223 "$sized late clock gates sized up, $led fed from higher up their trees"
+  utl::info FLW 1223 "$sized late clock gates and leaf buffers sized up, $led fed from higher up their trees"
   global_connect
 }
 
