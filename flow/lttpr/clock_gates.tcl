@@ -9,14 +9,29 @@
 # group nearest the gate stays on it; every other group gets a copy of the
 # gate at its own centre, with the same clock, enable and scan enable, so
 # that the root tree reaches each group and each gate's own tree is small.
+# A group of fewer than min_registers registers joins the group whose
+# centre is nearest, smallest first: a copy for one register is clocked
+# every cycle, saves nothing, and loads the enable and the scan enable
+# (four such copies on top route 11).
 
 source [file join [file dirname [info script]] clock_leaves.tcl]
 
-proc copy_clock_gates { limit } {
+proc clock_group_centre { group } {
+  set sum_x 0
+  set sum_y 0
+  foreach point $group {
+    set sum_x [expr { $sum_x + [lindex $point 1] }]
+    set sum_y [expr { $sum_y + [lindex $point 2] }]
+  }
+  return [list [expr { double($sum_x) / [llength $group] }] [expr { double($sum_y) / [llength $group] }]]
+}
+
+proc copy_clock_gates { limit { min_registers 8 } } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set copies 0
   set gates 0
+  set folded 0
   foreach gate [$block getInsts] {
     set master [$gate getMaster]
     if { ![string match ICG* [$master getName]] } {
@@ -38,8 +53,33 @@ proc copy_clock_gates { limit } {
       continue
     }
     lassign [$gate getLocation] gx gy
+    set parts [clock_leaf_groups $points $limit]
+    while { [llength $parts] > 1 } {
+      set sizes [lmap part $parts { llength $part }]
+      set smallest [lsearch -exact $sizes [tcl::mathfunc::min {*}$sizes]]
+      if { [lindex $sizes $smallest] >= $min_registers } {
+        break
+      }
+      lassign [clock_group_centre [lindex $parts $smallest]] sx sy
+      set nearest -1
+      set best ""
+      for { set i 0 } { $i < [llength $parts] } { incr i } {
+        if { $i == $smallest } {
+          continue
+        }
+        lassign [clock_group_centre [lindex $parts $i]] cx cy
+        set distance [expr { abs($cx - $sx) + abs($cy - $sy) }]
+        if { $best == "" || $distance < $best } {
+          set best $distance
+          set nearest $i
+        }
+      }
+      lset parts $nearest [concat [lindex $parts $nearest] [lindex $parts $smallest]]
+      set parts [lreplace $parts $smallest $smallest]
+      incr folded
+    }
     set groups {}
-    foreach group [clock_leaf_groups $points $limit] {
+    foreach group $parts {
       set sum_x 0
       set sum_y 0
       foreach point $group {
@@ -84,5 +124,5 @@ proc copy_clock_gates { limit } {
   }
   global_connect
   detailed_placement
-  utl::info FLW 1182 "$gates clock gates over $limit um copied, $copies copies"
+  utl::info FLW 1182 "$gates clock gates over $limit um copied, $copies copies; $folded groups under $min_registers registers folded into their nearest"
 }

@@ -109,3 +109,5 @@ export CLOCK_SPLIT_GATE_LEAVES ?= 0
 # from 382.8 to 585.0 ps at SS at global route (mean 443.8 ps), with them
 # from 383.7 to 475.4 ps (mean 431.3 ps), top route 10.
 export CLOCK_GATE_GROUP ?= 50
+# ... and a group of fewer registers than this joins its nearest group (DR40)
+export CLOCK_GATE_MIN_REGISTERS ?= 8

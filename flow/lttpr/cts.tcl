@@ -4,7 +4,7 @@ set_wire_rc -clock -layer M5
 # gates whose registers spread over the die, copied by location
 if { $::env(CLOCK_GATE_GROUP) > 0 } {
   source [file join [file dirname [info script]] clock_gates.tcl]
-  copy_clock_gates $::env(CLOCK_GATE_GROUP)
+  copy_clock_gates $::env(CLOCK_GATE_GROUP) $::env(CLOCK_GATE_MIN_REGISTERS)
 }
 
 # The deskew macros' and the lanes' clock pins come off the root before

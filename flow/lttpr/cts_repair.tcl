@@ -491,6 +491,13 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_min_period
 
+# The gate copies hang on their gate's enable net, unbuffered: at the tree
+# 29 enable pins were over the 320 ps slew limit (685.2 ps at a copy's
+# ENA, top route 11, DR36), and the hold repair below would be sized on
+# those slews. Slew, capacitance and fanout are repaired first; clock nets
+# are left to the tree.
+repair_design_helper
+
 # Repair against the tree, then legalize. The buffer cap is raised as in
 # the lane, where hold repair stopped at the resizer's default.
 repair_timing_helper -max_buffer_percent 40
