@@ -15,7 +15,13 @@ estimate_parasitics -global_routing
 # route 14, twice: once with the flags on -end_incremental alone).
 global_route -start_incremental -allow_congestion
 repair_design_helper
-repair_timing_helper
+# Without buffer removal: on top route 19 the setup repair took a buffer
+# out and put one back on the scan enable path to the deskew transmit
+# gates every two iterations (removed 2 to 22, inserted 11 to 31 from
+# iteration 30 to 70, worst slack fixed at -27.9 ps), and at iteration 84
+# the incremental route under it stopped the stage with an edge usage of
+# 65535 against a limit of 3300 (GRT-0228).
+repair_timing_helper -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 global_connect
