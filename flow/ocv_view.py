@@ -17,7 +17,8 @@
 # constraint becomes a table on the constrained pin's transition. Every
 # line must find its arc in the view, the figures at an ideal slew must not
 # be negative (the derates only cost), and a constraint that is a table
-# already is refused.
+# already is refused. Each such input gets the largest slew as its
+# max_transition.
 import re
 import sys
 
@@ -165,6 +166,19 @@ if missing:
     sys.exit(f"FAIL: {len(missing)} inputs of the corrections have no such arc in {view}: "
              + ", ".join(missing[:5]))
 
+# Each corrected input takes the slew limit that its tables reach to, so
+# that the top's repair and sign-off hold the lane's inputs to it: without
+# a limit a 180 um net drove the lane's tx_ready at 593 ps on top route 19.
+constraint_tables = len(edits) - delay_tables
+if slews:
+    for pin in found:
+        index = next(i for i, group in enumerate(groups) if group["name"] == "pin"
+                     and pin_name(i) == pin and re.search(r"direction\s*:\s*input\s*;", own_text(i)))
+        direction = re.search(r"direction\s*:\s*input\s*;", text[groups[index]["start"]:groups[index]["end"]])
+        if re.search(r"max_transition\s*:", own_text(index)):
+            sys.exit(f"FAIL: input {pin} in {view} has a max_transition already")
+        at = groups[index]["start"] + direction.end()
+        edits.append(((at, at), f"\n      max_transition : {slews[-1] * to_view:.5f};"))
 for (start, end), new in sorted(edits, reverse=True):
     text = text[:start] + new + text[end:]
 if found:
@@ -180,5 +194,6 @@ with open(view, "w") as stream:
     stream.write(text)
 largest = max((figures[0] for pin in corrections.values() for figures in pin.values()), default=0.0)
 print(f"{delay_tables} delay tables of {view} scaled by {factor}; "
-      f"{len(edits) - delay_tables} constraint tables of {len(found)} inputs given their variation "
-      f"(largest {largest:.1f} ps at an ideal slew) and their slew on {len(slews) if slews else 0} points")
+      f"{constraint_tables} constraint tables of {len(found)} inputs given their variation "
+      f"(largest {largest:.1f} ps at an ideal slew) and their slew on {len(slews) if slews else 0} points, "
+      f"up to a max_transition of {slews[-1] if slews else 0:.0f} ps")
