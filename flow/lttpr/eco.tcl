@@ -371,16 +371,28 @@ proc marker_cells_off_strip { report lane } {
 # BUFx2 that drives 77 um. A buffer or inverter whose net misses the slew
 # limit on the extraction takes the strongest size of its kind instead,
 # which keeps its wires and their parasitics.
+# A pin that the slew report names: escaped, as a cell pin under
+# instances with brackets in their names, or as it stands, as a bus bit of
+# a lane's pins (u_lane1/tx_block[75]), since the lanes' views limit their
+# inputs' slew.
+proc slew_report_pin { name } {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if { $pin == "" } {
+    set pin [get_pins -quiet $name]
+  }
+  if { $pin == "" } {
+    utl::error FLW 1199 "slew report names $name, which is not a pin"
+  }
+  return $pin
+}
+
 proc upsize_slew_drivers { } {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]
   set resized {}
   foreach {whole name} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if { $pin == "" } {
-      utl::error FLW 1199 "slew report names $name, which is not a pin"
-    }
+    set pin [slew_report_pin $name]
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
       set inst [get_cells -of_objects $driver]
       set master [get_property $inst ref_name]
@@ -410,7 +422,7 @@ proc repeat_slew_loads { segment master } {
   set cell [[ord::get_db] findMaster $master]
   set count 0
   foreach {whole name} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
-    set iterm [sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $name]]]
+    set iterm [sta::sta_to_db_pin [slew_report_pin $name]]
     if { [$iterm isOutputSignal] } {
       continue
     }
