@@ -350,10 +350,12 @@ The bench runs are described in Verification.
        and the tree's hold repair is sized on those slews.
      - medium
      - Not changed in top route 11. The global route's repair mends the
-       slews, and setup and hold are judged after routing. The enable nets
-       are to be buffered right after the copies in the next rebuild of the
-       tree.
-     - top route 11, sign-off 6
+       slews, and setup and hold are judged after routing. From top route
+       19 the tree's own stage repairs slew, capacitance and fanout after
+       the tree and before its hold repair (``flow/lttpr/cts_repair.tcl``):
+       it found 3 slew violations there and put 5 buffers on 3 nets, with
+       the copies of DR40 in place.
+     - top routes 11, 19
    * - DR37
      - A deskew macro's clock buffer stands beside the macro, at the far end
        of the wire from the chosen net's driver. At global route, before
@@ -396,9 +398,11 @@ The bench runs are described in Verification.
        clock a single register, whose latch is clocked every cycle and
        saves nothing, and each copy loads the enable and scan enable.
      - low
-     - Open. Groups under 8 registers are to be folded into their nearest
-       group in the next rebuild of the tree.
-     - top route 11
+     - From top route 19 a group of fewer than 8 registers
+       (``CLOCK_GATE_MIN_REGISTERS``) joins the group whose centre is
+       nearest, smallest first (``flow/lttpr/clock_gates.tcl``). There 21
+       such groups were folded, and 14 gates over 50 um took 19 copies.
+     - top routes 11, 19
    * - DR41
      - The ECO's region repair read the lane's constraints before the clock
        was propagated, so it timed the output hold budget from an ideal

@@ -496,7 +496,19 @@ The timing models are written from the final database with its SPEF and the
 functional constraints, with clocks propagated and without
 ``set_driving_cell``, because the model would count the driving cell into
 every arc. Each corner has a session of its own, because with several corners
-loaded every view gets the slow corner's clock-to-output. The lane's views are
+loaded every view gets the slow corner's clock-to-output. ``write_timing_model``
+times without the derates, and a timer applies none to a model's arcs, so
+``flow/abstract.tcl`` and ``flow/ocv_view.py`` add them: the clock-to-output
+arcs are scaled by 1.05 in the slow view and by 0.95 in the fast one, and
+each data input's setup and hold constraint becomes a table on the input's
+slew (0 to 320 ps). Its values are the constraint as written plus what the
+derates and that slew cost the input's worst setup and hold slack on the
+level's own timer, against an input delay of 0 from the clock port. On the
+lane of lane route 8 that adds 25.9 ps at an ideal slew and 43.3 ps at
+80 ps to the setup of ``tx_ready`` at SS, and 12.2 ps at an ideal slew to
+the hold of ``rx_data[2]`` at FF. Each such input carries a
+``max_transition`` of 320 ps, the end of its table, so the chip's repair and
+timing hold the slew at the lane's inputs to it. The lane's views are
 written by the same script as the abstract that the top reads, and the top's
 views link the lane's released views. The lane's abstract obstructs its M5
 only where the lane has shapes, so that the top can route its buses over the

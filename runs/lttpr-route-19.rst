@@ -1,0 +1,94 @@
+Top route 19: lane views with variation and slew, the tree's small groups folded
+================================================================================
+
+The build folder was empty at the start of this run, so both levels were
+built again from the committed files on eight threads, stage by stage, in
+the order of ``make signoff`` (``lane-synth`` to ``lttpr-grt`` and on).
+
+Lane, rebuilt
+-------------
+The lane's stages took 41 s (synthesis), 44 s (floorplan), 155 s
+(placement), 61 s (tree), 179 s (global route), 1,364 s (detailed route,
+its repair and fill; the router alone 834 s, no marker after six
+iterations) and 82 s (final). ``signoff run signoff/lane.toml -j 6
+--record`` on it::
+
+   figures: ... die_area_um2=4292.4 core_area_um2=4003.1 cell_area_um2=2172.3 ... setup_slack_ns=0.021035 hold_slack_ns=0.005256 ...
+   SIGNOFF PASS lane: 28 passed
+
+These are lane route 8's figures (sign-off 9): the lane's flow repeats
+exactly at its thread counts, and its inputs did not change.
+
+Lane views
+----------
+Flat timing 9 and 10 read the lane's views asking less at their inputs
+than the netlists do: the views' setup and hold constraints carried no
+on-chip variation, and were scalars at an ideal input slew
+(``runs/flat-timing-9.rst``). ``flow/abstract.tcl`` now takes each data
+input's worst setup and hold slack, for a rising and a falling input,
+against an input delay of 0 from the clock port, once without the derates
+at an ideal slew and once with them at each of 0, 10, 20, 40, 80, 160 and
+320 ps of input slew; ``flow/ocv_view.py`` adds the difference to the
+pin's constraint, which becomes a table on the input's slew
+(``constrained_pin_transition``), and gives the pin a ``max_transition``
+of 320 ps, the end of its table. On lane route 8 (lines of
+``abstract_slow_ocv.txt``, ps added at 0 and 80 ps of slew)::
+
+   tx_ready setup_rise 25.895 ... 43.337
+   rx_data[2] setup_rise 18.980 ... 36.567
+   lane_seed[21] hold_rise 9.258 ... 0.239      (fast view)
+   rx_data[2] hold_rise 12.156 ... 3.097        (fast view)
+
+At an ideal slew the largest additions are 26.9 ps (SS), 19.6 ps (TT)
+and 15.6 ps (FF). The 25.9 ps on ``tx_ready`` at SS is the 29 ps that flat
+timing 9 estimated from the path's delays. Hold constraints fall with the
+input's slew and setup constraints rise with it. The script fails on a
+pin or arc it cannot find, a figure that is not a number, a constraint
+that is a table already, or a cost of the derates below zero at an ideal
+slew (each run once on a broken file).
+
+Clock tree
+----------
+Two open review rows were taken into this rebuild of the top's tree
+(``flow/lttpr/clock_gates.tcl``, ``flow/lttpr/cts_repair.tcl``):
+
+- DR40: a clock gate group of fewer than 8 registers joins its nearest
+  group. 23 groups were folded; 15 gates over 50 um took 18 copies.
+- DR36: slew, capacitance and fanout are repaired after the tree, before
+  its hold repair. It found 2 slew violations and put 5 buffers on 2 nets.
+
+The tree stage's hold repair put in 1,796 buffers, and left -15.9 ps of
+setup. The lane branch was balanced to 403.7 ps against the top's
+registers at 397.4 ps (SS, placement parasitics).
+
+Global route
+------------
+The first global route stage, on views without the slew limit, stopped
+with GRT-0228 (an edge usage of 65,535 against 3,300) at iteration 84 of
+its setup repair. From iteration 30 to 70 the repair had removed and put
+back one buffer on the scan enable path to the deskew transmit gates
+every two iterations, with the worst slack fixed at -27.9 ps. The repair
+now runs without buffer removal (``flow/lttpr/grt_repair.tcl``). The stage
+then ended with -183.4 ps of setup at SS at ``u_lane0/tx_ready``: one
+180 um net from a repeater beside the east port ``tx_ready0`` to lane 0's
+pin, 593 ps of slew at the pin and 197 ps on the wire. The lane pin had no
+slew limit, so neither the repair nor sign-off held it to one. With the
+views' ``max_transition`` the stage was run again from synthesis.
+
+That run (605 s)::
+
+   clock balance, after balance_clock_chains: mean 428.7 ps, 398.2 to 511.4 ps, worst 82.7 ps from the mean, 43 registers beyond 47 ps
+   [INFO RSZ-0038] Inserted 155 buffers in 97 nets.
+   [INFO RSZ-0046] Found 599 endpoints with hold violations.
+   slow setup: worst slack -40.9 ps, tns -43.8 ps, at u_lane0/tx_ready
+   fast hold: worst slack 0.9 ps, tns 0.0 ps, at u_deskew/g_output[0].block[6]$_DFF_P_/SI
+
+No gcell was over capacity. The worst setup path, read on the stage's
+database with global route parasitics at SS: the top's reference
+register takes its clock at 418.5 ps, the port's 330 ps budget follows,
+then 139.4 ps from the port through two repeaters to lane 0's pin, where
+the slew is 177.6 ps and the view asks 236.2 ps of setup; lane 0's clock
+pin takes its clock at 160.3 ps. The port stands on the east edge with the
+transmit words, by the floorplan, and lane 0 in the west. Detailed routing
+was started on this result, with the two setup endpoints left to the
+repair rounds.
