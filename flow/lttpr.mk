@@ -89,6 +89,9 @@ LTTPR_GATE_LEAD ?= 40 38 25 80
 # the second round's extraction of those unfinished wires found hold
 # misses that were not separated from them.
 LTTPR_ECO_ITERATIONS ?= 20
+lttpr_logs = $(FLOW_BUILD)/lttpr/logs/asap7/lttpr/base
+# A round whose router stops on DRT-1231 routes again up to four times,
+# each time with the nets of every pin named so far (flow/lttpr/eco_route.tcl).
 lttpr_eco_round = \
 	$(call flow_orfs,lttpr) EXTRACT_ODB=$(1).odb EXTRACT_SPEF=$(1).spef \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=$(1)_extract run && \
@@ -96,10 +99,14 @@ lttpr_eco_round = \
 	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_ODB=$(1).odb ECO_SPEF=$(1).spef \
 	  ECO_MARKERS=$(2) ECO_REPORT=$(3) ECO_CLOCK_BALANCE=$(4) ECO_LATE_LEAVES=$(5) ECO_SPLIT_LATE=$(6) \
 	  ECO_GATE_LEAD="$(7)" ECO_CLEAN_FLAG=$(lttpr_eco_clean) RUN_SCRIPT=$(FLOW_ROOT)/flow/lttpr/eco.tcl RUN_LOG_NAME_STEM=$(1)_eco run || { \
-	  grep -q DRT-1231 $(FLOW_BUILD)/lttpr/logs/asap7/lttpr/base/$(1)_eco.log && \
-	  $(call flow_orfs,lttpr) NUM_CORES=8 ECO_ROUTE_ITERATIONS=$(LTTPR_ECO_ITERATIONS) ECO_REPORT=$(3) \
-	    ECO_FAILED_LOG=$(FLOW_BUILD)/lttpr/logs/asap7/lttpr/base/$(1)_eco.log \
-	    RUN_SCRIPT=$(FLOW_ROOT)/flow/lttpr/eco_route.tcl RUN_LOG_NAME_STEM=$(1)_eco_route run; }
+	  grep -q DRT-1231 $(lttpr_logs)/$(1)_eco.log && logs=$(lttpr_logs)/$(1)_eco.log && \
+	  for try in 1 2 3 4; do \
+	    $(call flow_orfs,lttpr) NUM_CORES=8 ECO_ROUTE_ITERATIONS=$(LTTPR_ECO_ITERATIONS) ECO_REPORT=$(3) \
+	      ECO_FAILED_LOG="$$logs" RUN_SCRIPT=$(FLOW_ROOT)/flow/lttpr/eco_route.tcl \
+	      RUN_LOG_NAME_STEM=$(1)_eco_route$$try run && break; \
+	    grep -q DRT-1231 $(lttpr_logs)/$(1)_eco_route$$try.log && [ $$try -lt 4 ] || exit 1; \
+	    logs="$$logs $(lttpr_logs)/$(1)_eco_route$$try.log"; \
+	  done; }
 
 # Round N reads the result of round N - 1 and its router's markers, and
 # its result is kept as 5_2_route_ecoN.odb. LTTPR_ECO_FROM=N starts again
