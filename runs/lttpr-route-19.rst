@@ -92,3 +92,39 @@ pin takes its clock at 160.3 ps. The port stands on the east edge with the
 transmit words, by the floorplan, and lane 0 in the west. Detailed routing
 was started on this result, with the two setup endpoints left to the
 repair rounds.
+
+Detailed route
+--------------
+Ten iterations on eight threads took 21.1 minutes and left one marker::
+
+   1698 1349 103 26 5 5 1 1 1 1
+
+Repair rounds
+-------------
+The first round's input (its own extraction)::
+
+   [INFO FLW-1210] round input: 1 markers, setup -33.0, hold -5.5, 44 slew and 0 capacitance misses
+
+It stopped at once: its slew repair parses the timer's slew report, and
+with the views' input limit the report now names lane pins such as
+``u_lane1/tx_block[75]``, which the escaped lookup did not find
+(FLW-1199). The lookup now tries the name as it stands as well
+(``slew_report_pin`` in ``flow/lttpr/eco.tcl``). The round then added 177
+cells and routed 420 nets again; its router stopped on DRT-1231
+(``u_aux_snoop/aux_field_data[33]$_DFFE_PP_/SE``), and its second route
+ended with one marker.
+
+The second round's input::
+
+   [INFO FLW-1210] round input: 1 markers, setup -63.5, hold -5.7, 46 slew and 0 capacitance misses
+
+It added 322 cells and routed 617 nets again. Its router stopped on
+DRT-1231 twice, on the pin above and then on
+``u_deskew/g_input[3].block[119]$_DFF_P_/SE``, and the stage stopped,
+since a round routed again only once. ``flow/lttpr/eco_route.tcl`` now
+reads every failed run's log and frees the nets of each named pin with the
+other signal nets of its cell (clock nets aside), and a round routes again
+up to four times (``flow/lttpr.mk``). Run by hand on the second round's
+repaired database with both logs, it freed 8 nets and routed with 2
+markers; its result was kept as ``5_2_route_eco2.odb``, and rounds 3 to 8
+were started from it (``make -f flow/flow.mk lttpr-eco LTTPR_ECO_FROM=3``).
