@@ -9,7 +9,8 @@ and so was the late change's specification (Late change: elastic buffer
 window), which added DR28 to DR33. DR34 was found by the late change's
 bench. The top's changed clock tree (clock gates copied by location) was
 reviewed in the same way, which added DR35 to DR40. DR41 to DR43 were
-found by sign-off runs of the ECO and of the rebuilt top.
+found by sign-off runs of the ECO and of the rebuilt top, and DR44 by
+reading the top's timing through the lanes' corrected views.
 Each row gives the
 failing case, its severity, the fix taken and the test or run that covers it.
 The bench runs are described in Verification.
@@ -472,3 +473,22 @@ The bench runs are described in Verification.
        LVS. Closed for the top's own timing; the port skew it costs is
        open under DR38.
      - top routes 15, 16
+   * - DR44
+     - The plan has every lane input go to a flop first, but ``tx_ready``
+       drives the transmit gearbox's logic directly (``taken``, ``owed``
+       and the push in ``rtl/tx_gearbox.sv``). In the lane's SS view it
+       asks 181 to 251 ps of setup from the lane's clock pin, over 400 ps
+       of the lane's own path to its registers, and the top's ready ports
+       stand on the east edge with the transmit words, up to 180 um from
+       the lane's pin. Through the views with the sign-off's variation and
+       slew, top route 19's repair rounds were left with -64.5 ps of setup
+       at SS into ``u_lane0/tx_ready``, where the port's 330 ps budget, a
+       139 ps route and the lane's clock pin 258 ps ahead of the top's
+       reference register leave no room.
+     - high
+     - Open. A register on ``tx_ready`` at the lane's input changes the
+       gearbox's handshake by a cycle and the frozen RTL; the alternatives
+       are the ready ports beside their lanes (a change of the plan's pin
+       edges) or the lanes clocked to their mean insertion rather than
+       their largest (``flow/lttpr/cts_repair.tcl``), about 30 ps.
+     - top route 19

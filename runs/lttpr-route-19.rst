@@ -128,3 +128,13 @@ up to four times (``flow/lttpr.mk``). Run by hand on the second round's
 repaired database with both logs, it freed 8 nets and routed with 2
 markers; its result was kept as ``5_2_route_eco2.odb``, and rounds 3 to 8
 were started from it (``make -f flow/flow.mk lttpr-eco LTTPR_ECO_FROM=3``).
+
+The third round's input read -193.5 ps of setup at SS, on nets over the
+slew limit; after its slew repair its timing repair found 9 setup
+endpoints and was left at -64.5 ps, at ``u_lane0/tx_ready`` again (tns
+-90.4 ps), with hold at +5.5 ps at FF. The ready paths are DR44: the
+lane's ``tx_ready`` drives its gearbox's logic without a register, so the
+lane's view asks 181 to 251 ps of setup from the lane's clock pin, and the
+top's ready ports stand on the east edge, up to 180 um from the lane. The
+repair rounds have no move that closes this; the choices are listed under
+DR44.

@@ -17,25 +17,24 @@ north of the keep-out (hatched).
 ## Release 1.0
 
 Release 1.0 is not made. The lane and the lane after the late change
-(ECO) are **signed off**; the top is **not**. The build folder was empty
-at the start of the latest round, so every level was built again by the
-committed flow, stage by stage in the order of `make signoff`: the lane
-of lane route 8 (`runs/lane-route-8.rst`, sign-off 9) and the ECO lane of
-ECO 2 (`runs/eco-2.rst`) both end SIGNOFF PASS. The lane of lane route 7,
-on which the earlier tops were built, had been made from an older
-detailed route, so the rebuilt lane is a new layout. Top routes 14 and 15
-on it did not get through their repair rounds (DR42, DR43 and DR38); top
-route 16 (`runs/lttpr-route-16.rst`), with the deskew input gates clocked
-earlier, did. Top route 18 (`runs/lttpr-route-17.rst`) continues it with
-its late clock gates sized up and fed from higher up their trees. Its
-sign-off (sign-off 12) passes every check except port skew at FF (47.27 ps
-against 47.05 ps; SS and TT pass) and VSS drop (1.84%). Both are listed
-in `signoff/pending`. Flat timing on it (flat timing 10) fails. The ECO
-lane, applied again under that top's wires, signs off. The ECO top has
-the same two open items.
-The release run (`make signoff` with `SIGNOFF_RELEASE=1` from a clean
-checkout) has not been run. The RTL is frozen at `213a2b5`. Each row
-names its run.
+(ECO) are **signed off**; the top is **not**. The figures in the table come
+from sign-off 12 (top route 18, commit `8b26aca`) and the runs it names.
+Since then the flow on main has changed the lane's timing views (on-chip
+variation and input slew on their input constraints, a slew limit on their
+inputs) and the top's clock tree (DR36, DR40), so main builds a new top,
+top route 19 (`runs/lttpr-route-19.rst`). The build folder was empty again
+at the start of that round: the lane rebuilt from it signs off with sign-off
+9's figures, and top route 19 was in its repair rounds when this was
+written (ROUNDS_STATUS). It has no sign-off yet. Its views ask what flat
+timing found (25.9 ps more setup at `tx_ready` at SS), and with them the
+top's own timing now shows the transmit ready paths short: -63.5 ps of
+setup at SS into `u_lane0/tx_ready` at the second round, from the east port
+across the die to lane 0. Sign-off 12's two open items, port skew at FF
+(47.27 ps against 47.05 ps) and VSS drop (1.84%), stay listed in
+`signoff/pending`, and flat timing on it (flat timing 10) fails. The
+release run (`make signoff` with `SIGNOFF_RELEASE=1` from a clean
+checkout) has not been run. The RTL is frozen at `213a2b5`. Each row names
+its run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -57,6 +56,25 @@ names its run.
 
 ## Latest runs
 
+- Top route 19 (`runs/lttpr-route-19.rst`), built from an empty build
+  folder on the flow of this round:
+  - The lane's views take the sign-off's derates and the input's slew on
+    their setup and hold constraints, as tables on the input's slew with a
+    320 ps limit (`flow/abstract.tcl`, `flow/ocv_view.py`): 25.9 ps more
+    setup at `tx_ready` at SS at an ideal slew, 12.2 ps more hold at
+    `rx_data[2]` at FF.
+  - Clock gate groups under 8 registers join their nearest group (DR40:
+    23 folded, 18 copies), and the tree's stage repairs slew before its
+    hold repair (DR36).
+  - The global route stage's setup repair runs without buffer removal,
+    after it had stopped the stage with GRT-0228. The stage ended with no
+    overflow, -40.9 ps setup at SS at `u_lane0/tx_ready` and +0.9 ps hold
+    at FF.
+  - A repair round routes again up to four times after DRT-1231, with the
+    nets of every named pin freed (the second round stopped twice).
+  - The lane rebuilt from the empty folder signs off with sign-off 9's
+    figures (SIGNOFF PASS, 28 checks, +21.0 ps setup at SS, +5.3 ps hold at
+    FF).
 - Top routes 17 and 18 (`runs/lttpr-route-17.rst`), the third attempt at
   port skew. A new sixth repair round (`lead_late_gates` in
   `flow/lttpr/eco.tcl`) works on top route 16's repaired top:
@@ -129,7 +147,7 @@ names its run.
 
 ## Status
 
-- Specification, interface, design review (DR1 to DR43) and the Murphi
+- Specification, interface, design review (DR1 to DR44) and the Murphi
   models are written (`doc/`, `model/murphi/`); `make model` passes. The
   late change is specified in `doc/eco.rst` and was reviewed (DR28 to
   DR33).
@@ -161,6 +179,10 @@ names its run.
     ps, at the ungated leaf `clkbuf_leaf_41_core_clk_regs`) and VSS drop
     at the deskew macros (1.84%)
 
+  Main's flow now builds top route 19 instead (`runs/lttpr-route-19.rst`,
+  not yet signed off), with the lanes' new views and the tree's folded
+  groups; round 6 there also swaps a late ungated leaf buffer for its SLVT
+  twin, for the leaf that top route 18 left 0.2 ps over at FF.
   Top routes 12, 13 and 17 to 18 are the three attempts at port skew.
   The drop check counts each deskew macro at 8.84 mW, its Liberty
   power plus the limits' 3 mW, where the specification gives 3 mW; this is
