@@ -25,7 +25,7 @@ inputs) and the top's clock tree (DR36, DR40), so main builds a new top,
 top route 19 (`runs/lttpr-route-19.rst`). The build folder was empty again
 at the start of that round: the lane rebuilt from it signs off with sign-off
 9's figures, and top route 19 was in its repair rounds when this was
-written (ROUNDS_STATUS). It has no sign-off yet. Its views ask what flat
+written (third of eight rounds). It has no sign-off yet. Its views ask what flat
 timing found (25.9 ps more setup at `tx_ready` at SS), and with them the
 top's own timing now shows the transmit ready paths short: -63.5 ps of
 setup at SS into `u_lane0/tx_ready` at the second round, from the east port
