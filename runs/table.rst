@@ -28,6 +28,8 @@ stopped, and top route 8 ended its global route with overflow. Top route run 2 i
 the flow's global route after the tree of top route run 3, which is a
 trial on the lane's abstract from placement, with hold repair turned off
 and a global route allowed to end with overflow and without repair.
+Top route 19's second row is its third repair round's timing after that
+round's slew repair, with the markers of the round's input.
 Top routes 10 and 11 copy the clock gates by location; their setup figures
 are the flow's, whose worst path in top route 11 is the scan enable at the
 clock gates, and top route 11's final area is sign-off's cell area.
@@ -129,4 +131,8 @@ lttpr-route-17   final,     +11.9        0             +5.1        --        0  
                  repaired
 lttpr-route-18   final,     +12.9        0             +5.2        --        0      2,545
                  repaired
+lttpr-route-19   global     -40.9        -43.8         +0.9        0         --     --
+                 route
+lttpr-route-19   repair     -64.5        -90.4         +5.5        --        2      --
+                 round 3
 ===============  =========  ===========  ============  ==========  ========  =====  ==========
