@@ -491,4 +491,6 @@ The bench runs are described in Verification.
        are the ready ports beside their lanes (a change of the plan's pin
        edges) or the lanes clocked to their mean insertion rather than
        their largest (``flow/lttpr/cts_repair.tcl``), about 30 ps.
+       Repeaters on the path in the channels around the lanes made it
+       slower (trial on top route 19's second round).
      - top route 19

@@ -138,3 +138,15 @@ lane's view asks 181 to 251 ps of setup from the lane's clock pin, and the
 top's ready ports stand on the east edge, up to 180 um from the lane. The
 repair rounds have no move that closes this; the choices are listed under
 DR44.
+
+A trial on the second round's result (an analysis session on
+``5_2_route_eco2.odb`` with global route parasitics, a script that was
+not kept) gave each lane input that missed setup repeaters (BUFx16f in
+SLVT) on each net of its path longer than 60 or 90 um. The repeaters must
+stand in the channels around the lanes, so the path from the port to lane
+0's pin grew from 139.4 ps to 228.6 ps (60 um, three repeaters) or
+178.5 ps (90 um, two), while the pin's slew fell from 177.6 ps to 21.3
+or 24.7 ps and the view's setup from 236.2 ps to 208.3 or 209.3 ps. The
+slack went from -71.3 ps to -132.6 or -83.6 ps, so no such step was kept:
+the two repeaters that the repair put on that path, with the long wires
+over the lanes between them, are the faster choice.
