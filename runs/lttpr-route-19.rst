@@ -150,3 +150,8 @@ or 24.7 ps and the view's setup from 236.2 ps to 208.3 or 209.3 ps. The
 slack went from -71.3 ps to -132.6 or -83.6 ps, so no such step was kept:
 the two repeaters that the repair put on that path, with the long wires
 over the lanes between them, are the faster choice.
+
+The third round's router stopped on DRT-1231 as well; the new retry
+freed 4 nets on its first try and routed. The fourth round's input::
+
+   [INFO FLW-1210] round input: 1 markers, setup -64.0, hold 3.6, 3 slew and 0 capacitance misses
