@@ -155,3 +155,31 @@ The third round's router stopped on DRT-1231 as well; the new retry
 freed 4 nets on its first try and routed. The fourth round's input::
 
    [INFO FLW-1210] round input: 1 markers, setup -64.0, hold 3.6, 3 slew and 0 capacitance misses
+
+The fifth round's input read 3 markers, -64.1 ps of setup and +5.0 ps of
+hold; the sixth's 1 marker, -63.8 ps and +5.1 ps. The sixth round
+(``lead_late_gates 40 38 25 80``, late arrivals at SS on its extraction,
+mean 483.3 ps) sized up two clock gates and, new in this round, swapped
+five ungated leaf buffers for the same buffer in SLVT::
+
+   [INFO FLW-1224] clock gate u_deskew/g_output\[0\].u_tx_gate/u_cell: ICGx1_ASAP7_75t_L to ICGx4_ASAP7_75t_SL, 16 registers up to 54.0 ps after the mean of 483.3 ps, now 42.6
+   [INFO FLW-1224] clock gate u_deskew/g_output\[2\].u_tx_gate/u_cell_copy_2: ICGx1_ASAP7_75t_L to ICGx4_ASAP7_75t_SL, 23 registers up to 51.4 ps after the mean of 483.3 ps, now 37.4
+   [INFO FLW-1225] leaf buffer clkbuf_leaf_43_core_clk_regs: BUFx24_ASAP7_75t_L to BUFx24_ASAP7_75t_SL, 14 registers up to 60.5 ps after the mean of 483.3 ps, now 44.3
+   [INFO FLW-1225] leaf buffer clkbuf_leaf_42_core_clk_regs_split_1: BUFx24_ASAP7_75t_L to BUFx24_ASAP7_75t_SL, 2 registers up to 55.2 ps after the mean of 483.3 ps, now 39.8
+   [INFO FLW-1225] leaf buffer clkbuf_leaf_44_core_clk_regs: BUFx24_ASAP7_75t_L to BUFx24_ASAP7_75t_SL, 9 registers up to 53.3 ps after the mean of 483.3 ps, now 38.0
+   [INFO FLW-1225] leaf buffer clkbuf_leaf_42_core_clk_regs_split_0: BUFx24_ASAP7_75t_L to BUFx24_ASAP7_75t_SL, 1 registers up to 43.0 ps after the mean of 483.3 ps, now 28.9
+   [INFO FLW-1225] leaf buffer clkbuf_leaf_42_core_clk_regs: BUFx24_ASAP7_75t_L to BUFx24_ASAP7_75t_SL, 8 registers up to 54.9 ps after the mean of 483.3 ps, now 39.7
+   [INFO FLW-1223] 7 late clock gates and leaf buffers sized up, 0 fed from higher up their trees
+
+Four units stayed over the 38 ps feed limit (up to 44.3 ps) with no free
+net above within 80 um. Its router ended with one marker. The seventh
+round's input read 1 marker, -63.8 ps of setup and +5.1 ps of hold.
+
+Not done in this record
+-----------------------
+When this record was written the seventh round was running. Rounds 7 and
+8, fill, the final stage, the top's sign-off, the ECO lanes under this
+top, its sign-off and flat timing had not run, so top route 19 has no
+port skew, drop or sign-off figure here. Its setup at SS misses by about
+64 ps at ``u_lane0/tx_ready`` on the round's own extraction, so its
+sign-off cannot pass until DR44 is resolved.
