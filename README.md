@@ -27,9 +27,9 @@ at the start of that round: the lane rebuilt from it signs off with sign-off
 9's figures, and top route 19 was in its repair rounds when this was
 written (seventh of eight rounds). It has no sign-off yet. Its views ask what flat
 timing found (25.9 ps more setup at `tx_ready` at SS), and with them the
-top's own timing now shows the transmit ready paths short: -63.5 ps of
-setup at SS into `u_lane0/tx_ready` at the second round, from the east port
-across the die to lane 0. Sign-off 12's two open items, port skew at FF
+top's own timing now shows the transmit ready paths short: about -64 ps
+of setup at SS into `u_lane0/tx_ready` through the repair rounds, from the
+east port across the die to lane 0 (DR44). Sign-off 12's two open items, port skew at FF
 (47.27 ps against 47.05 ps) and VSS drop (1.84%), stay listed in
 `signoff/pending`, and flat timing on it (flat timing 10) fails. The
 release run (`make signoff` with `SIGNOFF_RELEASE=1` from a clean
