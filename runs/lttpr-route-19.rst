@@ -175,11 +175,15 @@ Four units stayed over the 38 ps feed limit (up to 44.3 ps) with no free
 net above within 80 um. Its router ended with one marker. The seventh
 round's input read 1 marker, -63.8 ps of setup and +5.1 ps of hold.
 
+The eighth round's input read the same: 1 marker, -63.8 ps of setup at
+SS and +5.1 ps of hold at FF, with 3 nets over the slew limit. The rounds
+from the fourth on have converged there (105 minutes for rounds 3 to 8).
+
 Not done in this record
 -----------------------
-When this record was written the seventh round was running. Rounds 7 and
-8, fill, the final stage, the top's sign-off, the ECO lanes under this
-top, its sign-off and flat timing had not run, so top route 19 has no
-port skew, drop or sign-off figure here. Its setup at SS misses by about
+When this record was written the final stage was running. The top's
+sign-off, the ECO lanes under this top, their sign-offs and flat timing
+had not run, so top route 19 has no port skew, drop or sign-off figure
+here. Its setup at SS misses by about
 64 ps at ``u_lane0/tx_ready`` on the round's own extraction, so its
 sign-off cannot pass until DR44 is resolved.

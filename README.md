@@ -25,7 +25,7 @@ inputs) and the top's clock tree (DR36, DR40), so main builds a new top,
 top route 19 (`runs/lttpr-route-19.rst`). The build folder was empty again
 at the start of that round: the lane rebuilt from it signs off with sign-off
 9's figures, and top route 19 was in its repair rounds when this was
-written (seventh of eight rounds). It has no sign-off yet. Its views ask what flat
+written (all eight rounds done, the final stage running). It has no sign-off yet. Its views ask what flat
 timing found (25.9 ps more setup at `tx_ready` at SS), and with them the
 top's own timing now shows the transmit ready paths short: about -64 ps
 of setup at SS into `u_lane0/tx_ready` through the repair rounds, from the
@@ -79,8 +79,9 @@ its run.
     `u_lane0/tx_ready` (DR44: the lane's `tx_ready` has no input
     register, and the port stands on the east edge), with hold at +5.1 ps
     at FF. The sixth round swapped five late ungated leaf buffers for SLVT
-    (13 to 16 ps earlier each). Rounds 7 and 8, sign-off and flat timing
-    had not run when this was written.
+    (13 to 16 ps earlier each). The eighth round's input read 1 marker,
+    -63.8 ps of setup and +5.1 ps of hold. Sign-off and flat timing had
+    not run when this was written.
 - Top routes 17 and 18 (`runs/lttpr-route-17.rst`), the third attempt at
   port skew. A new sixth repair round (`lead_late_gates` in
   `flow/lttpr/eco.tcl`) works on top route 16's repaired top:
