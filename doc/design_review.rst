@@ -12,7 +12,8 @@ reviewed in the same way, which added DR35 to DR40. DR41 to DR43 were
 found by sign-off runs of the ECO and of the rebuilt top, and DR44 by
 reading the top's timing through the lanes' corrected views. DR45 to DR48
 were found by directed runs at the ports of both levels, from the power
-figures and by reading the flow's checks.
+figures and by reading the flow's checks, and DR49 by top-level runs with
+rate offsets and bunched strobe gaps.
 Each row gives the
 failing case, its severity, the fix taken and the test or run that covers it.
 The bench runs are described in Verification.
@@ -566,3 +567,23 @@ The bench runs are described in Verification.
        holds the top's keep-out settings to the floorplan. The ECO top
        makes the obstructions again from the placement blockage.
      - ``make lttpr-keepout-final``, ``keepout-bad``, ``check-floorplan-bad``
+   * - DR49
+     - With the request lead at 280 bits (DR45) a pull comes up to 8 bits
+       earlier ahead of the load that sends its block, while the fill
+       thresholds stayed where they were. At 0.3% rate offset on each side,
+       with the ``tx_readyN`` gaps bunched, blocks took 29 cycles from the
+       last receive word to the first transmit word, before a drop, while a
+       drop waited for its FILL block and a few blocks after an alignment.
+       Directed runs over rate offsets of up to 0.6% either way, one, two and
+       four lanes and resyncs found 29 cycles in 18 of 1008.
+     - high
+     - A received block counts toward the fill from 72 bits instead of 80,
+       so both adjustment thresholds move 8 bits earlier. The slot rule and
+       the request lead are unchanged. The insert threshold keeps about 2.1
+       cycles of margin against running empty (2.5 before), and a pull that
+       uses it up takes its block from the write register. The same 1008
+       runs stay at 28 cycles with no underflow, and the ``workload`` runs
+       measure 27 cycles with either seed (27 and 28 before).
+     - bench runs ``workload``, ``adjust`` and ``offset`` (0.59% rate offset
+       with bunched gaps and resyncs, 29 cycles before and 28 after), lane
+       bench run ``late``

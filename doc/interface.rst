@@ -352,7 +352,7 @@ modulation, not only for the average rates.
 
 Each lane buffers 64 blocks between reception and transmission. The fill of a
 lane is the number of blocks stored in its buffer or on their way into it,
-plus one if its receive gearbox holds at least 80 bits of the next block,
+plus one if its receive gearbox holds at least 72 bits of the next block,
 counting only the words that have left the input register. The core holds the
 fill of the lane that receives last at ``EB_MARKS.HIGH`` by inserting and
 dropping FILL blocks.

@@ -242,7 +242,7 @@ Fill and requests
 
 The fill is the number of stored blocks less those that the pull takes, plus
 the blocks in the block and write registers, plus one when the gearbox holds
-at least 80 bits of the next block, counting only the words that have left
+at least 72 bits of the next block, counting only the words that have left
 the input register. For ``eb_insert_request`` it is taken in the read cycle,
 before the pointers move, and for ``eb_drop_request`` two cycles before the
 read cycle. Both comparisons with ``eb_high_mark`` are registered one cycle
@@ -250,10 +250,13 @@ later and held until the next pull. ``eb_low`` compares ``eb_level`` with
 ``eb_low_mark`` one cycle later than ``eb_level``.
 
 With ``eb_high_mark`` at 1, measured from the last receive word of the
-pulled block to its pull, the lane asks for an insert below about 4.5 cycles
-and for a drop above about 13.5 cycles. A pull can take a block from 2 cycles
-after its last receive word, so the insert threshold keeps about 2.5 cycles
-from running empty. The margin covers the drift of a lane while an insert
+pulled block to its pull, the lane asks for an insert below about 4.1 cycles
+and for a drop above about 13.1 cycles. A pull can take a block from 2 cycles
+after its last receive word, so the insert threshold keeps about 2.1 cycles
+from running empty. That is 0.4 cycles less than a count from 80 bits would
+keep, which holds the latency with the request lead of 280 bits. At the worst
+legal strobes the margin can be used up, and the pull then takes its block
+from the write register in the read cycle. The margin covers the drift of a lane while an insert
 waits up to 16 blocks for its FILL block, together with the gaps in the
 receive and transmit strobes. One adjustment moves a block by 7 cycles, and
 the two extra cycles on the drop side leave a block about 2 cycles clear of

@@ -126,28 +126,33 @@ its bits, with the high mark at 1.
    * - pipeline total
      - 10, or 12
    * - wait in the elastic buffer above the earliest read, set by the fill measure
-     - 2.5 to 11.5
+     - 2.1 to 11.1
    * - wait for the transmit slot, from the request lead
-     - up to 3
+     - up to 3.4
    * - bound at a fill of 1, with the deskew bypass and steady strobes
      - 24.5
 
 A pull can read a block from the write register in the cycle in which it is
 written, 3 cycles after its last receive word and one cycle before the macro
-could return it. A block counts toward the fill once 80 of its 132 bits have
+could return it. A block counts toward the fill once 72 of its 132 bits have
 left the receive input register, because it then reaches the buffer before the
 next pull even with a gap in ``rx_valid``. Measured from the last receive word
 to ``eb_read`` at the lane port, the insert and drop thresholds lie at about
-4.5 and 13.5 cycles, which leaves about 2.5 cycles of margin against running
+4.1 and 13.1 cycles, which leaves about 2.1 cycles of margin against running
 empty. The transmit gearbox loads a block straight from the lane's input
 register when its queue is empty, which lets the request lead be 280 bits.
+That lead places a pull up to 8 bits (0.4 cycles) further ahead of its
+transmit slot than the 272 bits needed for the latency alone, and the fill
+count at 72 bits rather than 80 takes the same 8 bits back on the receive
+side.
 
 In ``RUN`` every used lane delivers each pulled block in the same cycle and
 the deskew buffers stay empty, so the bypass applies. The remaining 3.5
 cycles up to the limit of 28 cover the gaps in the receive and transmit
 strobes, up to 2 words on each side. The bench's ``workload`` runs
-measure 27 and 28 cycles (``workload +seed=2``) in the lane's sign-off on
-lane route 9, so the limit is met with no cycle to spare.
+measure 27 cycles with either seed in the RTL bench. With rate offsets of up
+to 0.6%, bunched strobe gaps and resyncs, the largest latency seen is 28
+cycles, so the limit is met with no cycle to spare.
 
 
 Control plane

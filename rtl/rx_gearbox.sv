@@ -41,8 +41,10 @@ module rx_gearbox (
   end
 
   // boundary tracking
-  // partial marks 80 bits of the next block, not 40, because a block that
+  // partial marks 72 bits of the next block, not 40, because a block that
   // still lacks 92 bits cannot reach the read side before the next pull.
+  // 72 rather than 80 holds the latency with the 280-bit request lead, which
+  // brings a pull up to 8 bits further ahead of its load.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start        <= 8'd140;
@@ -53,7 +55,7 @@ module rx_gearbox (
     end else begin
       start        <= start_next;
       near         <= (start_next <= 8'd28);
-      partial      <= (start_next <= 8'd60);
+      partial      <= (start_next <= 8'd68);
       slip_pending <= (slip_pending && !slip_now) || slip;
       block_valid  <= extract;
     end
