@@ -71,7 +71,8 @@
       "+test=regs",
       "+test=resets",
       "+test=resets +seed=5",
-      "+test=fillerror"
+      "+test=fillerror",
+      "+test=offset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -303,6 +303,20 @@ and a receive rate of 33 words in 35 cycles unless stated.
        stay aligned, no lane may leave the stream. At least one frame must
        provoke the resync.
      - DR15
+   * - ``offset``
+     - Four lanes without skew, frames of 40 to 250 blocks and FILL blocks
+       at random gaps of 0 to 14 blocks. Every strobe has its gaps bunched
+       as far as the bound of 2 words allows, in long runs of words with the
+       gaps close together, and the four ``tx_readyN`` are in step. The
+       receive lanes run 0.295% above 16 words in 17 cycles and the transmit
+       reference 0.295% below for 10,000 blocks, so FILL blocks are dropped,
+       and then the other way round for 4,000 blocks. Nine and then three
+       RESYNC writes fall at random moments at least 600 cycles apart, each
+       once the link is back. The latency of every block is checked from the
+       first block after each alignment, through the resyncs as well. Each
+       part must give at least four adjustments of its own kind, more than
+       of the other, with no alignment error.
+     - DR5, DR45
 
 For a core reset near an acknowledge the bench accepts, from a read, the data
 written before the reset with an acknowledge before ``core_rst_n`` rises, or
@@ -351,9 +365,10 @@ and a behavioural model of the kit's clock-gate cell ``ICGx1_ASAP7_75t_L``
    build/bench/Vlttpr_tb +test=workload +period_ns=0.941
 
 The runs are ``+test=`` ``workload``, ``lock``, ``adjust``, ``skew``,
-``lanes``, ``txready``, ``aux``, ``regs``, ``resets`` and ``fillerror``, and
-``+test=workload +seed=2``. ``+trace=N`` lists every transmitted block up to
-cycle N. Each run stops with ``BENCH FAIL`` at its watchdog.
+``lanes``, ``txready``, ``aux``, ``regs``, ``resets``, ``fillerror`` and
+``offset``, and ``+test=workload +seed=2``. ``+trace=N`` lists every
+transmitted block up to cycle N. Each run stops with ``BENCH FAIL`` at its
+watchdog.
 
 A lane bench (``tb/lane_tb.sv``, run ``+test=late``) drives one ``lane``
 alone with ``tx_ready`` high in 16 of 17 cycles. It answers each

@@ -191,7 +191,9 @@ module lttpr_tb;
     if (kind != KIND_FILL && plan_since_fill >= 15) fail($sformatf("stream plan breaks the FILL rule at %0d", position));
     if (kind == KIND_FILL) begin
       plan_since_fill = 0;
-      plan_gap_index = (plan_gap_index + 1) % plan_gap_count;
+      // a gap count of 0 draws every gap at random
+      if (plan_gap_count == 0) plan_gaps[0] = random_below(15);
+      else plan_gap_index = (plan_gap_index + 1) % plan_gap_count;
     end else begin
       plan_since_fill++;
     end
@@ -300,6 +302,8 @@ module lttpr_tb;
   int          pattern_level[5];
   int          pattern_band[5];
   logic        pattern_even[5];
+  logic        pattern_bunch[5];
+  logic        pattern_falling[5];
   logic [31:0] pattern_rng[5];
 
   localparam int PATTERN_OFF = 0;
@@ -329,6 +333,15 @@ module lttpr_tb;
     if (!gap && pattern_level[index] + cycles - words > pattern_band[index] * cycles) gap = 1'b1;
     // evenly spaced gaps keep the level within one gap's step
     if (pattern_even[index]) gap = pattern_level[index] + cycles - words > words;
+
+    // Bunched gaps run the level from one wall to the other, so words come in the longest runs that the band
+    // allows and the gaps follow each other as closely as it allows.
+    if (pattern_bunch[index]) begin
+      if (pattern_falling[index] && pattern_level[index] < words) pattern_falling[index] = 1'b0;
+      if (!pattern_falling[index] && pattern_level[index] + cycles - words > pattern_band[index] * cycles)
+        pattern_falling[index] = 1'b1;
+      gap = pattern_falling[index];
+    end
     pattern_level[index] += gap ? -words : cycles - words;
     return !gap;
   endfunction
@@ -899,7 +912,8 @@ module lttpr_tb;
           latency_blocks++;
           if (latency > latency_max && latency_check) latency_max = latency;
           if (latency_check && latency > LATENCY_LIMIT)
-            fail($sformatf("block %0d latency %0d cycles, limit %0d", position, latency, LATENCY_LIMIT));
+            fail($sformatf("block %0d latency %0d cycles, received by cycle %0d, taken in cycle %0d, limit %0d",
+                           position, latency, received, first_start, LATENCY_LIMIT));
           if (latency_min_on && latency < latency_min) latency_min = latency;
           if (window_open) begin
             if (window_first < 0) begin
@@ -1433,6 +1447,8 @@ module lttpr_tb;
       pattern_mode[index] = PATTERN_OFF;
       pattern_band[index] = 2;
       pattern_even[index] = 1'b0;
+      pattern_bunch[index] = 1'b0;
+      pattern_falling[index] = 1'b0;
       pattern_rate(index, 33, 35);
       pattern_rng[index] = 32'h9E3779B9 * (index + 1) ^ 32'(test_seed);
     end
@@ -2715,6 +2731,77 @@ module lttpr_tb;
     link_status_expect(32'h1F, "fillerror end");
   endtask
 
+  // A RESYNC write at least 600 cycles after the last one, once the link is back. The latency stays checked
+  // through it, because the fill of the lane that receives last is at HIGH from the first block after the
+  // alignment.
+  task automatic offset_resync(inout longint last_write, input string what);
+    if (cycle < last_write + 600) wait_cycles(int'(last_write + 600 - cycle));
+    tolerate(600);
+    jump_ok = 1'b1;
+    reg_write_word(16'h0004, 32'h104);
+    last_write = cycle;
+    rebase(cycle);
+    tolerate(300);
+    link_back(what, 6000);
+    wait_traffic(20, what);
+    jump_ok = 1'b0;
+  endtask
+
+  // one direction of the offset, `blocks` long with `writes` RESYNC writes spread over it
+  task automatic offset_phase(input int receive_words, input int ready_words, input int blocks, input int writes,
+                              input logic faster, input string what);
+    longint last_write;
+
+    for (int lane = 0; lane < 4; lane++) pattern_rate(lane, receive_words, 17000);
+    pattern_rate(4, ready_words, 17000);
+    counts_clear();
+    last_write = cycle;
+    for (int write = 1; write <= writes; write++) begin
+      wait_traffic(blocks / (writes + 1) + random_below(40), what);
+      offset_resync(last_write, $sformatf("%s, RESYNC %0d", what, write));
+    end
+    wait_traffic(blocks / (writes + 1), what);
+    $display("%s: %0d FILL blocks inserted, %0d dropped, %0d resyncs", what, inserted[0], dropped[0], writes);
+    if (faster ? dropped[0] < 4 || dropped[0] <= inserted[0] : inserted[0] < 4 || inserted[0] <= dropped[0])
+      fail($sformatf("%s: %0d inserted, %0d dropped", what, inserted[0], dropped[0]));
+  endtask
+
+  // Four lanes without skew. The receive lanes run 0.295% above 16 words in 17 cycles and the transmit
+  // reference 0.295% below, so FILL blocks are dropped, and then the other way round. Every strobe has its gaps
+  // bunched, the receive lanes in step at one phase and the four tx_readyN in step at another.
+  task automatic test_offset();
+    int skew[4] = '{0, 0, 0, 0};
+    int offset[4];
+    int gaps[8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+    int receive_level;
+    int alignment, resyncs;
+
+    watchdog_cycles = 200000;
+    random_offsets(offset);
+    gaps[0] = random_below(15);
+    plan_start(40 + random_below(211), gaps, 0, 11, RESET_SEEDS);
+    receive_level = random_below(2 * 17000);
+    for (int index = 0; index < 5; index++) begin
+      pattern_mode[index] = PATTERN_OFF;
+      pattern_bunch[index] = 1'b1;
+      pattern_rate(index, index < 4 ? 16047 : 15953, 17000);
+      pattern_level[index] = index < 4 ? receive_level : random_below(2 * 17000);
+    end
+    reset_core_and_reg();
+    start_sources(skew, offset);
+    latency_check = 1'b1;
+    bring_up("offset bring-up");
+    $display("offset: frames of %0d blocks", plan_frame);
+
+    offset_phase(16047, 15953, 10000, 9, 1'b1, "receive 0.59% faster");
+    offset_phase(15953, 16047, 4000, 3, 1'b0, "receive 0.59% slower");
+
+    link_errors_read(alignment, resyncs);
+    if (alignment != 0) fail($sformatf("offset: %0d alignment errors", alignment));
+    link_status_expect(32'h1F, "offset end");
+    $display("offset: largest latency %0d cycles", latency_max);
+  endtask
+
 
   // run
 
@@ -2789,6 +2876,7 @@ module lttpr_tb;
       "regs": test_regs();
       "resets": test_resets();
       "fillerror": test_fillerror();
+      "offset": test_offset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
