@@ -61,7 +61,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=workload +seed=2",
+      "+test=offset",
       "+test=lock",
       "+test=adjust",
       "+test=skew",
@@ -71,8 +71,7 @@
       "+test=regs",
       "+test=resets",
       "+test=resets +seed=5",
-      "+test=fillerror",
-      "+test=offset"
+      "+test=fillerror"
     ]
   },
   "spec": "doc/specification.rst",

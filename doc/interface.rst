@@ -382,7 +382,8 @@ cycle in which the first word that holds a bit of that block is taken on any
 used transmit lane, at most 28 cycles pass with ``EB_MARKS.HIGH`` at 1.
 This holds for every block that leaves while the fill of the lane that
 receives last is at ``HIGH``, which it is from the first block after every
-alignment. After ``HIGH`` is lowered, or a link error is cleared without a
+alignment, including blocks that leave while a drop or an insert waits for
+its FILL block. After ``HIGH`` is lowered, or a link error is cleared without a
 resync, the stored blocks leave later until drops have brought the fill down.
 
 

@@ -149,10 +149,10 @@ side.
 In ``RUN`` every used lane delivers each pulled block in the same cycle and
 the deskew buffers stay empty, so the bypass applies. The remaining 3.5
 cycles up to the limit of 28 cover the gaps in the receive and transmit
-strobes, up to 2 words on each side. The bench's ``workload`` runs
-measure 27 cycles with either seed in the RTL bench. With rate offsets of up
-to 0.6%, bunched strobe gaps and resyncs, the largest latency seen is 28
-cycles, so the limit is met with no cycle to spare.
+strobes, up to 2 words on each side. In the RTL bench the ``workload`` run
+measures 27 cycles and the ``offset`` run, with rate offsets of 0.59% either
+way, bunched strobe gaps and resyncs, 28 cycles, so the limit is met with no
+cycle to spare.
 
 
 Control plane

@@ -180,9 +180,6 @@ and a receive rate of 33 words in 35 cycles unless stated.
        checked, ``LANE_ADJUSTn`` against the inserts and drops seen, no
        alignment error. Prints both figures.
      - DR1, DR2, DR5, DR12
-   * - ``workload +seed=2``
-     - the same with other gap phases, bit offsets and noise
-     - DR5, DR12
    * - ``lock``
      - From the start every eighth header is invalid for 400 blocks, and no
        lane may gain lock on seven valid headers. Then one to three header
@@ -364,9 +361,11 @@ and a behavioural model of the kit's clock-gate cell ``ICGx1_ASAP7_75t_L``
      tb/lttpr_tb_pkg.sv tb/tx_monitor.sv tb/lttpr_tb.sv --Mdir build/bench
    build/bench/Vlttpr_tb +test=workload +period_ns=0.941
 
-The runs are ``+test=`` ``workload``, ``lock``, ``adjust``, ``skew``,
-``lanes``, ``txready``, ``aux``, ``regs``, ``resets``, ``fillerror`` and
-``offset``, and ``+test=workload +seed=2``. ``+trace=N`` lists every
+The runs are ``+test=`` ``workload``, ``offset``, ``lock``, ``adjust``,
+``skew``, ``lanes``, ``txready``, ``aux``, ``regs``, ``resets``, ``resets
++seed=5`` and ``fillerror``. Sign-off takes at most twelve runs, so
+``workload +seed=2`` (other gap phases, bit offsets and noise) is run by hand.
+``+trace=N`` lists every
 transmitted block up to cycle N. Each run stops with ``BENCH FAIL`` at its
 watchdog.
 
@@ -393,9 +392,9 @@ Testbench, and reads its case data from the directory given by ``+cases=``
 window rule table ``window_rule.hex``.
 
 The ECO's run list is the frozen one with ``+test=window
-+cases=build/eco/src/tests/cases`` in place of ``workload +seed=2``. Sign-off
++cases=build/eco/src/tests/cases`` in place of ``offset``. Sign-off
 allows twelve runs, and ``resets +seed=5`` stays because it is the only run
-that catches DR20.
+that catches DR20. ``offset`` is run by hand on the patched copy.
 
 The patched bench checks ``LANE_ADJUSTn`` as two fields. In every run that
 reads it, bits 7 to 0 must equal the inserts and bits 15 to 8 the drops that

@@ -24,7 +24,7 @@
      "seconds": 40,
      "plusargs": [
        "+test=workload",
--      "+test=workload +seed=2",
+-      "+test=offset",
        "+test=lock",
        "+test=adjust",
        "+test=skew",
@@ -96,7 +96,7 @@
    longint      trace_until;
    int          test_seed;
    longint      cycle;
-@@ -256,8 +257,8 @@
+@@ -258,8 +259,8 @@
      logic [151:0] bits;
      int           count, position;
  
@@ -107,7 +107,7 @@
      compared = 0;
      wrong = 0;
      while (case_params[base] != 0) begin
-@@ -288,7 +289,7 @@
+@@ -290,7 +291,7 @@
        end
        base += 19;
      end
@@ -116,7 +116,7 @@
      if (wrong != 0) fail($sformatf("stream generator differs from the model in %0d of %0d words", wrong, compared));
    endtask
  
-@@ -448,6 +449,64 @@
+@@ -583,6 +584,64 @@
      );
    end
  
@@ -181,7 +181,7 @@
    // per-lane order check
  
    int     lanes_used;
-@@ -471,7 +530,8 @@
+@@ -606,7 +665,8 @@
    int     jumps[4];
    int     inserted[4];
    int     dropped[4];
@@ -191,7 +191,7 @@
    int     carried[4];
    int     aligns[4];
    int     fill_run[4];
-@@ -500,11 +560,13 @@
+@@ -635,11 +695,13 @@
          fail($sformatf("lane %0d: %0d FILL blocks between %0d and %0d, received %0d",
                         lane, seen, last_position[lane], next, planned));
        inserted[lane] += seen - planned;
@@ -207,7 +207,7 @@
      end
      fill_count[lane] = 0;
    endfunction
-@@ -775,6 +837,11 @@
+@@ -910,6 +972,11 @@
          end else begin
            latency = int'(first_start - received);
            latency_blocks++;
@@ -218,8 +218,8 @@
 +          end
            if (latency > latency_max && latency_check) latency_max = latency;
            if (latency_check && latency > LATENCY_LIMIT)
-             fail($sformatf("block %0d latency %0d cycles, limit %0d", position, latency, LATENCY_LIMIT));
-@@ -1293,7 +1360,8 @@
+             fail($sformatf("block %0d latency %0d cycles, received by cycle %0d, taken in cycle %0d, limit %0d",
+@@ -1466,7 +1533,8 @@
        header_error_positions[lane].delete();
        order_reset(lane);
        jumps[lane] = 0;
@@ -229,7 +229,7 @@
        inserted[lane] = 0;
        dropped[lane] = 0;
        carried[lane] = 0;
-@@ -1318,6 +1386,13 @@
+@@ -1495,6 +1563,13 @@
      jump_ok = 1'b1;
      jump_any = 1'b0;
      tps_ok = 1'b0;
@@ -243,7 +243,7 @@
      flip_ok = 1'b0;
      latency_check = 1'b0;
      latency_min_on = 1'b0;
-@@ -1367,38 +1442,54 @@
+@@ -1544,38 +1619,54 @@
  
    // The register counts an adjustment when it is applied and the bench when the block after it leaves, up to
    // about 30 cycles later. Each read is therefore bracketed by the bench's own counts from before the request
@@ -290,10 +290,7 @@
 -    int values[4], low[4], high[4];
 -    int delta;
 -    lane_adjust_sample(values, low, high);
-+    int values[4], insert_low[4], insert_high[4], drop_low[4], drop_high[4];
-+    int inserts_moved, drops_moved;
-+    lane_adjust_sample(values, insert_low, insert_high, drop_low, drop_high);
-     for (int lane = 0; lane < 4; lane++) begin
+-    for (int lane = 0; lane < 4; lane++) begin
 -      delta = (values[lane] - baseline[lane] + 65536) % 65536;
 -      if (lane < lanes_used && (delta < low[lane] - adjusted_base_high[lane] ||
 -                                delta > high[lane] - adjusted_base_low[lane]))
@@ -302,6 +299,10 @@
 -                       inserted[lane], dropped[lane]));
 -      if (lane >= lanes_used && values[lane] != baseline[lane])
 -        fail($sformatf("%s: LANE_ADJUST%0d of an unused lane moved to %0d", what, lane, values[lane]));
++    int values[4], insert_low[4], insert_high[4], drop_low[4], drop_high[4];
++    int inserts_moved, drops_moved;
++    lane_adjust_sample(values, insert_low, insert_high, drop_low, drop_high);
++    for (int lane = 0; lane < 4; lane++) begin
 +      inserts_moved = (values[lane] - baseline[lane]) & 8'hFF;
 +      drops_moved = ((values[lane] >> 8) - (baseline[lane] >> 8)) & 8'hFF;
 +      if (!field_matches(inserts_moved, insert_low[lane] - insert_base_high[lane],
@@ -316,7 +317,7 @@
      end
    endtask
  
-@@ -1982,7 +2073,7 @@
+@@ -2205,7 +2296,7 @@
      jump_any = 1'b1;
      tps_ok = 1'b1;
      aux_ready_percent = 60;
@@ -325,7 +326,7 @@
    endtask
  
    // an AUX write and a register-port write to one DPCD byte, the AUX byte landing `offset` cycles after reg_req
-@@ -2057,7 +2148,7 @@
+@@ -2280,7 +2371,7 @@
      plan_start(200, gaps, 8, 17, RESET_SEEDS);
      ready_delay = '{2, 0, 3, 1};
      reset_core_and_reg();
@@ -334,7 +335,7 @@
  
      reg_write_word(16'h0008, 32'h0101);
      collision_sweep(16'h0100, 0, 20'hF0003, 8'h00);
-@@ -2376,6 +2467,396 @@
+@@ -2803,6 +2894,396 @@
    endtask
  
  
@@ -731,7 +732,7 @@
    // run
  
    initial begin
-@@ -2428,6 +2909,7 @@
+@@ -2859,6 +3340,7 @@
      if (!$value$plusargs("trace=%d", trace_until)) trace_until = 0;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", test_seed)) test_seed = 1;
@@ -739,10 +740,10 @@
      rng = rng ^ 32'(test_seed * 7919);
      defaults();
      check_stream_against_model();
-@@ -2445,6 +2927,7 @@
-       "regs": test_regs();
+@@ -2877,6 +3359,7 @@
        "resets": test_resets();
        "fillerror": test_fillerror();
+       "offset": test_offset();
 +      "window": test_window();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
