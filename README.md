@@ -43,7 +43,7 @@ from a clean checkout) has not been run. Each row names its run.
 |---|---|---|---|
 | core clock | 941 ps | lane: +12.9 ps setup at SS, +2.9 ps hold at FF; top route 20 (on lane route 9): -146.3 ps setup at SS into `u_lane2/tx_ready` (DR44), +6.3 ps hold at FF; ECO lane on lane route 8: +21.9 ps, +4.9 ps; flat, every net annotated, on top route 18: -23.5 ps setup at SS, -6.0 ps hold at FF, lane receive input setup budget missed by up to 78.8 ps, lane output hold budget by up to 48.8 ps (shift) | `lane-route-10`, `lttpr-route-20`, `eco-2`, `lttpr-route-17` (flat timing 10) |
 | throughput | one block per 7 cycles | 7.00 cycles per block | bench `workload` |
-| latency | at most 28 cycles | 27 cycles in `workload`, 28 in `workload +seed=2` | `lane-route-10` |
+| latency | at most 28 cycles | 27 cycles in `workload`, 28 in `offset` (0.59% rate offsets, bunched strobe gaps, resyncs) | RTL bench at commit `c3e772f` |
 | lane size | about 22,000 cells | 12,996 cells at synthesis, 16,151 after routing and repair | `lane-route-10` |
 | top size | about 14,000 cells of its own | 12,883 at synthesis, 11,898 after routing and repair with buffers and ties aside | `rtl-freeze`, `signoff-6` |
 | outline | 2:1; lane at most 4,292.4 um2, top at most 27,100 um2 | lane 86.400 x 49.680 um (4,292.4 um2); top 232.74 x 116.37 um (27,083.9 um2) | floorplan, `lttpr-route-7` |
