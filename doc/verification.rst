@@ -394,7 +394,9 @@ window rule table ``window_rule.hex``.
 The ECO's run list is the frozen one with ``+test=window
 +cases=build/eco/src/tests/cases`` in place of ``offset``. Sign-off
 allows twelve runs, and ``resets +seed=5`` stays because it is the only run
-that catches DR20. ``offset`` is run by hand on the patched copy.
+that catches DR20. ``offset`` is run by hand on the patched copy: at
+commit ``a0237ca`` it ended with ``BENCH PASS`` and a largest latency of 28
+cycles.
 
 The patched bench checks ``LANE_ADJUSTn`` as two fields. In every run that
 reads it, bits 7 to 0 must equal the inserts and bits 15 to 8 the drops that
