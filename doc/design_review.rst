@@ -574,8 +574,9 @@ The bench runs are described in Verification.
        with the ``tx_readyN`` gaps bunched, blocks took 29 cycles from the
        last receive word to the first transmit word, before a drop, while a
        drop waited for its FILL block and a few blocks after an alignment.
-       Directed runs over rate offsets of up to 0.6% either way, one, two and
-       four lanes and resyncs found 29 cycles in 18 of 1008.
+       Runs of a scratch copy of the bench, not kept in the project, over
+       rate offsets of up to 0.6% either way, one, two and four lanes and
+       resyncs found 29 cycles in 18 of 1008.
      - high
      - A received block counts toward the fill from 72 bits instead of 80,
        so both adjustment thresholds move 8 bits earlier. The slot rule and
