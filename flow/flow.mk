@@ -216,12 +216,17 @@ lane-route: | $(call flow_results,lane)/5_1_grt.odb
 # Routing, slew and timing repair (flow/lane/eco.tcl) on the router's own
 # result, which lane-route keeps as 5_2_route_drt.odb, then fill cells. It is rerun on
 # its own after a change to the repair.
+# Lane route 11's repair moved the neighbours of its 7 new cells, routed
+# 621 nets again and left 703 markers after 8 iterations beside the north
+# edge: only new and resized cells move now, and the router gets up to 20.
+LANE_ECO_ITERATIONS ?= 20
+
 .PHONY: lane-eco
 lane-eco:
 	@test -f $(call flow_results,lane)/5_2_route_drt.odb || { echo "FAIL: the lane has no detailed route; run make lane-route" >&2; exit 1; }
 	$(call flow_orfs,lane) EXTRACT_ODB=5_2_route_drt.odb EXTRACT_SPEF=5_2_route_drt.spef \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_route_extract run
-	$(call flow_orfs,lane) NUM_CORES=6 ECO_ROUTE_ITERATIONS=8 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 \
+	$(call flow_orfs,lane) NUM_CORES=6 ECO_ROUTE_ITERATIONS=$(LANE_ECO_ITERATIONS) ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 \
 	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/lane/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco run
 	$(call flow_orfs,lane) do-5_3_fillcell do-5_route do-5_route.sdc

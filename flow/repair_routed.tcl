@@ -51,16 +51,52 @@ proc repair_routed { spef slew_margin cap_margin setup_margin hold_margin { lock
     }
     utl::info FLW 1142 "[llength $locked] unchanged cells locked for legalization"
   }
-  # With the unchanged cells locked, top route 21's first round could not
-  # place 14 of its new and resized cells (DPL-0036, beside the deskew
-  # macros): the legalization then runs again with every cell free.
-  if { [catch { detailed_placement } message] } {
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
+  # With the unchanged cells locked, top route 21's rounds could not place
+  # 14 to 20 new and resized cells beside the deskew macros (DPL-0036).
+  # The cells within 10 um of those the placer names are then freed, and
+  # every cell only if that fails too: freeing every cell moved enough
+  # neighbours to route about 2,900 nets again in each round.
+  utl::teeStringBegin
+  set failed [catch { detailed_placement } message]
+  set placer_log [utl::teeStringEnd]
+  if { $failed } {
+    set reach [expr { 10 * [$block getDbUnitsPerMicron] }]
+    set centres {}
+    foreach {whole name} [regexp -all -inline {DPL-0035\]\s+(\S+)} $placer_log] {
+      set inst [$block findInst $name]
+      if { $inst != "NULL" } {
+        set box [$inst getBBox]
+        lappend centres [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+      }
     }
-    set locked {}
-    utl::warn FLW 1144 "legalization with the unchanged cells locked failed ($message): every cell is free"
-    detailed_placement
+    set kept {}
+    foreach inst $locked {
+      set box [$inst getBBox]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      set near 0
+      foreach centre $centres {
+        if { abs($x - [lindex $centre 0]) <= $reach && abs($y - [lindex $centre 1]) <= $reach } {
+          set near 1
+          break
+        }
+      }
+      if { $near } {
+        $inst setPlacementStatus PLACED
+      } else {
+        lappend kept $inst
+      }
+    }
+    utl::warn FLW 1145 "legalization with the unchanged cells locked failed on [llength $centres] cells: [expr { [llength $locked] - [llength $kept] }] cells within 10 um of them are free"
+    set locked $kept
+    if { [llength $centres] == 0 || [catch { detailed_placement } message] } {
+      foreach inst $locked {
+        $inst setPlacementStatus PLACED
+      }
+      set locked {}
+      utl::warn FLW 1144 "legalization with the unchanged cells locked failed ($message): every cell is free"
+      detailed_placement
+    }
   }
   foreach inst $locked {
     $inst setPlacementStatus PLACED

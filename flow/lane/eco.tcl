@@ -60,7 +60,7 @@ set ::clock_tree_built 1
 source $::env(LANE_SDC)
 set_propagated_clock [all_clocks]
 repair_routed $::env(RESULTS_DIR)/5_2_route_drt.spef $::env(ECO_SLEW_MARGIN) $::env(ECO_CAP_MARGIN) \
-  $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
+  $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 1
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
   -verbose 1
