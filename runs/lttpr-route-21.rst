@@ -83,8 +83,29 @@ The second round's legalization also ran with every cell free (222 new
 cells, 2,923 nets routed again), and its router started from 43,080
 markers (8,533 and 6,363 after its next two iterations).
 
+The second round's router had 5,066 markers after its fifth iteration
+(38,841, 8,533, 6,363, 5,463, 5,214 before), about seven minutes an
+iteration, mostly shorts on M6, M2 and M3. Besides the free legalization,
+the round had moved 636 cells on nets with markers out of the rows beside
+the keep-out. The round was stopped there.
+
+The first round was then run again with a failed locked legalization
+freeing only the cells within 10 um of the cells that the placer names
+(commit ``99dff3e``)::
+
+   [WARNING FLW-1145] legalization with the unchanged cells locked failed on 14 cells: 1500 cells within 10 um of them are free
+   [INFO FLW-1141] 947 cells added, 2413 nets routed again
+
+Its router went from 14,872 markers to 8 in 12 iterations and held 8 to
+the twentieth. With its extraction the round took 43 minutes (with every
+cell free: 28 markers, about 80 minutes). The round put in 665 hold buffers and 193 slew buffers
+(166 hold endpoints and 243 slew misses at its input).
+
+Top route 21 ends here. The lane's RTL changed after it (DR49), and the
+top is built again as top route 22 on lane route 11.
+
 Not done
 --------
-The second round was still routing when this was written. The rounds
-after it, the final database, the top's sign-off, the ECO lane and ECO
-top, flat timing and the hand-off have not run on this top.
+The rounds after the first, the final database, the top's sign-off, the
+ECO lane and ECO top, flat timing and the hand-off were not run on this
+top.
