@@ -1,18 +1,18 @@
 name,figure,value
 lane,bench_cycles_per_block,7
 lane,bench_latency_cycles,27
-lane,cell_area_um2,2153.09
+lane,cell_area_um2,2175.9
 lane,core_area_um2,4003.08
 lane,die_area_um2,4292.35
 lane,excepted_endpoints,0
 lane,exceptions,1
-lane,hold_slack_ns,0.002948
+lane,hold_slack_ns,0.007465
 lane,period_ns,0.941
-lane,power_mw,12.8715
-lane,setup_slack_ns,0.012938
-lane,synth_cells,12996
+lane,power_mw,13.0022
+lane,setup_slack_ns,0.008754
+lane,synth_cells,13051
 lane,timed_endpoints,9704
-lane,wire_length_um,93871.5
+lane,wire_length_um,95240.2
 lane_eco,bench_cycles_per_block,7
 lane_eco,bench_latency_cycles,27
 lane_eco,cell_area_um2,2174.96
