@@ -17,64 +17,78 @@ north of the keep-out (hatched).
 ## Release 1.0
 
 Release 1.0 is not made, and the top is not signed off. The RTL of
-both levels changed after sign-off 12 to mend four faults: a lane whose
+both levels changed after sign-off 12 to mend five faults: a lane whose
 transmit ready count leads the others' sent its blocks a slot late (DR45),
 a RESYNC or the first alignment could end in a link error with legal
-phases (DR34), `reg_rdata` changed in a `reg_clk` reset (DR46), and the
-macros were clocked in every cycle (DR47). Both levels were built again
-on that RTL. The lane on its new 550 ps `tx_ready` budget (lane route
-10, `runs/lane-route-10.rst`) signs off. Top route 20
-(`runs/lttpr-route-20.rst`), on the lane before that budget, reached its
-final database, and its sign-off failed only on setup at SS into the
-ready inputs (-146.3 ps, DR44); its drop and port skew pass. DR44 is
-mended in the constraints and the flow: the lane takes 550 ps of the
-period for its ready input, and the top feeds each ready pin over a
-repeater chain of its own. Top route 21 (`runs/lttpr-route-21.rst`) is
-built on both; at its global route the ready inputs had +100.9 ps of
-setup or more at SS. Its repair rounds had not ended when this was
-written, and the ECO lane, the ECO top, flat timing and the hand-off wait
-for its final database. In the table, the lane's figures come from lane
-route 10, and the top's from top route 20's sign-off where it ran, else
-from sign-off 12 (top route 18, commit `8b26aca`, on the RTL before the
-four fixes). The release run (`make signoff` with `SIGNOFF_RELEASE=1`
-from a clean checkout) has not been run. Each row names its run.
+phases (DR34), `reg_rdata` changed in a `reg_clk` reset (DR46), the
+macros were clocked in every cycle (DR47), and with the request lead of
+DR45 a block could take 29 cycles at a rate offset (DR49). The lane on
+the RTL with all five mends (lane route 11, `runs/lane-route-11.rst`)
+signs off. Top route 22 is built on it (`runs/lttpr-route-22.rst`) and had
+not reached its final database when this was written, so the ECO lane,
+the ECO top, flat timing and the hand-off have not run on the current
+RTL. Top route 20 (`runs/lttpr-route-20.rst`), on the RTL before DR49 and
+the lane before the 550 ps `tx_ready` budget, reached its final database,
+and its sign-off failed only on setup at SS into the ready inputs
+(-146.3 ps, DR44), which the constraints and the flow now mend: the lane
+takes 550 ps of the period for its ready input, and the top feeds each
+ready pin over a repeater chain of its own. In the table, the lane's
+figures come from lane route 11, and the top's from top route 20's
+sign-off where it ran, else from sign-off 12 (top route 18, commit
+`8b26aca`, on the RTL before the mends). The release run (`make signoff`
+with `SIGNOFF_RELEASE=1` from a clean checkout) has not been run. Each row
+names its run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps | lane: +12.9 ps setup at SS, +2.9 ps hold at FF; top route 20 (on lane route 9): -146.3 ps setup at SS into `u_lane2/tx_ready` (DR44), +6.3 ps hold at FF; ECO lane on lane route 8: +21.9 ps, +4.9 ps; flat, every net annotated, on top route 18: -23.5 ps setup at SS, -6.0 ps hold at FF, lane receive input setup budget missed by up to 78.8 ps, lane output hold budget by up to 48.8 ps (shift) | `lane-route-10`, `lttpr-route-20`, `eco-2`, `lttpr-route-17` (flat timing 10) |
+| core clock | 941 ps | lane: +8.8 ps setup at SS, +7.5 ps hold at FF; top route 20 (on lane route 9): -146.3 ps setup at SS into `u_lane2/tx_ready` (DR44), +6.3 ps hold at FF; ECO lane on lane route 8: +21.9 ps, +4.9 ps; flat, every net annotated, on top route 18: -23.5 ps setup at SS, -6.0 ps hold at FF, lane receive input setup budget missed by up to 78.8 ps, lane output hold budget by up to 48.8 ps (shift) | `lane-route-11`, `lttpr-route-20`, `eco-2`, `lttpr-route-17` (flat timing 10) |
 | throughput | one block per 7 cycles | 7.00 cycles per block | bench `workload` |
 | latency | at most 28 cycles | 27 cycles in `workload`, 28 in `offset` (0.59% rate offsets, bunched strobe gaps, resyncs) | RTL bench at commit `c3e772f` |
-| lane size | about 22,000 cells | 12,996 cells at synthesis, 16,151 after routing and repair | `lane-route-10` |
+| lane size | about 22,000 cells | 13,051 cells at synthesis, 16,364 after routing and repair | `lane-route-11` |
 | top size | about 14,000 cells of its own | 12,883 at synthesis, 11,898 after routing and repair with buffers and ties aside | `rtl-freeze`, `signoff-6` |
 | outline | 2:1; lane at most 4,292.4 um2, top at most 27,100 um2 | lane 86.400 x 49.680 um (4,292.4 um2); top 232.74 x 116.37 um (27,083.9 um2) | floorplan, `lttpr-route-7` |
 | keep-out | a fifth of the width by a third of the height, south-east | 46.55 x 38.79 um | floorplan |
 | utilization | 54% at the start | lane rows 54% of the synthesized cells by construction; top rows 53.1% at placement | floorplan, `lttpr-route-7` |
 | channels | at most 12 um | 8.0 um between lanes; 4.3 um from the array to the keep-out | floorplan |
 | scan chains | at most 300 flops, none across the lane boundary | lane 8 chains of 223 or 224 flops, top 11 chains on `core_clk` and one of 88 on `reg_clk` | `checks-1`, `eco-1` |
-| static IR drop | 2% a rail (lane 0.5%, top 1.5%) | lane 0.19%; top route 20: VSS 1.25%, VDD 1.28% on 82.5 mW; ECO lane on lane route 8 0.43% | `lane-route-10`, `lttpr-route-20`, `eco-2` |
-| DRC | clean | lane (lane route 10) clean (router, deck, LVS); top route 20 clean (deck and LVS pass); ECO lane on lane route 8 clean | `lane-route-10`, `lttpr-route-20`, `eco-2` |
-| clock tree | port registers within 5% of the period (47 ps) of their mean; clock slew at most 60 ps | lane: 29.9 ps port skew, 27.4 ps clock slew; top route 20: 40.5 ps port skew at SS, 40.7 ps at TT, 46.0 ps at FF, 28.0 ps clock slew | `lane-route-10`, `lttpr-route-20` |
-| coverage | 90% of lines and branches | lane 97.9% and 96.2%, top 97.0% and 96.2%, ECO lane 99.5% and 99.5% | `lane-route-10`, `lttpr-route-20`, `eco-2` |
-| mutants | 85% of all, 70% of control | lane 26/30 and 15/20, top 28/30 and 15/20, ECO lane 26/30 and 15/20 | `lane-route-10`, `lttpr-route-20`, `eco-2` |
+| static IR drop | 2% a rail (lane 0.5%, top 1.5%) | lane 0.19%; top route 20: VSS 1.25%, VDD 1.28% on 82.5 mW; ECO lane on lane route 8 0.43% | `lane-route-11`, `lttpr-route-20`, `eco-2` |
+| DRC | clean | lane (lane route 11) clean (router, deck, LVS); top route 20 clean (deck and LVS pass); ECO lane on lane route 8 clean | `lane-route-11`, `lttpr-route-20`, `eco-2` |
+| clock tree | port registers within 5% of the period (47 ps) of their mean; clock slew at most 60 ps | lane: 31.2 ps port skew, 24.0 ps clock slew; top route 20: 40.5 ps port skew at SS, 40.7 ps at TT, 46.0 ps at FF, 28.0 ps clock slew | `lane-route-11`, `lttpr-route-20` |
+| coverage | 90% of lines and branches | lane 99.1% and 98.9%, top 97.0% and 96.2%, ECO lane 99.5% and 99.5% | `lane-route-11`, `lttpr-route-20`, `eco-2` |
+| mutants | 85% of all, 70% of control | lane 26/30 and 17/20, top 28/30 and 15/20, ECO lane 26/30 and 15/20 | `lane-route-11`, `lttpr-route-20`, `eco-2` |
 
 ## Latest runs
 
+- DR49: with the request lead of 280 bits (DR45) a block could take 29
+  cycles from its last receive word to its first transmit word at a rate
+  offset with bunched strobe gaps. A received block now counts toward the
+  fill from 72 bits (80 before, `rtl/rx_gearbox.sv`), which moves both
+  adjustment thresholds 8 bits earlier and leaves about 2.1 cycles of
+  margin against running empty. The new bench run `offset` (0.59% rate
+  offsets either way, bunched gaps, resyncs) fails at 29 cycles on the
+  RTL before the mend and gives 28 after. It takes the place of
+  `workload +seed=2` in the bench list, since sign-off takes twelve runs.
+- Lane route 11 (`runs/lane-route-11.rst`), the lane on that RTL: SIGNOFF
+  PASS, 28 checks, +8.8 ps setup at SS, +7.5 ps hold at FF, port skew
+  31.2 ps, 13.00 mW. Its repair after routing had moved the neighbours of
+  7 new cells and left 703 markers; it now locks the unchanged cells, as
+  the top's rounds do, and routed clean.
+- Top route 22 (`runs/lttpr-route-22.rst`), the top on lane route 11,
+  built from synthesis.
 - Top route 21 (`runs/lttpr-route-21.rst`), the top on lane route 10
-  with the ready chains (DR44), built from synthesis:
+  with the ready chains (DR44), ended in its second repair round, when
+  the RTL changed:
   - Each `tx_readyN` port buffer stands at its port and feeds its lane's
     pin over BUFx12f repeaters every 45 um, built before the tree and kept
-    from the later repairs (`flow/lttpr/ready_feed.tcl`).
-  - Global route: no overflow; the four ready inputs +100.9, +230.6,
-    +152.2 and +230.0 ps of setup at SS (top route 20: -97.5 ps), 27.5 ps
-    of slew at lane 0's pin; worst setup -12.9 ps elsewhere, hold -37.8 ps
-    at FF before the repair rounds.
-  - The first repair round stopped in a locked legalization (DPL-0036);
-    such a legalization now runs again with every cell free, and a failed
-    round stops the rounds after it. Started again, the first round
-    ended at 28 markers; the second round's input read -81.7 ps of setup
-    at the clock gates' scan enable pins (top route 20's second round:
-    -81.5 ps there) and -14.8 ps of hold. The second round was routing
-    when this was written; the top has no final database yet.
+    from the later repairs (`flow/lttpr/ready_feed.tcl`). At global route
+    the four ready inputs had +100.9, +230.6, +152.2 and +230.0 ps of
+    setup at SS (top route 20: -97.5 ps).
+  - A locked legalization that fails (DPL-0036) now frees only the cells
+    within 10 um of the cells it could not place. The first round, run
+    again so, routed 2,413 nets again and ended at 8 markers in 43
+    minutes; with every cell free it had routed 2,859 and ended at 28 in
+    about 80, and the second round's router was at 5,066 markers after
+    five iterations when it was stopped.
 - Lane route 10 (`runs/lane-route-10.rst`): the lane on a `tx_ready`
   budget of 550 ps (330 ps of port budget and 220 ps of top wiring; 460
   ps before) signs off: SIGNOFF PASS, 28 checks, +12.9 ps setup at SS
@@ -199,7 +213,7 @@ from a clean checkout) has not been run. Each row names its run.
 
 ## Status
 
-- Specification, interface, design review (DR1 to DR48) and the Murphi
+- Specification, interface, design review (DR1 to DR49) and the Murphi
   models are written (`doc/`, `model/murphi/`); `make model` passes. The
   late change is specified in `doc/eco.rst` and was reviewed (DR28 to
   DR33).
@@ -207,18 +221,21 @@ from a clean checkout) has not been run. Each row names its run.
   landing check, and a lane bench (`tb/lane_tb.sv`) runs for the lane's
   coverage and mutants. Runs `txready` and `resets` now drive a lane as far
   ahead as the interface allows, RESYNC writes and first alignments with a
-  lane ahead, and a `reg_clk` reset that cuts an access. Each of these
-  failed on the RTL before the mends (DR34, DR45, DR46).
-- Lane: lane route 10 (`runs/lane-route-10.rst`), SIGNOFF PASS, 28 checks.
+  lane ahead, and a `reg_clk` reset that cuts an access, and run `offset`
+  checks latency at rate offsets of 0.59% with bunched strobe gaps. Each
+  of these failed on the RTL before the mends (DR34, DR45, DR46, DR49).
+- Lane: lane route 11 (`runs/lane-route-11.rst`), SIGNOFF PASS, 28 checks.
 - ECO: `make eco-src` applies `eco/*.patch` to a copy; `make
   lane-eco-apply` copies the 17 changed register cones into the signed-off
   lane database (62 cells in, 53 dead cells out, one spare) and repairs
   the changed region with the counters' output hold (DR41). ECO 2
   (`runs/eco-2.rst`): SIGNOFF PASS under `signoff/lane_eco.toml` with the
   frozen outline, pins, pin order, clock tree and placement.
-  The patches in `eco/` apply to the RTL with the four mends (with line
-  offsets only), so every ECO script and patch still serves the new layout
-  and none is kept outside the build.
+  The RTL patch in `eco/` applies to the RTL with the five mends (with
+  line offsets only). The bench patch was made again on the bench with the
+  run `offset`, and the ECO's run list has `window` in its place. Every ECO
+  script and patch still serves the new layout, and none is kept outside
+  the build.
 - Top: the outline of 232.74 x 116.37 um (DR22, reviewed as DR23 to DR27)
   puts the top's rows at 53.1% at placement. The clock gates are copied by
   location before the tree (DR35 to DR40), and five repair rounds after
@@ -237,10 +254,11 @@ from a clean checkout) has not been run. Each row names its run.
     at the deskew macros (1.84%)
 
   Sign-off 12 is on the RTL before the mends of DR34, DR45, DR46 and DR47.
-  On the mended RTL, top route 20 (`runs/lttpr-route-20.rst`) passes every
-  check of sign-off but setup at SS into the ready inputs (DR44), which
-  top route 21 (`runs/lttpr-route-21.rst`) mends at its global route; its
-  repair rounds had not ended when this was written.
+  On the RTL with those four mends, top route 20 (`runs/lttpr-route-20.rst`)
+  passes every check of sign-off but setup at SS into the ready inputs
+  (DR44), which top route 21 (`runs/lttpr-route-21.rst`) mended at its
+  global route. Top route 22 (`runs/lttpr-route-22.rst`) is the top on the
+  RTL with all five mends.
   Top routes 12, 13 and 17 to 18 are the three attempts at port skew.
   The drop check counts each deskew macro at 8.84 mW, its Liberty
   power plus the limits' 3 mW, where the specification gives 3 mW; this is
