@@ -5,8 +5,8 @@ The top was built from synthesis at commit ``6de3865`` on lane route
 11's abstract (``runs/lane-route-11.rst``), the RTL with the fill count
 from 72 bits (DR49), in a build folder of its own. Stage times: synthesis
 28 s, floorplan 41 s, placement 201 s, tree 239 s, global route 736 s
-(4,371 s in top route 21, whose setup repair had spent 3,154 s on hold
-at scan paths).
+(4,371 s in top route 21, whose timing repair had spent 3,154 s on
+hold at scan paths).
 
 Tree
 ----

@@ -41,6 +41,9 @@ lane route 8; top route 14's global route overflow is gcells over
 capacity after the repair with congestion allowed, and the detailed route
 figures of top routes 15 and 16 are the first repair round's extraction.
 Top route 16's final figures are sign-off 10's.
+The final figures of lane routes 10 and 11 are their sign-offs', with
+sign-off's cell area. Top route 21's second row is its second repair
+round's input, on the first round's result with every cell free.
 
 ===============  =========  ===========  ============  ==========  ========  =====  ==========
 run              stage      WNS (ps)     TNS (ps)      hold (ps)   overflow  DRC    area (um2)
@@ -141,4 +144,14 @@ lttpr-route-20   global     -97.5        -477.3        -50.4       0         -- 
                  route
 lttpr-route-20   repair     -150.7       --            +6.3        --        0      --
                  round 5
+lane-route-10    final,     +12.9        0             +2.9        --        0      2,153
+                 repaired
+lttpr-route-21   global     -12.9        -95.7         -37.8       0         --     --
+                 route
+lttpr-route-21   repair     -81.7        --            -14.8       --        28     --
+                 round 2
+lane-route-11    final,     +8.8         0             +7.5        --        0      2,176
+                 repaired
+lttpr-route-22   global     -9.2         -25.8         -43.1       0         --     --
+                 route
 ===============  =========  ===========  ============  ==========  ========  =====  ==========
