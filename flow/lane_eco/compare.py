@@ -238,6 +238,7 @@ class Netlist:
 
 
 REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
+AUTO_NAME = re.compile(r"(^|/)_\d+_$")
 
 
 class Signatures:
@@ -324,11 +325,28 @@ class Model:
                     raise ValueError("%s: register key %s is not unique" % (netlist.tag, key))
                 self.registers[key] = name
                 self.register_key[name] = key
-        for name, inst in netlist.insts.items():
+        self.key_gates()
+
+    def key_gates(self):
+        self.gates = {}
+        for name, inst in self.netlist.insts.items():
             if inst["kind"] == "clock_gate":
                 key = "gate:" + self.gate_key(name)
                 self.gates[key] = name
                 self.register_key[name] = key
+
+    def rekey(self, keys):
+        """Give registers new keys (instance name to key), then key the
+        gates again and drop the signatures that used the old ones."""
+        for name, key in keys.items():
+            del self.registers[self.register_key[name]]
+        for name, key in keys.items():
+            if key in self.registers:
+                raise ValueError("%s: register key %s is not unique" % (self.netlist.tag, key))
+            self.registers[key] = name
+            self.register_key[name] = key
+        self.key_gates()
+        self.sig = {}
 
     def kind(self, inst):
         master = inst["master"]
@@ -481,6 +499,63 @@ class Model:
         return points, clocks
 
 
+# Synthesis names some registers by number only (u_tx_gearbox/_7200_),
+# and a change elsewhere in the lane shifts the numbers. Such registers are
+# paired by function: each starts with the name of its module, takes the
+# random-pattern values of its next-state cone with every numbered register
+# read as its class, and the classes are refined until they stop splitting.
+# A class of one register from each netlist is a pair, and the new register
+# takes the key of the database's. The comparison below still checks, and
+# proves, every pair.
+def pair_numbered_registers(base_model, new_model, signatures):
+    numbered = {}
+    for model in (base_model, new_model):
+        numbered[model] = sorted(name for key, name in model.registers.items() if AUTO_NAME.search(key))
+    if not numbered[base_model] or not numbered[new_model]:
+        return []
+    new_model.rekey({name: "numbered:" + name for name in numbered[new_model]})
+    base_model.rekey({name: "numbered:" + name for name in numbered[base_model]})
+    classes = {}
+    for model in (base_model, new_model):
+        for name in numbered[model]:
+            classes[(model, name)] = signatures.intern(("module", name.rsplit("/", 1)[0] if "/" in name else ""))
+    count = len(set(classes.values()))
+    for _ in range(len(classes)):
+        refined = {}
+        for model in (base_model, new_model):
+            # a numbered register reads as its class, not its name
+            leaf = model.leaf
+            def class_leaf(net, model=model, leaf=leaf):
+                driver = model.netlist.drivers.get(net)
+                if driver is not None and driver[0] == "inst" and driver[1] in model.netlist.insts \
+                        and (model, driver[1]) in classes:
+                    inst = model.netlist.insts[driver[1]]
+                    value = signatures.intern(("numbered", classes[(model, driver[1])]))
+                    if model.flop_inverts(inst["master"], driver[2]):
+                        value = signatures.intern(("inv", value))
+                    return value, []
+                return leaf(net)
+            model.leaf = class_leaf
+            for name in numbered[model]:
+                refined[(model, name)] = model.signature(model.netlist.insts[name]["pins"]["D"][1])
+            model.leaf = leaf
+            model.sig = {}
+        values = simulate(signatures, sorted(set(refined.values())), 1)
+        classes = {item: signatures.intern(("class", classes[item], values[cone])) for item, cone in refined.items()}
+        if len(set(classes.values())) == count:
+            break
+        count = len(set(classes.values()))
+    members = defaultdict(lambda: ([], []))
+    for (model, name), value in classes.items():
+        members[value][0 if model is base_model else 1].append(name)
+    pairs = sorted((found[0][0], found[1][0]) for found in members.values()
+                   if len(found[0]) == 1 and len(found[1]) == 1)
+    paired = {new: base for base, new in pairs}
+    base_model.rekey({name: REGISTER_SUFFIX.sub("", name) for name in numbered[base_model]})
+    new_model.rekey({name: paired.get(name, "numbered:" + name) for name in numbered[new_model]})
+    return pairs
+
+
 def simulate(signatures, roots, seed):
     """Values of signature ids on random leaves, PATTERNS at a time."""
     generator = random.Random(seed)
@@ -612,6 +687,7 @@ def main():
     new_model = Model(new, signatures)
     report = []
     errors = []
+    pairs = pair_numbered_registers(base_model, new_model, signatures)
 
     # compare
     base_points, base_clocks = base_model.endpoints()
@@ -774,6 +850,9 @@ def main():
         rewired.append((key, base_points.get(key, "-"), target))
 
     # report
+    report.append("numbered registers paired by function: %d" % len(pairs))
+    for base_name, new_name in pairs:
+        report.append("  paired %s with %s" % (new_name, base_name))
     report.append("endpoints compared: %d" % len(set(base_points) & set(new_points)))
     report.append("same structure: %d" % len(same))
     report.append("restructured, proved equal: %d" % len(restructured))
