@@ -5,7 +5,8 @@ new cones into the database.
 
 Nets are compared by structural signature: cells by truth table, buffers
 transparent, inverter pairs cancelled, swappable pins sorted, down to
-registers, ports and macro pins matched by name. Cones whose signatures
+registers, ports and macro pins matched by name (registers that synthesis
+named by number only, by function). Cones whose signatures
 differ are simulated on random values, and those that agree there go to
 ABC's cec. Only a cone that cec proves equal counts as unchanged.
 """
