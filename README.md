@@ -75,6 +75,11 @@ names its run.
   the top's rounds do, and routed clean.
 - Top route 22 (`runs/lttpr-route-22.rst`), the top on lane route 11,
   built from synthesis.
+- ECO 3 (`runs/eco-3.rst`), the late change on lane route 11, a trial
+  against top route 22's detailed route: the cone comparison now pairs
+  registers that synthesis named by number (nine in `u_tx_gearbox`, whose
+  numbers the patched RTL had shifted) by function. The ECO lane passed
+  every sign-off check but the record of ECO 2's figures.
 - Top route 21 (`runs/lttpr-route-21.rst`), the top on lane route 10
   with the ready chains (DR44), ended in its second repair round, when
   the RTL changed:
