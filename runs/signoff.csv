@@ -29,19 +29,19 @@ lane_eco,timed_endpoints,9697
 lane_eco,wire_length_um,90572.7
 lttpr,bench_cycles_per_block,7
 lttpr,bench_latency_cycles,27
-lttpr,cell_area_um2,2545.22
+lttpr,cell_area_um2,2626.46
 lttpr,core_area_um2,26334.5
 lttpr,die_area_um2,27084
-lttpr,excepted_endpoints,1366
+lttpr,excepted_endpoints,1374
 lttpr,exceptions,14
-lttpr,hold_slack_ns,0.005161
+lttpr,hold_slack_ns,0.00516
 lttpr,max_delays_ns,10.941
 lttpr,period_ns,0.941
-lttpr,power_mw,167.88
-lttpr,setup_slack_ns,0.012925
-lttpr,synth_cells,12883
-lttpr,timed_endpoints,17823
-lttpr,wire_length_um,325412
+lttpr,power_mw,82.7735
+lttpr,setup_slack_ns,0.005535
+lttpr,synth_cells,12938
+lttpr,timed_endpoints,17811
+lttpr,wire_length_um,337448
 lttpr_eco,bench_cycles_per_block,7
 lttpr_eco,bench_latency_cycles,27
 lttpr_eco,cell_area_um2,2545.22

@@ -24,38 +24,36 @@ phases (DR34), `reg_rdata` changed in a `reg_clk` reset (DR46), the
 macros were clocked in every cycle (DR47), and with the request lead of
 DR45 a block could take 29 cycles at a rate offset (DR49). The lane on
 the RTL with all five mends (lane route 11, `runs/lane-route-11.rst`)
-signs off. Top route 22 is built on it (`runs/lttpr-route-22.rst`) and had
-not reached its final database when this was written, so the ECO lane,
-the ECO top, flat timing and the hand-off have not run on the current
-RTL. Top route 20 (`runs/lttpr-route-20.rst`), on the RTL before DR49 and
-the lane before the 550 ps `tx_ready` budget, reached its final database,
-and its sign-off failed only on setup at SS into the ready inputs
-(-146.3 ps, DR44), which the constraints and the flow now mend: the lane
-takes 550 ps of the period for its ready input, and the top feeds each
-ready pin over a repeater chain of its own. In the table, the lane's
-figures come from lane route 11, and the top's from top route 20's
-sign-off where it ran, else from sign-off 12 (top route 18, commit
-`8b26aca`, on the RTL before the mends). The release run (`make signoff`
+signs off. Top route 22 (`runs/lttpr-route-22.rst`), built on it, meets
+setup and hold at every corner, including the ready inputs that top route
+20 missed by 146.3 ps (DR44, mended in the constraints and the flow: the
+lane takes 550 ps of the period for its ready input, and the top feeds
+each ready pin over a repeater chain of its own). Its sign-off fails on
+port skew (66.1 ps at SS against 47.05 ps) and on the VDD drop (2.03%
+against 1.5%), both listed in `signoff/pending` with their causes not yet
+found. In the table, the lane's figures come from lane route 11, the
+top's from top route 22's sign-off where it ran, else from sign-off 12
+(top route 18, commit `8b26aca`, on the RTL before the mends). The release run (`make signoff`
 with `SIGNOFF_RELEASE=1` from a clean checkout) has not been run. Each row
 names its run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps | lane: +8.8 ps setup at SS, +7.5 ps hold at FF; top route 20 (on lane route 9): -146.3 ps setup at SS into `u_lane2/tx_ready` (DR44), +6.3 ps hold at FF; ECO lane on lane route 8: +21.9 ps, +4.9 ps; flat, every net annotated, on top route 18: -23.5 ps setup at SS, -6.0 ps hold at FF, lane receive input setup budget missed by up to 78.8 ps, lane output hold budget by up to 48.8 ps (shift) | `lane-route-11`, `lttpr-route-20`, `eco-2`, `lttpr-route-17` (flat timing 10) |
+| core clock | 941 ps | lane: +8.8 ps setup at SS, +7.5 ps hold at FF; top route 22: +5.5 ps setup at SS, +5.2 ps hold at FF; ECO lane on lane route 8: +21.9 ps, +4.9 ps; flat, every net annotated, on top route 18: -23.5 ps setup at SS, -6.0 ps hold at FF, lane receive input setup budget missed by up to 78.8 ps, lane output hold budget by up to 48.8 ps (shift) | `lane-route-11`, `lttpr-route-22`, `eco-2`, `lttpr-route-17` (flat timing 10) |
 | throughput | one block per 7 cycles | 7.00 cycles per block | bench `workload` |
 | latency | at most 28 cycles | 27 cycles in `workload`, 28 in `offset` (0.59% rate offsets, bunched strobe gaps, resyncs) | RTL bench at commit `c3e772f` |
 | lane size | about 22,000 cells | 13,051 cells at synthesis, 16,364 after routing and repair | `lane-route-11` |
-| top size | about 14,000 cells of its own | 12,883 at synthesis, 11,898 after routing and repair with buffers and ties aside | `rtl-freeze`, `signoff-6` |
+| top size | about 14,000 cells of its own | 12,938 at synthesis, 11,965 after routing and repair with buffers and ties aside | `lttpr-route-22` |
 | outline | 2:1; lane at most 4,292.4 um2, top at most 27,100 um2 | lane 86.400 x 49.680 um (4,292.4 um2); top 232.74 x 116.37 um (27,083.9 um2) | floorplan, `lttpr-route-7` |
 | keep-out | a fifth of the width by a third of the height, south-east | 46.55 x 38.79 um | floorplan |
 | utilization | 54% at the start | lane rows 54% of the synthesized cells by construction; top rows 53.1% at placement | floorplan, `lttpr-route-7` |
 | channels | at most 12 um | 8.0 um between lanes; 4.3 um from the array to the keep-out | floorplan |
 | scan chains | at most 300 flops, none across the lane boundary | lane 8 chains of 223 or 224 flops, top 11 chains on `core_clk` and one of 88 on `reg_clk` | `checks-1`, `eco-1` |
-| static IR drop | 2% a rail (lane 0.5%, top 1.5%) | lane 0.19%; top route 20: VSS 1.25%, VDD 1.28% on 82.5 mW; ECO lane on lane route 8 0.43% | `lane-route-11`, `lttpr-route-20`, `eco-2` |
-| DRC | clean | lane (lane route 11) clean (router, deck, LVS); top route 20 clean (deck and LVS pass); ECO lane on lane route 8 clean | `lane-route-11`, `lttpr-route-20`, `eco-2` |
-| clock tree | port registers within 5% of the period (47 ps) of their mean; clock slew at most 60 ps | lane: 31.2 ps port skew, 24.0 ps clock slew; top route 20: 40.5 ps port skew at SS, 40.7 ps at TT, 46.0 ps at FF, 28.0 ps clock slew | `lane-route-11`, `lttpr-route-20` |
-| coverage | 90% of lines and branches | lane 99.1% and 98.9%, top 97.0% and 96.2%, ECO lane 99.5% and 99.5% | `lane-route-11`, `lttpr-route-20`, `eco-2` |
-| mutants | 85% of all, 70% of control | lane 26/30 and 17/20, top 28/30 and 15/20, ECO lane 26/30 and 15/20 | `lane-route-11`, `lttpr-route-20`, `eco-2` |
+| static IR drop | 2% a rail (lane 0.5%, top 1.5%) | lane 0.19%; top route 22: VSS 1.20%, VDD 2.03% (fails, listed) on 82.8 mW; ECO lane on lane route 8 0.43% | `lane-route-11`, `lttpr-route-22`, `eco-2` |
+| DRC | clean | lane (lane route 11) clean (router, deck, LVS); top route 22 clean (deck and LVS pass); ECO lane on lane route 8 clean | `lane-route-11`, `lttpr-route-22`, `eco-2` |
+| clock tree | port registers within 5% of the period (47 ps) of their mean; clock slew at most 60 ps | lane: 31.2 ps port skew, 24.0 ps clock slew; top route 22: 66.1 ps port skew at SS, 61.7 ps at TT, 59.1 ps at FF (fails, listed), 25.6 ps clock slew | `lane-route-11`, `lttpr-route-22` |
+| coverage | 90% of lines and branches | lane 99.1% and 98.9%, top 97.5% and 97.2%, ECO lane 99.5% and 99.5% | `lane-route-11`, `lttpr-route-22`, `eco-2` |
+| mutants | 85% of all, 70% of control | lane 26/30 and 17/20, top 28/30 and 15/20, ECO lane 26/30 and 15/20 | `lane-route-11`, `lttpr-route-22`, `eco-2` |
 
 ## Latest runs
 
@@ -74,7 +72,13 @@ names its run.
   7 new cells and left 703 markers; it now locks the unchanged cells, as
   the top's rounds do, and routed clean.
 - Top route 22 (`runs/lttpr-route-22.rst`), the top on lane route 11,
-  built from synthesis.
+  built from synthesis: global route in 736 s without overflow, eight
+  repair rounds of 11 to 13 minutes (the first 43), every legalization
+  with the unchanged cells locked. Sign-off: SIGNOFF FAIL, 27 passed;
+  +5.5 ps setup at SS, +5.2 ps hold at FF, DRC and LVS clean, 82.77 mW;
+  port skew 66.1 ps at SS (307 of 2,777 port registers over, the earliest
+  66 ps before the mean) and VDD drop 2.03% at `hold8303` fail and are
+  listed.
 - ECO 3 (`runs/eco-3.rst`), the late change on lane route 11, a trial
   against top route 22's detailed route: the cone comparison now pairs
   registers that synthesis named by number (nine in `u_tx_gearbox`, whose
