@@ -103,6 +103,19 @@ checks fail, and both stand in ``signoff/pending``:
   before it. At global route the clock balance had already left 146
   registers more than 47 ps from the mean (top route 21: 36). The sixth
   round's gate lead works only on late gates.
+  The clock pins' latest arrivals on the final database with the slow
+  parasitics (``build/scratch/clkarr.tcl``, a scratch script that is not
+  kept) split the top's registers by group::
+
+     u_link_control      242 registers   mean 460.2 ps   434.3 to 478.2
+     lane boundary       about 300       means 440 to 453 ps
+     u_aux_snoop         260             mean 490.1 ps   447.6 to 545.4
+     u_deskew          1,706             mean 521.8 ps   453.9 to 572.5
+     u_repeater_regs     232             mean 532.9 ps   448.2 to 544.6
+
+  The deskew and register blocks, behind their clock gates, arrive about
+  60 ps after the registers at the lane boundary and in the link control,
+  so both ends of the spread lie outside the limit.
 - VDD drop: 2.03% at ``hold8303`` (89.5, 69.9), next to
   ``delaybuf_19_core_clk``, where the worst VSS drop is too.
 
@@ -112,5 +125,7 @@ run's.
 
 Not done
 --------
-The causes of the port skew and of the VDD drop have not been found.
+The port skew has not been mended: the gated deskew and register blocks
+would have to arrive earlier, or the boundary registers later. The cause
+of the VDD drop has not been found.
 The hand-off has not run on this top.
