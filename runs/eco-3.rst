@@ -1,5 +1,5 @@
-ECO 3, the late change on lane route 11 (trial)
-===============================================
+ECO 3, the late change on lane route 11
+=======================================
 
 The late change was applied to the lane of lane route 11 (the RTL with
 the fill count from 72 bits) with ``make eco-src lane-eco-synth
@@ -50,3 +50,49 @@ ECO 2's on lane route 8 (power 13.00 mW against 22.76 mW, before the
 macros' clocks were gated). Setup +9.4 ps at SS, hold +7.5 ps at FF, port
 skew 31.5 ps at SS, frozen 7 of 7. The figures were not recorded, and the
 ECO top was not built on this run.
+
+After the top's final stage
+---------------------------
+The ECO lane was applied again after top route 22's final stage, with
+``LANE_ECO_TOP`` at its default (the top's final database), then ``make
+lane-eco-abstract lttpr-eco-gds``. The comparison paired the same nine
+registers and found the same 17 changed ones::
+
+   [INFO FLW-1401] 1 s: 12191 shapes of the top's wiring kept clear
+   [INFO FLW-1401] 2 s: 67 cells added, 17 endpoints connected
+   [INFO FLW-1401] 2 s: 52 dead cells removed
+   [INFO FLW-1401] 2 s: 4 spares used
+   outline, pins, macros and supply grid unchanged; 8 chains, 0 registers added, 0 removed
+   nets routed again: 180
+   routing markers: 0
+
+``signoff run signoff/lane_eco.toml -j 6 --record --out build/signoff/lane_eco``::
+
+   SIGNOFF PASS lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=========================  ================  ================
+figure                     ECO 2             ECO 3
+=========================  ================  ================
+lane                       lane route 8      lane route 11
+setup at SS                +21.9 ps          +9.3 ps
+hold at FF                 +4.9 ps           +7.5 ps
+port skew at SS            --                31.2 ps
+power on the workload      22.76 mW          13.00 mW
+static drop                0.43%             0.19%
+frozen                     7 of 7            7 of 7 (no change to ports, pins, pin order, outline, clock tree or placement)
+mutants, all and control   26/30, 15/20      27/30, 19/20
+lines and branches         99.5%, 99.5%      99.5%, 99.5%
+=========================  ================  ================
+
+The figures recorded in ``runs/signoff.csv`` for ``lane_eco`` are this
+run's.
+
+The ECO top on it, ``signoff run signoff/lttpr_eco.toml -j 8 --record
+--out build/signoff/lttpr_eco``, fails on the top's own two items, with
+the same figures as the top alone (``runs/lttpr-route-22.rst``)::
+
+   SIGNOFF FAIL lttpr_eco (not signed off): 28 passed; failed: clocks; open: ir; not applicable: antenna, rebuilt, faults, record
+
+Setup +5.5 ps at SS and hold +5.2 ps at FF; port skew 66.1 ps at SS; VDD
+drop 2.03%, open under its listed row. ``make flat-timing-eco`` reads the
+same lines as flat timing 11 within 0.1 ps (``runs/flat-timing-11.rst``).

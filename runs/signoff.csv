@@ -15,18 +15,18 @@ lane,timed_endpoints,9704
 lane,wire_length_um,95240.2
 lane_eco,bench_cycles_per_block,7
 lane_eco,bench_latency_cycles,27
-lane_eco,cell_area_um2,2174.96
+lane_eco,cell_area_um2,2179.77
 lane_eco,core_area_um2,4003.08
 lane_eco,die_area_um2,4292.35
 lane_eco,excepted_endpoints,0
 lane_eco,exceptions,1
-lane_eco,hold_slack_ns,0.004853
+lane_eco,hold_slack_ns,0.007465
 lane_eco,period_ns,0.941
-lane_eco,power_mw,22.7623
-lane_eco,setup_slack_ns,0.021916
-lane_eco,synth_cells,13022
-lane_eco,timed_endpoints,9697
-lane_eco,wire_length_um,90572.7
+lane_eco,power_mw,13.0036
+lane_eco,setup_slack_ns,0.009331
+lane_eco,synth_cells,12999
+lane_eco,timed_endpoints,9704
+lane_eco,wire_length_um,95826.7
 lttpr,bench_cycles_per_block,7
 lttpr,bench_latency_cycles,27
 lttpr,cell_area_um2,2626.46
@@ -44,16 +44,16 @@ lttpr,timed_endpoints,17811
 lttpr,wire_length_um,337448
 lttpr_eco,bench_cycles_per_block,7
 lttpr_eco,bench_latency_cycles,27
-lttpr_eco,cell_area_um2,2545.22
+lttpr_eco,cell_area_um2,2626.46
 lttpr_eco,core_area_um2,26334.5
 lttpr_eco,die_area_um2,27084
-lttpr_eco,excepted_endpoints,1366
+lttpr_eco,excepted_endpoints,1374
 lttpr_eco,exceptions,14
-lttpr_eco,hold_slack_ns,0.005177
+lttpr_eco,hold_slack_ns,0.00516
 lttpr_eco,max_delays_ns,10.941
 lttpr_eco,period_ns,0.941
-lttpr_eco,power_mw,167.885
-lttpr_eco,setup_slack_ns,0.012925
-lttpr_eco,synth_cells,12883
-lttpr_eco,timed_endpoints,17823
-lttpr_eco,wire_length_um,325412
+lttpr_eco,power_mw,82.7774
+lttpr_eco,setup_slack_ns,0.005535
+lttpr_eco,synth_cells,12938
+lttpr_eco,timed_endpoints,17811
+lttpr_eco,wire_length_um,337448

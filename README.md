@@ -79,11 +79,20 @@ names its run.
   port skew 66.1 ps at SS (307 of 2,777 port registers over, the earliest
   66 ps before the mean) and VDD drop 2.03% at `hold8303` fail and are
   listed.
-- ECO 3 (`runs/eco-3.rst`), the late change on lane route 11, a trial
-  against top route 22's detailed route: the cone comparison now pairs
-  registers that synthesis named by number (nine in `u_tx_gearbox`, whose
-  numbers the patched RTL had shifted) by function. The ECO lane passed
-  every sign-off check but the record of ECO 2's figures.
+- ECO 3 (`runs/eco-3.rst`), the late change on lane route 11 under top
+  route 22's wires: the cone comparison now pairs registers that synthesis
+  named by number (nine in `u_tx_gearbox`, whose numbers the patched RTL
+  had shifted) by function. The ECO lane signs off (SIGNOFF PASS
+  `lane_eco`, 29 checks, +9.3 ps setup at SS, +7.5 ps hold at FF, frozen
+  7 of 7). The ECO top fails only on the top's own port skew and VDD drop.
+- Flat timing 11 (`runs/flat-timing-11.rst`) on top route 22: every path
+  meets setup and hold flat (+5.5 ps at SS, +3.6 ps hold at FF), and 24
+  lane budget lines fail, the worst the output hold budgets at `eb_block`
+  (up to 127.1 ps in shift at SS). The ECO lanes read the same.
+- The scan shift check models the macros' ICGx5 clock gates; both levels'
+  chains shift on lane route 11 and top route 22 (`SCAN PASS`, 8 and 44
+  chains). `lttpr-area` fails: the top's final utilization is 66.7%
+  against the check's 66%.
 - Top route 21 (`runs/lttpr-route-21.rst`), the top on lane route 10
   with the ready chains (DR44), ended in its second repair round, when
   the RTL changed:
@@ -234,6 +243,7 @@ names its run.
   checks latency at rate offsets of 0.59% with bunched strobe gaps. Each
   of these failed on the RTL before the mends (DR34, DR45, DR46, DR49).
 - Lane: lane route 11 (`runs/lane-route-11.rst`), SIGNOFF PASS, 28 checks.
+  The ECO lane on it (ECO 3, `runs/eco-3.rst`): SIGNOFF PASS, 29 checks.
 - ECO: `make eco-src` applies `eco/*.patch` to a copy; `make
   lane-eco-apply` copies the 17 changed register cones into the signed-off
   lane database (62 cells in, 53 dead cells out, one spare) and repairs
@@ -273,32 +283,23 @@ names its run.
   power plus the limits' 3 mW, where the specification gives 3 mW; this is
   listed with the ECO top's drop row.
 - ECO top: `signoff/lttpr_eco.toml` reads the top's DEF with the ECO
-  lanes' abstract and views. On top route 12 with the ECO lane of ECO 1 it
-  missed hold by 2.0 ps at FF (DR41). On top route 18 the ECO lane was
-  applied again under the top's wires and signs off (`lane_eco`, SIGNOFF
-  PASS, 29 checks, +21.9 ps setup, +4.9 ps hold). The ECO top then ended
-  SIGNOFF OPEN with 28 passed: +12.9 ps setup at SS, +5.2 ps hold at FF,
-  DRC and LVS clean, with the top's two listed items open
-  (`runs/lttpr-route-17.rst`).
-- Flat timing 10 (`runs/flat-timing-9.rst`) on the top of sign-off 12,
-  every net annotated. The top's ports count from the sign-off's own
-  reference register.
-  - SS setup: -23.5 ps, from `tx_ready1` into lane 1. The lane's view
-    asks 61.5 ps less there than the flat netlist does: its input
-    constraints carry no on-chip variation, and are written at an ideal
-    input slew.
-  - Receive input setup budget: missed by up to 78.8 ps, through the
-    top's hold buffers for the lane's 79 ps hold requirement.
-  - FF hold: -6.0 ps.
-  - Lane input hold budgets: missed by up to 10.7 ps.
-  - Output hold budgets: missed by up to 48.8 ps (shift at SS).
-
-  Flat timing 7 (`runs/flat-timing-7.rst`) had missed the output hold
-  budgets by up to 99.5 ps (DR38). The same check on the ECO lanes
-  (`make flat-timing-eco`) reads within 0.1 ps of flat timing 10, except
-  FF hold's total (-93.4 ps against -90.6 ps).
+  lanes' abstract and views. On top route 22 with the ECO lane of ECO 3 it
+  ends SIGNOFF FAIL with 28 passed: +5.5 ps setup at SS, +5.2 ps hold at
+  FF, DRC and LVS clean, and the top's own port skew and VDD drop failing
+  (`runs/eco-3.rst`).
+- Flat timing 11 (`runs/flat-timing-11.rst`) on top route 22, every net
+  annotated, the top's ports counted from the sign-off's own reference
+  register: every path meets setup and hold flat (+5.5 ps setup at SS,
+  +3.6 ps hold at FF). The lane budget check fails on 24 lines: output
+  hold budgets at `eb_block` by up to 127.1 ps (shift at SS), the output
+  setup budget at `u_lane0/tx_data[1]` by 102.8 ps, input setup budgets
+  at `rx_data` by up to 32.3 ps, input hold budgets by up to 2.6 ps.
+  `make flat-timing-eco` reads the same lines within 0.1 ps. Flat timing
+  10 (`runs/flat-timing-9.rst`) on top route 18 had missed flat setup by
+  23.5 ps and hold by 6.0 ps.
 - Hand-off: `make handoff` writes every view of both levels as released
-  (`doc/integration.rst`). It ran on top route 18 and its ECO lanes
+  (`doc/integration.rst`). It has not run on top route 22. It ran on top
+  route 18 and its ECO lanes
   (`build/handoff18.log`, 11 minutes on two threads): 18 files, every
   view read back, and the top's GDS holds the released lane.
   `make pin-tables` wrote the pin order again from that top's final
