@@ -43,7 +43,10 @@ figures of top routes 15 and 16 are the first repair round's extraction.
 Top route 16's final figures are sign-off 10's.
 The final figures of lane routes 10 and 11 are their sign-offs', with
 sign-off's cell area. Top route 21's second row is its second repair
-round's input, on the first round's result with every cell free.
+round's input, on the first round's result with every cell free. Top
+route 22's round 8 row is that round's input, whose setup miss is the
+scan enable into ``SE`` pins that sign-off holds at 0 in ``func``; its
+final figures and those of ECO 3 are their sign-offs'.
 
 ===============  =========  ===========  ============  ==========  ========  =====  ==========
 run              stage      WNS (ps)     TNS (ps)      hold (ps)   overflow  DRC    area (um2)
@@ -154,4 +157,8 @@ lane-route-11    final,     +8.8         0             +7.5        --        0  
                  repaired
 lttpr-route-22   global     -9.2         -25.8         -43.1       0         --     --
                  route
+lttpr-route-22   repair     -31.2        --            +5.1        --        0      --
+                 round 8
+lttpr-route-22   final      +5.5         0             +5.2        --        0      2,626
+eco-3            final      +9.3         0             +7.5        --        0      2,180
 ===============  =========  ===========  ============  ==========  ========  =====  ==========
