@@ -8,8 +8,8 @@ levels: `lane`, a hardened partition placed four times, and the top `lttpr`.
 
 ![top after routing](runs/lttpr.png)
 
-The top of sign-off 12 (top route 18, on the 54% outline of 232.74 x
-116.37 um), drawn from its GDS: the four lanes with their own wiring in
+Top route 22 (on the 54% outline of 232.74 x 116.37 um), drawn from its
+GDS with `make lttpr-picture`: the four lanes with their own wiring in
 grey, the top's M6 in blue and M7 in red over them, the top's cells dark in
 the channels and the north band, the eight deskew macros in the column
 north of the keep-out (hatched).
