@@ -510,9 +510,11 @@ The bench runs are described in Verification.
        (``flow/lttpr/ready_feed.tcl``). At top route 21's global route the
        four ready inputs had +100.9, +230.6, +152.2 and +230.0 ps of setup
        at SS (top route 20: -97.5 ps at lane 0), with 27.5 ps of slew at
-       lane 0's pin. A register on ``tx_ready`` at the lane's input, which
-       would change the gearbox's handshake by a cycle, was not needed.
-     - top routes 19, 20, 21; lane route 10
+       lane 0's pin. In top route 22's sign-off, on lane route 11, setup
+       at SS passes (+5.5 ps worst, elsewhere). A register on ``tx_ready``
+       at the lane's input, which would change the gearbox's handshake by
+       a cycle, was not needed.
+     - top routes 19 to 22; lane routes 10 and 11
    * - DR45
      - A lane whose ``tx_ready`` count leads the others' by up to 3 sent a
        FILL block in the slot of a released block and every later block a

@@ -30,8 +30,9 @@ setup and hold at every corner, including the ready inputs that top route
 lane takes 550 ps of the period for its ready input, and the top feeds
 each ready pin over a repeater chain of its own). Its sign-off fails on
 port skew (66.1 ps at SS against 47.05 ps) and on the VDD drop (2.03%
-against 1.5%), both listed in `signoff/pending` with their causes not yet
-found. In the table, the lane's figures come from lane route 11, the
+against 1.5%), both listed in `signoff/pending` and not yet mended. The
+ECO lane on lane route 11 signs off, and the ECO top fails on the same two
+items. In the table, the lane's figures come from lane route 11, the
 top's from top route 22's sign-off where it ran, else from sign-off 12
 (top route 18, commit `8b26aca`, on the RTL before the mends). The release run (`make signoff`
 with `SIGNOFF_RELEASE=1` from a clean checkout) has not been run. Each row
