@@ -86,6 +86,7 @@ module link_control (
   logic round_late;
   logic [2:0] round_age;
   logic [2:0] pull_gap;
+  logic starting;
   logic pull;
 
   logic [3:0] unarrived;
@@ -111,6 +112,8 @@ module link_control (
   logic all_drop;
   logic drop_held;
   logic decide;
+  logic decide_at_align;
+  logic align_decided;
   logic [1:0] decision;
   logic [3:0] decision_seq;
   logic released_fill;
@@ -211,11 +214,13 @@ module link_control (
 
   // a link error stops the pulls, so no lane queues a block until the resync
   // that clears it
+  assign starting = state == WAIT_START && settled && all_started && !link_error;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run <= 1'b0;
     end else begin
-      run <= !resync_event && !link_error && (state == RUN || (state == WAIT_START && settled && all_started));
+      run <= !resync_event && !link_error && (state == RUN || starting);
     end
   end
 
@@ -231,7 +236,7 @@ module link_control (
   assign round_start = !round_open && quiet && any_request;
   assign joined_now  = (round_open ? joined : 4'd0) | requested;
   assign round_full  = (round_open || round_start) && (&(joined_now | ~used));
-  assign pull        = run && round_full && pull_gap == 3'd0;
+  assign pull        = (run || starting) && round_full && pull_gap == 3'd0;
   assign round_late  = round_open && !round_full && round_age == ROUND_WAIT;
 
   // A full round closes without a pull outside run. A late round is dropped,
@@ -245,7 +250,7 @@ module link_control (
       round_age <= '0;
     end else begin
       quiet <= !any_request;
-      if (pull || (round_full && !run) || round_late) begin
+      if (pull || (round_full && !(run || starting)) || round_late) begin
         round_open <= 1'b0;
       end else if (round_start || round_open) begin
         round_open <= 1'b1;
@@ -337,20 +342,43 @@ module link_control (
   assign arriving_fill  = arrived && arrived_type == TYPE_FILL;
   assign arriving_align = arrived && arrived_type == TYPE_ALIGN;
 
-  assign decide = run
-               && !outstanding
-               && pulls_since_done == 2'd2
-               && unarrived == {3'd0, arrived}
-               && held_aligns == 5'd0
-               && !arriving_align
-               && !pull
+  // An ALIGN block at the read side cancels a pending command, and the FILL
+  // block after it can be the next block pulled. The decision is therefore
+  // made again when the ALIGN block arrives as the only block in flight,
+  // before the next pull can come, and names FILL block 0. A drop applied on
+  // the same pull shows on the counter in that cycle and takes the usual wait.
+  assign decide_at_align = run
+                        && (outstanding || pulls_since_done == 2'd2)
+                        && arriving_align
+                        && unarrived == 4'd1
+                        && held_aligns == 5'd0
+                        && held_fills == 5'd0
+                        && !adjust_applied;
+
+  assign decide = (decide_at_align
+                   || (run
+                       && !outstanding
+                       && pulls_since_done == 2'd2
+                       && unarrived == {3'd0, arrived}
+                       && held_aligns == 5'd0
+                       && !arriving_align
+                       && !pull))
                && (any_insert || (all_drop && drop_held));
 
   assign decision = any_insert ? COMMAND_INSERT : COMMAND_DROP;
   logic [3:0] fills_counted;
 
   assign fills_counted = frame_fills + held_fills[3:0];
-  assign decision_seq = arriving_fill ? fills_counted + 4'd1 : fills_counted;
+
+  always_comb begin
+    if (arriving_align) begin
+      decision_seq = 4'd0;
+    end else if (arriving_fill) begin
+      decision_seq = fills_counted + 4'd1;
+    end else begin
+      decision_seq = fills_counted;
+    end
+  end
 
   assign released_fill = released && released_type == TYPE_FILL;
   assign released_align = released && released_type == TYPE_ALIGN;
@@ -360,7 +388,7 @@ module link_control (
   always_comb begin
     done = 1'b0;
     if (outstanding) begin
-      if (released_align) begin
+      if (released_align && !align_decided) begin
         done = 1'b1;
       end
       if (released_fill && !skip_copy && fill_number == outstanding_seq) begin
@@ -413,9 +441,19 @@ module link_control (
       end
       if (decide) begin
         drop_listen <= decision == COMMAND_DROP;
-      end else if (drop_applied || released_align || (pull && pulls_since_done == 2'd1)) begin
+      end else if (drop_applied || (released_align && !align_decided) || (pull && pulls_since_done == 2'd1)) begin
         drop_listen <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      align_decided <= 1'b0;
+    end else if (decide_at_align && decide) begin
+      align_decided <= 1'b1;
+    end else if (released_align) begin
+      align_decided <= 1'b0;
     end
   end
 
