@@ -343,29 +343,39 @@ module link_control (
   assign arriving_align = arrived && arrived_type == TYPE_ALIGN;
 
   // An ALIGN block at the read side cancels a pending command, and the FILL
-  // block after it can be the next block pulled. The decision is therefore
-  // made again when the ALIGN block arrives as the only block in flight,
-  // before the next pull can come, and names FILL block 0. A drop applied on
-  // the same pull shows on the counter in that cycle and takes the usual wait.
+  // block after it can be the next block pulled. The command is therefore
+  // sent again when the ALIGN block arrives as the only block in flight,
+  // before the next pull can come, and names FILL block 0. It is sent as it
+  // was, since the readings jitter with the strobe gaps and no adjustment has
+  // met the need. A drop applied on the same pull shows on the counter in
+  // that cycle and ends the command as before.
   assign decide_at_align = run
-                        && (outstanding || pulls_since_done == 2'd2)
+                        && outstanding
                         && arriving_align
                         && unarrived == 4'd1
                         && held_aligns == 5'd0
                         && held_fills == 5'd0
                         && !adjust_applied;
 
-  assign decide = (decide_at_align
-                   || (run
-                       && !outstanding
-                       && pulls_since_done == 2'd2
-                       && unarrived == {3'd0, arrived}
-                       && held_aligns == 5'd0
-                       && !arriving_align
-                       && !pull))
-               && (any_insert || (all_drop && drop_held));
+  assign decide = decide_at_align
+               || (run
+                   && !outstanding
+                   && pulls_since_done == 2'd2
+                   && unarrived == {3'd0, arrived}
+                   && held_aligns == 5'd0
+                   && !arriving_align
+                   && !pull
+                   && (any_insert || (all_drop && drop_held)));
 
-  assign decision = any_insert ? COMMAND_INSERT : COMMAND_DROP;
+  always_comb begin
+    if (decide_at_align) begin
+      decision = outstanding_command;
+    end else if (any_insert) begin
+      decision = COMMAND_INSERT;
+    end else begin
+      decision = COMMAND_DROP;
+    end
+  end
   logic [3:0] fills_counted;
 
   assign fills_counted = frame_fills + held_fills[3:0];
@@ -450,7 +460,7 @@ module link_control (
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       align_decided <= 1'b0;
-    end else if (decide_at_align && decide) begin
+    end else if (decide_at_align) begin
       align_decided <= 1'b1;
     end else if (released_align) begin
       align_decided <= 1'b0;
