@@ -47,8 +47,9 @@ Both are held until the next pull and are cleared by a reset or a flush.
 
 The top's use of the requests is not changed. It sees them five cycles after
 its pull and inserts when any used lane asks for an insert, or drops when
-every used lane has asked for a drop after each of the last three pulls. An
-insert takes precedence when both hold. The command then names a FILL block
+every used lane has asked for a drop after the last pull and after one of
+the two before it (after each of the three within 16 pulls of an insert).
+An insert takes precedence when both hold. The command then names a FILL block
 and is applied when that block reaches the read side at a later pull, as the
 top-level document, section "Adjustment decision", describes.
 
@@ -296,13 +297,14 @@ reasoning of the lane document, section "Fill and requests".
        * When any used lane's fill is below LOW and below HIGH, the core
          inserts a FILL block.
        * When every used lane's fill, taken in the cycle before the pull
-         reaches the lane, is above HIGH at three pulls in a row, the core
-         drops one.
+         reaches the lane, is above HIGH at the last pull and at one of the
+         two pulls before it, the core drops one. Within 16 pulls of an
+         insert it needs all three pulls.
 
        A drop takes two blocks from each lane in one pull. The earlier
-       reading and the three pulls keep a fill that only the gaps in the
-       receive and transmit patterns lift above HIGH from causing a drop
-       that would leave a buffer empty at the next pull.
+       reading and the repeated readings keep a fill that only the gaps in
+       the receive and transmit patterns lift above HIGH from causing a
+       drop that would leave a buffer empty at the next pull.
 
        Each adjustment applies to the next FILL block that the core can
        still reach on every used lane, and one adjustment is outstanding at

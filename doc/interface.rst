@@ -359,12 +359,13 @@ dropping FILL blocks.
 
 * When any used lane's fill is below ``HIGH``, the core inserts a FILL block.
 * When every used lane's fill, taken two cycles before the pull, is above
-  ``HIGH`` at three pulls in a row, the core drops one.
+  ``HIGH`` at the last pull and at one of the two pulls before it, the core
+  drops one. Within 16 pulls of an insert it needs all three pulls.
 
 A drop takes two blocks from each lane in one pull. The earlier reading and
-the three pulls keep a fill that only the gaps in the receive and transmit
-patterns lift above the mark from causing a drop that would leave a buffer
-empty at the next pull.
+the repeated readings keep a fill that only the gaps in the receive and
+transmit patterns lift above the mark from causing a drop that would leave a
+buffer empty at the next pull.
 
 Each adjustment applies to the next FILL block that the core can still reach
 on every used lane, and one adjustment is outstanding at a time. ``eb_low`` of a

@@ -258,7 +258,10 @@ keep, which holds the latency with the request lead of 280 bits. At the worst
 legal strobes the margin can be used up, and the pull then takes its block
 from the write register in the read cycle. The margin covers the drift of a lane while an insert
 waits up to 16 blocks for its FILL block, together with the gaps in the
-receive and transmit strobes. One adjustment moves a block by 7 cycles, and
+receive and transmit strobes. The wait stays within 16 blocks when the
+frame's ALIGN block cancels the insert, because the top then decides again
+before FILL block 0 of the next frame is read (the Top document's
+Adjustment decision section). One adjustment moves a block by 7 cycles, and
 the two extra cycles on the drop side leave a block about 2 cycles clear of
 the other threshold after either adjustment. This makes an adjustment against
 the offset rare. The gaps in the receive and transmit patterns can still

@@ -73,8 +73,8 @@ Resync state machine
        buffers and any adjustment cleared
      - ``WAIT_START`` in the next cycle
    * - ``WAIT_START``
-     - no pulls
-     - ``RUN`` after 8 cycles, once every used lane reports a stored block
+     - no pulls until the start cycle
+     - ``RUN`` after 4 cycles, once every used lane reports a stored block
    * - ``RUN``
      - pulls, releases and adjustments
      -
@@ -82,14 +82,23 @@ Resync state machine
 Every resync event of the Interface document's Link state section returns the
 machine to ``WAIT_LOCK`` from any state. Loss of lock of a used lane does the
 same outside ``WAIT_LOCK``. An overflow or ran-empty flag of a used lane counts
-in ``RUN`` and in ``WAIT_START`` after its 8 cycles, because the flags and
-levels from before the flush take that long to clear through the lane. The
+in ``RUN`` and in ``WAIT_START`` after its 4 cycles. The flags and levels
+from before the flush reach the top for 3 cycles after ``WAIT_START``
+begins (the flush command, the lane's adjust and level registers and the
+top's input register), and one cycle is kept in hand. With 8 cycles, an
+ALIGN block stored soon after the flush waited for a later round, and the
+blocks after it for the first drop. The
 resync counter of ``LINK_ERRORS`` counts flushes, so the first alignment after
 reset counts as one. Any register-port write of ``LINK_CONTROL`` writes
 ``LANE_COUNT`` and therefore starts a resync.
 
 Pulls come one per transmit slot from the first round, so one stored block
-(the ALIGN block) on the lane that receives last is enough to start. Blocks
+(the ALIGN block) on the lane that receives last is enough to start. The
+first pull can come in the start cycle itself, the cycle in which the
+machine leaves ``WAIT_START``, before ``run`` is registered. A round that
+falls in that cycle would otherwise close without a pull, and the ALIGN
+block and every block after it would wait a slot longer, above the drop
+threshold until the first drop. Blocks
 from pulls made before a resync arrive outside ``RUN`` and are not written.
 Blocks released before it are still sent, because the flush leaves the lanes'
 transmit queues alone.
@@ -106,7 +115,7 @@ The registered ``tx_request`` of the used lanes are grouped into rounds
 from the core reset on, through every resync. A round starts with a request
 that follows a cycle without one, and the lanes that request in it are
 collected until every used lane has joined. In ``RUN`` the top then pulls
-every used lane once and closes the round. Outside ``RUN`` a full round
+every used lane once and closes the round. Outside ``RUN`` and its start cycle a full round
 closes without a pull. The lanes' first requests after the reset fall in one
 cycle, so the rounds start on a slot and a round never joins the late
 requests of one slot with the early requests of the next, whenever ``RUN``
@@ -183,7 +192,23 @@ have been made since the last one ended, every pulled block has reached the
 deskew input registers, no ALIGN block is among the blocks there or in the
 buffers, and no pull is made in the same cycle. It inserts when any used lane
 raises ``eb_insert_request``. It drops when every used lane has raised
-``eb_drop_request`` after each of the last three pulls.
+``eb_drop_request`` after the last pull and after one of the two pulls
+before it. Within 16 pulls of an applied insert, the drop needs the
+requests after each of the last three pulls.
+
+An ALIGN block that reaches the read side before the named FILL block
+cancels the command in every lane. The top sends the same command again in
+the cycle in which that ALIGN block arrives at the deskew input register as
+the only pulled block not yet released, naming FILL block 0 of the new
+frame. No pull can come in that cycle, so the command reaches the lanes
+before the block after the ALIGN block is read. An insert or drop therefore
+waits for at most one FILL gap of 16 blocks, counted from the FILL block
+before the decision, even when the frame ends first. The command is sent
+unchanged rather than decided afresh because the readings of that one pull
+can miss the need with the strobe gaps, and a new decision would then wait
+for two more pulls. A drop that the lanes applied on the ALIGN block's pull,
+to the FILL block just before it, shows on lane 0's counter in that cycle,
+ends the command, and the next decision waits the usual two pulls.
 
 The block of a pull made in cycle 0 counts as arrived in cycle 5, while it is
 still in the input register, which is also the first cycle in which the top
@@ -193,11 +218,16 @@ cycle would meet the next pull there and lose the readings of the pull before
 it.
 
 The fill readings jitter by a cycle or two with the gaps in the receive and
-transmit patterns. A drop on a single reading could leave the lane that
-receives last close to running empty and due for an insert. Three readings
-in a row keep the drops to blocks that waited at least about 13 cycles since
-their last receive word, so the block after the dropped FILL block is stored
-on every lane and the lanes do not split over it.
+transmit patterns, and with bunched gaps the drop requests of the lane that
+receives last can alternate for tens of pulls while its fill rises through
+the mark. Requiring them at three pulls in a row then delays the drop until
+blocks wait more than the latency budget allows. Two readings of three
+keep a drop off a single reading lifted by the gaps, which could leave the
+lane that receives last without the block after the dropped FILL block, so
+that the lanes split over it. An applied insert lifts every reading by a
+block time, and in the following 16 pulls the gaps alone can give two
+readings of three above the mark at a fill that drifts down. There the rule
+stays at three in a row.
 
 The command names FILL block ``seq``, which is the FILL count of the current
 frame as the lanes' read side counts it plus the FILL blocks waiting in lane 0's
@@ -212,7 +242,7 @@ blocks of lane 0.
      - outstanding command
    * - ALIGN released
      - set to 0
-     - ended
+     - ended, unless sent again when it arrived
    * - FILL released
      - plus 1, unless it is an inserted copy
      - ended when it is FILL ``seq``, and an insert marks the next FILL as

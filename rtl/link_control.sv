@@ -50,7 +50,10 @@ module link_control (
   localparam logic [6:0] START_LEVEL = 7'd1;
 
   // cycles after a flush before lane status is trusted again
-  localparam logic [3:0] SETTLE_CYCLES = 4'd8;
+  localparam logic [3:0] SETTLE_CYCLES = 4'd4;
+
+  // pulls after an applied insert with the stricter drop rule
+  localparam logic [4:0] INSERT_QUIET_PULLS = 5'd16;
 
   // cycles that a round may wait for its last lane: 3 of tx_ready phase and
   // 1 because a lane's request moves by a cycle with the gaps in its tx_ready
@@ -319,7 +322,7 @@ module link_control (
   // A fill reading above the mark can come from the gaps in the receive and
   // transmit patterns alone, and a drop taken on it leaves the lane that
   // receives last close to running empty and due for an insert. A drop
-  // therefore needs the requests of three pulls in a row.
+  // therefore needs the requests of the last pull and one of the two before.
   logic [1:0] drop_seen;
 
   always_ff @(posedge clk) begin
@@ -330,7 +333,22 @@ module link_control (
     end
   end
 
-  assign drop_held = &drop_seen;
+  // An applied insert lifts every reading by a block time, and the gaps can
+  // then give two readings of three above the mark while the fill drifts
+  // down. For 16 pulls after one a drop needs three readings in a row.
+  logic [4:0] pulls_since_insert;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !run) begin
+      pulls_since_insert <= INSERT_QUIET_PULLS;
+    end else if (done && outstanding_command == COMMAND_INSERT && !released_align) begin
+      pulls_since_insert <= '0;
+    end else if (pull && pulls_since_insert != INSERT_QUIET_PULLS) begin
+      pulls_since_insert <= pulls_since_insert + 5'd1;
+    end
+  end
+
+  assign drop_held = (pulls_since_insert == INSERT_QUIET_PULLS) ? |drop_seen : &drop_seen;
 
   // A decision waits until every pulled block has reached the deskew input
   // register and no ALIGN block is among them, so the FILL count is exact.
