@@ -141,6 +141,12 @@ module lttpr_tb;
   int           plan_since_fill;
   int           plan_gap_index;
   logic         plan_sparse;
+  logic         plan_drawn;
+  int           plan_frame_low;
+  int           plan_frame_span;
+  int           plan_align_next;
+  int           plan_sparse_percent;
+  logic [31:0]  plan_rng;
 
   function automatic void plan_start(input int frame, input int gaps[8], input int gap_count,
                                      input int control_period, input logic [22:0] seeds[4]);
@@ -155,6 +161,29 @@ module lttpr_tb;
     plan_gap_index = 0;
     plan_end = 0;
     plan_sparse = 1'b0;
+    plan_drawn = 1'b0;
+  endfunction
+
+  // Frames of `low` to `low` + `span` - 1 blocks, each drawn anew, and with a gap count of 0 FILL gaps of 0 to 15
+  // blocks, `sparse_percent` of them 15. The draws use a generator of their own, so the stream depends on the
+  // seed alone and not on when the sources reach it.
+  function automatic void plan_draw(input int low, input int span, input int sparse_percent);
+    plan_drawn = 1'b1;
+    plan_frame_low = low;
+    plan_frame_span = span;
+    plan_sparse_percent = sparse_percent;
+    plan_align_next = 0;
+    plan_rng = 32'h6A09E667 ^ 32'(test_seed * 104729);
+  endfunction
+
+  function automatic int plan_random(input int limit);
+    plan_rng = xorshift(plan_rng);
+    return int'(plan_rng % 32'(limit));
+  endfunction
+
+  function automatic logic plan_align_at(input int position);
+    if (plan_drawn) return position == plan_align_next;
+    return position % plan_frame == 0;
   endfunction
 
   function automatic logic plan_safe(input logic [7:0] block_type);
@@ -180,9 +209,9 @@ module lttpr_tb;
   // would read as ALIGN or TPS2 on some lane.
   function automatic logic plan_fill_due(input int position);
     logic [22:0] states[4];
-    if (plan_since_fill == 13 && (position + 1) % plan_frame == 0) return !plan_fill_fits(plan_seed);
+    if (plan_since_fill == 13 && plan_align_at(position + 1)) return !plan_fill_fits(plan_seed);
     if (plan_since_fill < 14) return 1'b0;
-    if ((position + 1) % plan_frame == 0) return 1'b1;
+    if (plan_align_at(position + 1)) return 1'b1;
     for (int lane = 0; lane < 4; lane++) states[lane] = lfsr_advance(plan_state[lane], 128);
     return !plan_fill_fits(states);
   endfunction
@@ -195,7 +224,7 @@ module lttpr_tb;
 
     position = plan_end;
     block_type = 8'h00;
-    if (position % plan_frame == 0) begin
+    if (plan_align_at(position)) begin
       kind = KIND_ALIGN;
     end else if (plan_since_fill >= plan_gaps[plan_gap_index] && plan_safe(TYPE_FILL)) begin
       kind = KIND_FILL;
@@ -217,12 +246,18 @@ module lttpr_tb;
     if (kind == KIND_FILL) begin
       plan_since_fill = 0;
       // a gap count of 0 draws every gap at random
-      if (plan_gap_count == 0) plan_gaps[0] = random_below(15);
+      if (plan_gap_count == 0 && plan_drawn)
+        plan_gaps[0] = plan_random(100) < plan_sparse_percent ? 15 : plan_random(15);
+      else if (plan_gap_count == 0) plan_gaps[0] = random_below(15);
       else plan_gap_index = (plan_gap_index + 1) % plan_gap_count;
     end else begin
       plan_since_fill++;
     end
 
+    if (kind == KIND_ALIGN && plan_drawn) begin
+      plan_frame = plan_frame_low + plan_random(plan_frame_span);
+      plan_align_next = position + plan_frame;
+    end
     if (kind == KIND_ALIGN && plan_seed_change) begin
       plan_seed = plan_next_seed;
       plan_seed_change = 1'b0;
@@ -329,6 +364,7 @@ module lttpr_tb;
   logic        pattern_even[5];
   logic        pattern_bunch[5];
   logic        pattern_falling[5];
+  int          pattern_hold[5];
   logic [31:0] pattern_rng[5];
 
   localparam int PATTERN_OFF = 0;
@@ -367,6 +403,10 @@ module lttpr_tb;
         pattern_falling[index] = 1'b1;
       gap = pattern_falling[index];
     end
+
+    // a held pattern stays at its upper or lower wall, as early or as late as the band allows
+    if (pattern_hold[index] > 0) gap = pattern_level[index] + cycles - words > pattern_band[index] * cycles;
+    if (pattern_hold[index] < 0) gap = pattern_level[index] >= words;
     pattern_level[index] += gap ? -words : cycles - words;
     return !gap;
   endfunction
@@ -442,6 +482,26 @@ module lttpr_tb;
     source_bits[lane] = source_bits[lane] >> 20;
     source_count[lane] -= 20;
     return word;
+  endfunction
+
+  // Steered receive strobes. The lanes in steer_lanes hold their strobes at one wall of the band, and at the
+  // other (steer_hold) from 2 blocks after an ALIGN block up to FILL block 1 of its frame. Lane steer_lane
+  // names the window by the block that its serializer loads next.
+  int         steer_lane;
+  logic [3:0] steer_lanes;
+  int         steer_hold;
+
+  function automatic void steer();
+    int   position = source_position[steer_lane];
+    int   align = position;
+    int   fills = 0;
+    logic window;
+    while (align > position - 80 && kind_at(align) != KIND_ALIGN) begin
+      if (kind_at(align) == KIND_FILL) fills++;
+      align--;
+    end
+    window = kind_at(align) == KIND_ALIGN && position >= align + 2 && fills <= 1;
+    for (int lane = 0; lane < 4; lane++) if (steer_lanes[lane]) pattern_hold[lane] = window ? steer_hold : -steer_hold;
   endfunction
 
   // transmit reference
@@ -1028,6 +1088,8 @@ module lttpr_tb;
     lanes_compare();
     lanes_spread_check();
 
+    if (steer_lane >= 0) steer();
+
     // receive words for the next cycle
     for (int lane = 0; lane < 4; lane++) begin
       logic valid;
@@ -1474,6 +1536,7 @@ module lttpr_tb;
       pattern_even[index] = 1'b0;
       pattern_bunch[index] = 1'b0;
       pattern_falling[index] = 1'b0;
+      pattern_hold[index] = 0;
       pattern_rate(index, 33, 35);
       pattern_rng[index] = 32'h9E3779B9 * (index + 1) ^ 32'(test_seed);
     end
@@ -1506,6 +1569,9 @@ module lttpr_tb;
         rx_last[lane][index] = 0;
       end
     end
+    steer_lane = -1;
+    steer_lanes = 4'b0000;
+    steer_hold = 0;
     part_on = 1'b0;
     part_delay = '{0, 0, 0, 0};
     part_first = '{-1, -1, -1, -1};
@@ -2970,6 +3036,119 @@ module lttpr_tb;
   endtask
 
 
+  // Frames of 40 to 59 blocks, drawn anew for each frame, on a sparse plan. A gap count of 0 draws the FILL gaps
+  // too, half of them 15 blocks. Strobes are bunched as in sparse_start. With one lane, LANE_COUNT is written
+  // before the sources start.
+  task automatic drawn_start(input int receive_words, input int ready_words, input int offset[4], input int delay[4],
+                             input int gap_count, input int lanes, input string what);
+    int skew[4] = '{0, 0, 0, 0};
+    int gaps[8] = '{15, 0, 0, 0, 0, 0, 0, 0};
+
+    plan_start(40, gaps, gap_count, 11, RESET_SEEDS);
+    plan_sparse = 1'b1;
+    plan_draw(40, 20, 50);
+    for (int index = 0; index < 5; index++) begin
+      pattern_mode[index] = PATTERN_OFF;
+      pattern_bunch[index] = 1'b1;
+      pattern_falling[index] = random_below(2) == 1;
+      pattern_rate(index, index < 4 ? receive_words : ready_words, 17000);
+      pattern_level[index] = random_below(2 * 17000);
+    end
+    ready_delay = delay;
+    reset_core_and_reg();
+    if (lanes == 1) begin
+      reg_write_word(16'h0004, 32'h1);
+      lanes_used = 1;
+    end
+    start_sources(skew, offset);
+    latency_check = 1'b1;
+    bring_up(what);
+  endtask
+
+  function automatic int errors_so_far();
+    int count = errors;
+    for (int lane = 0; lane < 4; lane++) count += monitor_errors[lane];
+    return count;
+  endfunction
+
+  // `count` blocks in steps of 500, ending early at the first error so that a failing seed fails fast
+  task automatic traffic_until_error(input int count, input string what);
+    for (int done = 0; done < count && errors_so_far() == 0; done += 500) wait_traffic(500, what);
+  endtask
+
+  // The ran-empty and overflow flags hold until the next resync, and the run expects none.
+  task automatic lanes_never_emptied(input string what);
+    logic [31:0] value;
+    for (int lane = 0; lane < lanes_used; lane++) begin
+      reg_read_word(16'h0030 + 16'(4 * lane), value);
+      if (value[9]) fail($sformatf("%s: lane %0d ran empty", what, lane));
+      if (value[8]) fail($sformatf("%s: lane %0d overflowed", what, lane));
+    end
+  endtask
+
+  // Lane 0 receives first and lane 1 last, 1,713 bits later, with frame lengths drawn anew and a FILL block as
+  // the 16th block after the one before. The receive lanes run 0.295% below 16 words in 17 cycles and the four
+  // tx_readyN, in step, 0.295% above, so FILL blocks are inserted.
+  task automatic test_frames_slow();
+    int offset[4];
+    int alignment, resyncs;
+
+    watchdog_cycles = 200000;
+    offset[0] = random_below(132);
+    offset[1] = offset[0] + 1713;
+    offset[2] = offset[0] + random_below(1713);
+    offset[3] = offset[0] + random_below(1713);
+    steer_lane = 1;
+    steer_lanes = 4'b0010;
+    steer_hold = -1;
+    drawn_start(15953, 16047, offset, '{0, 0, 0, 0}, 1, 4, "frames_slow bring-up");
+
+    link_errors_read(alignment, resyncs);
+    counts_clear();
+    latency_min = 1 << 30;
+    latency_min_on = 1'b1;
+    traffic_until_error(14000, "frames_slow, receive 0.59% slower");
+    $display("frames_slow: %0d FILL blocks inserted, %0d dropped", inserted[0], dropped[0]);
+    if (errors_so_far() == 0 && (inserted[0] < 4 || inserted[0] <= dropped[0]))
+      fail($sformatf("frames_slow: %0d inserted, %0d dropped", inserted[0], dropped[0]));
+    lanes_never_emptied("frames_slow");
+    sparse_resyncs_expect(resyncs, "frames_slow");
+    link_status_expect(32'h1F, "frames_slow end");
+    $display("frames_slow: latency %0d to %0d cycles", latency_min, latency_max);
+  endtask
+
+  // Lanes up to 49 bits apart, frames and FILL gaps drawn anew. The receive lanes run 0.295% above 16 words in
+  // 17 cycles and the transmit reference 0.295% below, with tx_ready0 to tx_ready3 taking it 3, 0, 2 and 3
+  // cycles late, so FILL blocks are dropped. +lanes=1 runs lane 0 alone.
+  task automatic test_drop_runup();
+    int offset[4];
+    int lanes;
+    int alignment, resyncs;
+
+    if (!$value$plusargs("lanes=%d", lanes)) lanes = 4;
+    watchdog_cycles = 200000;
+    offset[0] = random_below(132);
+    for (int lane = 1; lane < 4; lane++) offset[lane] = offset[0] + random_below(50);
+    offset[1 + random_below(3)] = offset[0] + 49;
+    steer_lane = 0;
+    steer_lanes = 4'b1111;
+    steer_hold = 1;
+    drawn_start(16047, 15953, offset, '{3, 0, 2, 3}, 0, lanes, "drop_runup bring-up");
+
+    link_errors_read(alignment, resyncs);
+    counts_clear();
+    latency_min = 1 << 30;
+    latency_min_on = 1'b1;
+    traffic_until_error(14000, "drop_runup, receive 0.59% faster");
+    $display("drop_runup: %0d FILL blocks inserted, %0d dropped", inserted[0], dropped[0]);
+    if (errors_so_far() == 0 && (dropped[0] < 4 || dropped[0] <= inserted[0]))
+      fail($sformatf("drop_runup: %0d inserted, %0d dropped", inserted[0], dropped[0]));
+    lanes_never_emptied("drop_runup");
+    sparse_resyncs_expect(resyncs, "drop_runup");
+    link_status_expect(lanes == 1 ? 32'h11 : 32'h1F, "drop_runup end");
+    $display("drop_runup: latency %0d to %0d cycles", latency_min, latency_max);
+  endtask
+
   // run
 
   initial begin
@@ -3047,6 +3226,8 @@ module lttpr_tb;
       "sparse_slow": test_sparse_slow();
       "sparse_fast": test_sparse_fast();
       "settle": test_settle();
+      "frames_slow": test_frames_slow();
+      "drop_runup": test_drop_runup();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
