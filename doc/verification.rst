@@ -42,6 +42,11 @@ run if a FILL block put off breaks the rule of one FILL block in every 16. Each 
 its own LFSR and serializes them into 20-bit words after a number of noise
 bits, which sets the block boundary and the lane's skew.
 
+A drawn plan takes the length of each frame anew, from 40 to 59 blocks. With
+no list of gaps it also draws each FILL gap from 0 to 15 blocks, half of them
+15. Its draws come from a generator of its own, so the stream depends on the
+seed alone and not on when the sources reach it.
+
 Every data and control block carries its lane, its stream position and a hash
 of both in its payload, so the monitor can tell which received block left.
 
@@ -51,7 +56,10 @@ document, so over any interval the count of words stays within 2 of the rate
 times the interval's length. The generator keeps the running difference
 between two walls 2 words apart and reaches both of them every few hundred
 cycles. A rate offset is a rate of its own, for example 331 words in 350
-cycles for 0.3% more. The four ``tx_readyN`` are one reference pattern delayed
+cycles for 0.3% more. A pattern can also be held at either wall, so its
+words come as early or as late as the bound allows, and a steered run moves
+chosen receive lanes to the other wall from 2 blocks after each ALIGN block up
+to FILL block 1 of that frame. The four ``tx_readyN`` are one reference pattern delayed
 by 0 to 3 cycles per lane, so their counts of ready cycles never differ by more
 than 3.
 
@@ -380,12 +388,36 @@ receives 0.59% faster, with ``tx_readyN`` 3, 0, 2 and 3 cycles late, and
 so the last ALIGN block lands at every phase of the transmit request rounds.
 Both fail on a block over 28 cycles.
 
+The runs ``frames_slow``, ``drop_runup`` and ``drop_runup_single`` are kept
+out of it as well. ``frames_slow`` receives on four lanes 0.59% slower than it transmits, with
+lane 1 receiving 1,713 bits after lane 0, the other lanes in between and the
+four ``tx_readyN`` in step. Its plan is drawn, with a FILL block as the 16th
+block after the one before. Lane 1 is steered, held early outside the window
+and late in it, so an insert that an ALIGN block cancels falls due while lane 1
+receives as late as it may. The run checks every block as above and also
+fails on a resync, on a ran-empty or overflow flag in ``LANE_STATUSn`` and on
+fewer than four inserts.
+
+``drop_runup`` receives on four lanes 0.59% faster than it transmits, the
+lanes up to 49 bits apart, with ``tx_readyN`` 3, 0, 2 and 3 cycles late. Its
+plan is drawn with FILL gaps of 0 to 15 blocks. Every receive lane is steered,
+held late outside the window and early in it, so the blocks that wait for a drop arrive
+as early as the interface allows. ``drop_runup_single`` is the same run with
+``LANE_COUNT`` 1. Both check the latency of every block, no resync, no
+ran-empty or overflow flag and at least four drops. The two runs stop at the
+first error.
+
 On the current RTL ``settle`` fails in 6 of 48 seeds and ``sparse_fast`` in
 2 of 240, each on a block of 29 cycles a few blocks after an alignment.
 ``sparse_slow`` passed in 330 seeds, so it does not yet show a buffer running
-empty. ``make bench-misses`` builds the bench and passes only when each run
-listed in ``scripts/bench_misses.mk`` (``settle`` at seed 16, ``sparse_fast``
-at seed 61) fails for its known reason.
+empty. ``frames_slow`` fails in 3 of seeds 1 to 60 when lane 1 runs empty
+after an insert was cancelled by an ALIGN block and aimed again at FILL block
+1 of the next frame. ``drop_runup`` fails in 3 of seeds 1 to 12 and
+``drop_runup_single`` in 21 of seeds 1 to 30, on blocks of 29 or 30 cycles.
+``make bench-misses`` builds the bench and passes only when each run listed
+in ``scripts/bench_misses.mk`` (``settle`` at seed 16, ``sparse_fast`` at seed
+61, ``frames_slow`` at seed 21, ``drop_runup`` at seed 1 and
+``drop_runup_single`` at seed 10) fails for its known reason.
 
 A lane bench (``tb/lane_tb.sv``, run ``+test=late``) drives one ``lane``
 alone with ``tx_ready`` high in 16 of 17 cycles. It answers each

@@ -5,7 +5,10 @@ MISSES_TIMEOUT ?= 600
 
 MISSES := \
   'sparse_fast 61 ^ERROR: .* latency (29|30) cycles' \
-  'settle 16 ^ERROR: .* latency (29|30) cycles'
+  'settle 16 ^ERROR: .* latency (29|30) cycles' \
+  'frames_slow 21 ^ERROR: .* frames_slow: a buffer ran empty or overflowed' \
+  'drop_runup 1 ^ERROR: .* latency (29|30) cycles' \
+  'drop_runup_single 10 ^ERROR: .* latency (29|30) cycles'
 
 misses_files = $(shell cd $(FLOW_ROOT) && python3 -c 'import json; d = json.load(open("designs/lttpr.json")); \
   print(" ".join(d["files"] + d["bench"]["files"]))')

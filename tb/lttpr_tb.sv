@@ -3119,13 +3119,11 @@ module lttpr_tb;
 
   // Lanes up to 49 bits apart, frames and FILL gaps drawn anew. The receive lanes run 0.295% above 16 words in
   // 17 cycles and the transmit reference 0.295% below, with tx_ready0 to tx_ready3 taking it 3, 0, 2 and 3
-  // cycles late, so FILL blocks are dropped. +lanes=1 runs lane 0 alone.
-  task automatic test_drop_runup();
+  // cycles late, so FILL blocks are dropped.
+  task automatic test_drop_runup(input int lanes);
     int offset[4];
-    int lanes;
     int alignment, resyncs;
 
-    if (!$value$plusargs("lanes=%d", lanes)) lanes = 4;
     watchdog_cycles = 200000;
     offset[0] = random_below(132);
     for (int lane = 1; lane < 4; lane++) offset[lane] = offset[0] + random_below(50);
@@ -3227,7 +3225,8 @@ module lttpr_tb;
       "sparse_fast": test_sparse_fast();
       "settle": test_settle();
       "frames_slow": test_frames_slow();
-      "drop_runup": test_drop_runup();
+      "drop_runup": test_drop_runup(4);
+      "drop_runup_single": test_drop_runup(1);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
