@@ -410,9 +410,9 @@ first error.
 On the current RTL ``settle`` fails in 6 of 48 seeds and ``sparse_fast`` in
 2 of 240, each on a block of 29 cycles a few blocks after an alignment.
 ``sparse_slow`` passed in 330 seeds, so it does not yet show a buffer running
-empty. ``frames_slow`` fails in 3 of seeds 1 to 60 when lane 1 runs empty
+empty. ``frames_slow`` fails in 5 of seeds 1 to 200 when lane 1 runs empty
 after an insert was cancelled by an ALIGN block and aimed again at FILL block
-1 of the next frame. ``drop_runup`` fails in 3 of seeds 1 to 12 and
+1 of the next frame. ``drop_runup`` fails in 14 of seeds 1 to 60 and
 ``drop_runup_single`` in 21 of seeds 1 to 30, on blocks of 29 or 30 cycles.
 ``make bench-misses`` builds the bench and passes only when each run listed
 in ``scripts/bench_misses.mk`` (``settle`` at seed 16, ``sparse_fast`` at seed
