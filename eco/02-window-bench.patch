@@ -96,7 +96,7 @@
    longint      trace_until;
    int          test_seed;
    longint      cycle;
-@@ -258,8 +259,8 @@
+@@ -318,8 +319,8 @@
      logic [151:0] bits;
      int           count, position;
  
@@ -107,7 +107,7 @@
      compared = 0;
      wrong = 0;
      while (case_params[base] != 0) begin
-@@ -290,7 +291,7 @@
+@@ -350,7 +351,7 @@
        end
        base += 19;
      end
@@ -116,7 +116,7 @@
      if (wrong != 0) fail($sformatf("stream generator differs from the model in %0d of %0d words", wrong, compared));
    endtask
  
-@@ -583,6 +584,64 @@
+@@ -668,6 +669,64 @@
      );
    end
  
@@ -181,7 +181,7 @@
    // per-lane order check
  
    int     lanes_used;
-@@ -606,7 +665,8 @@
+@@ -691,7 +750,8 @@
    int     jumps[4];
    int     inserted[4];
    int     dropped[4];
@@ -191,7 +191,7 @@
    int     carried[4];
    int     aligns[4];
    int     fill_run[4];
-@@ -635,11 +695,13 @@
+@@ -720,11 +780,13 @@
          fail($sformatf("lane %0d: %0d FILL blocks between %0d and %0d, received %0d",
                         lane, seen, last_position[lane], next, planned));
        inserted[lane] += seen - planned;
@@ -207,7 +207,7 @@
      end
      fill_count[lane] = 0;
    endfunction
-@@ -910,6 +972,11 @@
+@@ -995,6 +1057,11 @@
          end else begin
            latency = int'(first_start - received);
            latency_blocks++;
@@ -219,7 +219,7 @@
            if (latency > latency_max && latency_check) latency_max = latency;
            if (latency_check && latency > LATENCY_LIMIT)
              fail($sformatf("block %0d latency %0d cycles, received by cycle %0d, taken in cycle %0d, limit %0d",
-@@ -1466,7 +1533,8 @@
+@@ -1554,7 +1621,8 @@
        header_error_positions[lane].delete();
        order_reset(lane);
        jumps[lane] = 0;
@@ -229,7 +229,7 @@
        inserted[lane] = 0;
        dropped[lane] = 0;
        carried[lane] = 0;
-@@ -1495,6 +1563,13 @@
+@@ -1586,6 +1654,13 @@
      jump_ok = 1'b1;
      jump_any = 1'b0;
      tps_ok = 1'b0;
@@ -243,7 +243,7 @@
      flip_ok = 1'b0;
      latency_check = 1'b0;
      latency_min_on = 1'b0;
-@@ -1544,38 +1619,54 @@
+@@ -1635,38 +1710,54 @@
  
    // The register counts an adjustment when it is applied and the bench when the block after it leaves, up to
    // about 30 cycles later. Each read is therefore bracketed by the bench's own counts from before the request
@@ -317,7 +317,7 @@
      end
    endtask
  
-@@ -2205,7 +2296,7 @@
+@@ -2296,7 +2387,7 @@
      jump_any = 1'b1;
      tps_ok = 1'b1;
      aux_ready_percent = 60;
@@ -326,7 +326,7 @@
    endtask
  
    // an AUX write and a register-port write to one DPCD byte, the AUX byte landing `offset` cycles after reg_req
-@@ -2280,7 +2371,7 @@
+@@ -2371,7 +2462,7 @@
      plan_start(200, gaps, 8, 17, RESET_SEEDS);
      ready_delay = '{2, 0, 3, 1};
      reset_core_and_reg();
@@ -335,9 +335,9 @@
  
      reg_write_word(16'h0008, 32'h0101);
      collision_sweep(16'h0100, 0, 20'hF0003, 8'h00);
-@@ -2803,6 +2894,396 @@
+@@ -3147,6 +3238,396 @@
+     $display("drop_runup: latency %0d to %0d cycles", latency_min, latency_max);
    endtask
- 
  
 +  // window run
 +
@@ -732,7 +732,7 @@
    // run
  
    initial begin
-@@ -2859,6 +3340,7 @@
+@@ -3203,6 +3684,7 @@
      if (!$value$plusargs("trace=%d", trace_until)) trace_until = 0;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", test_seed)) test_seed = 1;
@@ -740,14 +740,14 @@
      rng = rng ^ 32'(test_seed * 7919);
      defaults();
      check_stream_against_model();
-@@ -2877,6 +3359,7 @@
+@@ -3221,6 +3703,7 @@
        "resets": test_resets();
        "fillerror": test_fillerror();
        "offset": test_offset();
 +      "window": test_window();
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase
- 
+       "sparse_slow": test_sparse_slow();
+       "sparse_fast": test_sparse_fast();
+       "settle": test_settle();
 --- a/tests/cases/window_rule.hex
 +++ b/tests/cases/window_rule.hex
 @@ -0,0 +1,82 @@
