@@ -31,4 +31,4 @@ include model/murphi/model.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
-include scripts/bench_misses.mk
+include scripts/bench_rate.mk

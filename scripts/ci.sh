@@ -57,6 +57,8 @@ step scan-fails-on-bad-input make scan-bad
 step fourstate make fourstate
 step fourstate-fails-on-bad-input make fourstate-bad
 step lane-area make lane-area
+step bench-rate make bench-rate RATE_JOBS=8
+step eco-src make eco-src
 
 echo
 if [ ${#failures[@]} -gt 0 ]; then
