@@ -16,7 +16,9 @@ figures and by reading the flow's checks, and DR49 by top-level runs with
 rate offsets and bunched strobe gaps. DR50 was found by reading sign-off's
 drop figures and the supply grid of top route 22's final database, and
 DR51 by reading top route 24's clock arrivals at each corner in timing
-sessions on sign-off's Liberty files and parasitics.
+sessions on sign-off's Liberty files and parasitics. DR52 was found by
+top-level runs with rate offsets, frames drawn anew and strobe gaps held
+at the walls of their band.
 Each row gives the
 failing case, its severity, the fix taken and the test or run that covers it.
 The bench runs are described in Verification.
@@ -641,3 +643,35 @@ The bench runs are described in Verification.
        before, 80 to 122 um from driver to farthest leaf against 74 to
        131 um.
      - top route 24 (sign-off, scratch timing at SS, TT and FF)
+   * - DR52
+     - The top's adjustments came too late for the margins that the lane's
+       thresholds leave. A command that the frame's ALIGN block cancelled
+       was decided again only two pulls after that block's release, so it
+       could name FILL block 1 of the next frame and wait about 30 blocks
+       (``frames_slow``: lane 1 ran empty at 0.59% rate offset in 5 of 200
+       seeds). A drop needed three readings in a row, which bunched gaps
+       broke up for tens of pulls (``drop_runup``: blocks of 29 cycles in
+       14 of 60 seeds, 21 of 30 with one lane). After an alignment the
+       first pull waited for the registered ``run`` and the 8 settle
+       cycles, so it could miss a round and leave every block a slot late
+       until the first drop (``settle``: 29 cycles in 6 of 48 seeds,
+       ``sparse_fast`` in 2 of 240).
+     - high
+     - The first pull may come in the start cycle, and ``WAIT_START``
+       lasts 4 cycles, one more than the lanes' status takes to clear. A
+       cancelled command is sent again unchanged to FILL block 0 when the
+       ALIGN block arrives as the only block in flight. A drop needs the
+       readings of the last pull and of one of the two before it, and
+       three in a row within 16 pulls of an applied insert. Tried on the
+       same runs and not kept: a drop on one reading (lanes ran empty in
+       ``frames_slow`` and ``sparse_slow``), two of three without the
+       insert rule (the lanes split over a drop after an insert in 2 of
+       200 ``frames_slow`` seeds), a count of readings (29 cycles in 10 of
+       30 ``drop_runup_single`` seeds), and the lane's drop reading one
+       cycle later (66 of 200 ``frames_slow`` seeds ran empty). One
+       ``drop_runup_single`` seed of 230 still gives a block of 29 cycles
+       after a drop, an insert on a lifted reading and a drop held back by
+       the insert rule. Open as a listed miss.
+     - ``make bench-rate`` (``frames_slow``, ``drop_runup``,
+       ``drop_runup_single``, ``settle``, ``sparse_fast``, ``sparse_slow``),
+       ``make bench-misses``

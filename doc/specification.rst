@@ -149,10 +149,15 @@ side.
 In ``RUN`` every used lane delivers each pulled block in the same cycle and
 the deskew buffers stay empty, so the bypass applies. The remaining 3.5
 cycles up to the limit of 28 cover the gaps in the receive and transmit
-strobes, up to 2 words on each side. In the RTL bench the ``workload`` run
-measures 27 cycles and the ``offset`` run, with rate offsets of 0.59% either
-way, bunched strobe gaps and resyncs, 28 cycles, so the limit is met with no
-cycle to spare.
+strobes, up to 2 words on each side. The same share covers the drift while
+a drop waits for its FILL block, which the top keeps within one FILL gap of
+16 blocks (Top document, Adjustment decision), and in which a receive side
+0.6% fast gains about 0.6 cycles. In the RTL bench the ``workload`` run
+measures 27 cycles, and the ``offset``, ``settle``, ``sparse_fast`` and
+``drop_runup`` runs, with rate offsets of 0.59%, bunched or steered strobe
+gaps and resyncs, 28 cycles, so the limit is met with no cycle to spare. One
+known seed of ``drop_runup_single`` still gives a block of 29 cycles
+(Verification).
 
 
 Control plane

@@ -407,17 +407,22 @@ as early as the interface allows. ``drop_runup_single`` is the same run with
 ran-empty or overflow flag and at least four drops. The two runs stop at the
 first error.
 
-On the current RTL ``settle`` fails in 6 of 48 seeds and ``sparse_fast`` in
-2 of 240, each on a block of 29 cycles a few blocks after an alignment.
-``sparse_slow`` passed in 330 seeds, so it does not yet show a buffer running
-empty. ``frames_slow`` fails in 5 of seeds 1 to 200 when lane 1 runs empty
-after an insert was cancelled by an ALIGN block and aimed again at FILL block
-1 of the next frame. ``drop_runup`` fails in 14 of seeds 1 to 60 and
-``drop_runup_single`` in 21 of seeds 1 to 30, on blocks of 29 or 30 cycles.
-``make bench-misses`` builds the bench and passes only when each run listed
-in ``scripts/bench_misses.mk`` (``settle`` at seed 16, ``sparse_fast`` at seed
-61, ``frames_slow`` at seed 21, ``drop_runup`` at seed 1 and
-``drop_runup_single`` at seed 10) fails for its known reason.
+``make bench-rate`` builds the bench and runs ``settle`` at seeds 0 to 47,
+``sparse_fast`` and ``sparse_slow`` at 0 to 59, ``frames_slow`` at 1 to 200,
+``drop_runup`` at 1 to 60 and ``drop_runup_single`` at 1 to 30
+(``scripts/bench_rate.mk``), and passes only when every run passes. The
+landing check runs it. On the RTL before the start and adjustment rules of
+the Top document's Adjustment decision section, ``settle`` failed in 6 of
+48 seeds and ``sparse_fast`` in 2 of 240, each on a block of 29 cycles a few
+blocks after an alignment, ``frames_slow`` in 5 of 200 when lane 1 ran
+empty after an insert that an ALIGN block cancelled had been aimed again at
+FILL block 1 of the next frame, and ``drop_runup`` and ``drop_runup_single``
+in 14 of 60 and 21 of 30 on blocks of 29 or 30 cycles. ``make bench-misses``
+runs the known failing runs listed in the same file and passes only while
+each fails for its listed reason. One is left, ``drop_runup_single`` at seed
+44 (a block of 29 cycles): a drop leaves the lane low, the gaps then ask for
+an insert, and the drop after the insert waits for three readings in a row
+within the insert's 16 pulls.
 
 A lane bench (``tb/lane_tb.sv``, run ``+test=late``) drives one ``lane``
 alone with ``tx_ready`` high in 16 of 17 cycles. It answers each

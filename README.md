@@ -16,7 +16,14 @@ north of the keep-out (hatched).
 
 ## Release 1.0
 
-Release 1.0 is not made, and the top is not signed off. The RTL of
+Release 1.0 is not made, and the top is not signed off. After top
+route 24 the top's RTL changed once more, in `rtl/link_control.sv` alone,
+to mend the rate adaptation (DR52): an insert that the frame's ALIGN
+block cancelled could wait about 30 blocks and run a lane empty, and
+drops and the first pull after an alignment came late enough to give
+blocks of 29 or 30 cycles. The lane's RTL is unchanged, so lane route 11
+stands for it, and the top has not yet been laid out on the new RTL. The
+figures of top route 24 below are of the RTL before that change. The RTL of
 both levels changed after sign-off 12 to mend five faults: a lane whose
 transmit ready count leads the others' sent its blocks a slot late (DR45),
 a RESYNC or the first alignment could end in a link error with legal
@@ -47,7 +54,7 @@ from a clean checkout) has not been run. Each row names its run.
 |---|---|---|---|
 | core clock | 941 ps | lane: +8.8 ps setup at SS, +7.5 ps hold at FF; top route 24: +1.3 ps setup at SS, +5.0 ps hold at FF; ECO lane (ECO 3 under top route 23): +9.3 ps, +7.5 ps; flat, every net annotated, on top route 24: +1.3 ps setup at SS, +1.3 ps hold at FF, lane output setup budget missed by up to 100.7 ps, output hold budget by up to 101.9 ps (shift), input setup budget by up to 14.4 ps | `lane-route-11`, `lttpr-route-24`, `eco-3`, `flat-timing-13` |
 | throughput | one block per 7 cycles | 7.00 cycles per block | bench `workload` |
-| latency | at most 28 cycles | 27 cycles in `workload`, 28 in `offset` (0.59% rate offsets, bunched strobe gaps, resyncs); missed by a block of 29 cycles after an alignment in `settle` (seed 16) and `sparse_fast` (seed 61), listed misses | RTL bench at commit `c3e772f`, `make bench-misses` |
+| latency | at most 28 cycles | 27 cycles in `workload`; 28 in `offset`, `settle`, `sparse_fast` and `drop_runup` (0.59% rate offsets, bunched or steered strobe gaps, resyncs); missed by one block of 29 cycles in `drop_runup_single` seed 44, a listed miss (DR52) | RTL bench on the RTL of DR52, `make bench-rate`, `make bench-misses` |
 | lane size | about 22,000 cells | 13,051 cells at synthesis, 16,364 after routing and repair | `lane-route-11` |
 | top size | about 14,000 cells of its own | 12,938 at synthesis, 11,965 after routing and repair with buffers and ties aside | `lttpr-route-24` |
 | outline | 2:1; lane at most 4,292.4 um2, top at most 27,100 um2 | lane 86.400 x 49.680 um (4,292.4 um2); top 232.74 x 116.37 um (27,083.9 um2) | floorplan, `lttpr-route-7` |
@@ -63,14 +70,23 @@ from a clean checkout) has not been run. Each row names its run.
 
 ## Latest runs
 
-- New bench runs for the rate adaptation, kept out of the sign-off list
-  (`doc/verification.rst`): `settle` (core resets and `RESYNC` writes at
-  every phase of the request rounds) fails in 6 of 48 seeds and
-  `sparse_fast` (receive 0.59% fast, FILL blocks as sparse as the stream
-  allows) in 2 of 240, each on a block of 29 cycles a few blocks after an
-  alignment. `sparse_slow` (receive 0.59% slow) has not run a buffer empty
-  in 330 seeds. `make bench-misses` runs the two failing seeds and passes
-  only while they fail for that reason. The RTL is not mended yet.
+- Rate adaptation mended in the top's RTL (DR52, `doc/top.rst`,
+  Adjustment decision). The first pull may come in the start cycle, and
+  `WAIT_START` lasts 4 cycles (8 before). A command that an ALIGN block
+  cancels is sent again unchanged to FILL block 0 as the ALIGN block
+  arrives. A drop needs two readings of three, and three in a row within
+  16 pulls of an applied insert. New bench runs `frames_slow` (receive
+  0.59% slow, frames drawn anew, lane 1 steered) and `drop_runup`,
+  `drop_runup_single` (receive 0.59% fast, strobes steered) failed on the
+  RTL before the change in 5 of 200, 14 of 60 and 21 of 30 seeds, and
+  `settle` and `sparse_fast` in 6 of 48 and 2 of 240. With it, `make
+  bench-rate` passes 458 runs of the six, and wider runs passed
+  `frames_slow` seeds 201 to 600, `drop_runup` 61 to 260, `settle` 48 to
+  247, `sparse_fast` and `sparse_slow` 120 to 359. `drop_runup_single`
+  passed 199 of seeds 31 to 230. Seed 44 gives a block of 29 cycles, kept
+  as a listed miss in `make bench-misses`. `make bench-rate` and `make
+  eco-src` are now steps of the landing check, and the ECO's bench patch
+  is made again on the bench with these runs.
 - Top route 24 (`runs/lttpr-route-24.rst`), the top built again from the
   floorplan with the channel's VDD strap inside its rows (DR50): global
   route without overflow (-9.8 ps setup at SS, -16.6 ps hold at FF), one
@@ -298,7 +314,7 @@ from a clean checkout) has not been run. Each row names its run.
 
 ## Status
 
-- Specification, interface, design review (DR1 to DR49) and the Murphi
+- Specification, interface, design review (DR1 to DR52) and the Murphi
   models are written (`doc/`, `model/murphi/`); `make model` passes. The
   late change is specified in `doc/eco.rst` and was reviewed (DR28 to
   DR33).
@@ -319,7 +335,9 @@ from a clean checkout) has not been run. Each row names its run.
   frozen outline, pins, pin order, clock tree and placement.
   The RTL patch in `eco/` applies to the RTL with the five mends (with
   line offsets only). The bench patch was made again on the bench with the
-  run `offset`, and the ECO's run list has `window` in its place. Every ECO
+  rate adaptation runs of DR52, and the ECO's run list has `window` in the
+  place of `offset`. The landing check runs `make eco-src`, so a bench
+  change that breaks a patch fails there. Every ECO
   script and patch still serves the new layout, and none is kept outside
   the build.
 - Top: the outline of 232.74 x 116.37 um (DR22, reviewed as DR23 to DR27)
@@ -415,8 +433,9 @@ the `signoff` command, which is the project's sign-off. `make model` and
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing check, which `.ci/run` calls: lock, design, bench, coverage and mutants at both levels, the lane flow through placement, the top's floorplan, early sign-off at both levels, the floorplan and scan check of the placed lane, the top's keep-out on its floorplan, the lane's scan shift, the four-state run, the lane's area check, and the failures of these checks on bad inputs |
+| `make ci` | the landing check, which `.ci/run` calls: lock, design, bench, coverage and mutants at both levels, the rate adaptation runs (`make bench-rate`), the ECO's patches (`make eco-src`), the lane flow through placement, the top's floorplan, early sign-off at both levels, the floorplan and scan check of the placed lane, the top's keep-out on its floorplan, the lane's scan shift, the four-state run, the lane's area check, and the failures of these checks on bad inputs |
 | `make bench` | design and bench at both levels through `signoff` |
+| `make bench-rate`, `make bench-misses` | the top-level bench's rate adaptation runs, which must all pass, and its known failing runs, which must still fail for their listed reason (`scripts/bench_rate.mk`) |
 | `make lane-place`, `make lane-abstract`, `make lttpr-place` | the flow through placement (`LANE_ABSTRACT_SOURCE=3_place` writes the lane's abstract from placement) |
 | `make lane-cts lane-grt lane-route lane-final` | the lane's clock tree, global route, detailed route with its routing repair, and GDS |
 | `make lane-eco`, `make lttpr-eco` | a level's repair stage alone (routing, slew and timing), rerun on the router's own database; `lane-route` and `lttpr-route` end with it |
