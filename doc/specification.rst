@@ -153,7 +153,7 @@ strobes, up to 2 words on each side. The same share covers the drift while
 a drop waits for its FILL block, which the top keeps within one FILL gap of
 16 blocks (Top document, Adjustment decision), and in which a receive side
 0.6% fast gains about 0.6 cycles. In the RTL bench the ``workload`` run
-measures 27 cycles, and the ``offset``, ``settle``, ``sparse_fast`` and
+measures 26 cycles, and the ``offset``, ``settle``, ``sparse_fast`` and
 ``drop_runup`` runs, with rate offsets of 0.59%, bunched or steered strobe
 gaps and resyncs, 28 cycles, so the limit is met with no cycle to spare. One
 known seed of ``drop_runup_single`` still gives a block of 29 cycles

@@ -65,3 +65,9 @@ line 169 (the ``WAIT_START`` term of ``buffer_fault`` stuck at 0) is
 caught by no run, since no run lets a lane overflow or run empty in
 ``WAIT_START`` after its settle cycles. The ECO top's design and bench on
 the patched copy pass as well (16 of 16).
+
+The first pull after an alignment now comes up to a slot earlier, so the
+``workload`` run measures 26 cycles (27 before), at both levels' bench and
+at the ECO's. The figures were recorded with
+``signoff run CONFIG --only lock,design,bench --record`` for ``lane``,
+``lttpr``, ``lane_eco`` and ``lttpr_eco``.

@@ -1,6 +1,6 @@
 name,figure,value
 lane,bench_cycles_per_block,7
-lane,bench_latency_cycles,27
+lane,bench_latency_cycles,26
 lane,cell_area_um2,2175.9
 lane,core_area_um2,4003.08
 lane,die_area_um2,4292.35
@@ -14,7 +14,7 @@ lane,synth_cells,13051
 lane,timed_endpoints,9704
 lane,wire_length_um,95240.2
 lane_eco,bench_cycles_per_block,7
-lane_eco,bench_latency_cycles,27
+lane_eco,bench_latency_cycles,26
 lane_eco,cell_area_um2,2179.77
 lane_eco,core_area_um2,4003.08
 lane_eco,die_area_um2,4292.35
@@ -28,7 +28,7 @@ lane_eco,synth_cells,12999
 lane_eco,timed_endpoints,9704
 lane_eco,wire_length_um,95826.7
 lttpr,bench_cycles_per_block,7
-lttpr,bench_latency_cycles,27
+lttpr,bench_latency_cycles,26
 lttpr,cell_area_um2,2540.35
 lttpr,core_area_um2,26334.5
 lttpr,die_area_um2,27084
@@ -43,7 +43,7 @@ lttpr,synth_cells,12938
 lttpr,timed_endpoints,17808
 lttpr,wire_length_um,331281
 lttpr_eco,bench_cycles_per_block,7
-lttpr_eco,bench_latency_cycles,27
+lttpr_eco,bench_latency_cycles,26
 lttpr_eco,cell_area_um2,2639.02
 lttpr_eco,core_area_um2,26334.5
 lttpr_eco,die_area_um2,27084

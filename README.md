@@ -54,7 +54,7 @@ from a clean checkout) has not been run. Each row names its run.
 |---|---|---|---|
 | core clock | 941 ps | lane: +8.8 ps setup at SS, +7.5 ps hold at FF; top route 24: +1.3 ps setup at SS, +5.0 ps hold at FF; ECO lane (ECO 3 under top route 23): +9.3 ps, +7.5 ps; flat, every net annotated, on top route 24: +1.3 ps setup at SS, +1.3 ps hold at FF, lane output setup budget missed by up to 100.7 ps, output hold budget by up to 101.9 ps (shift), input setup budget by up to 14.4 ps | `lane-route-11`, `lttpr-route-24`, `eco-3`, `flat-timing-13` |
 | throughput | one block per 7 cycles | 7.00 cycles per block | bench `workload` |
-| latency | at most 28 cycles | 27 cycles in `workload`; 28 in `offset`, `settle`, `sparse_fast` and `drop_runup` (0.59% rate offsets, bunched or steered strobe gaps, resyncs); missed by one block of 29 cycles in `drop_runup_single` seed 44, a listed miss (DR52) | RTL bench on the RTL of DR52, `make bench-rate`, `make bench-misses` |
+| latency | at most 28 cycles | 26 cycles in `workload` (27 before DR52); 28 in `offset`, `settle`, `sparse_fast` and `drop_runup` (0.59% rate offsets, bunched or steered strobe gaps, resyncs); missed by one block of 29 cycles in `drop_runup_single` seed 44, a listed miss (DR52) | RTL bench on the RTL of DR52, `make bench-rate`, `make bench-misses` |
 | lane size | about 22,000 cells | 13,051 cells at synthesis, 16,364 after routing and repair | `lane-route-11` |
 | top size | about 14,000 cells of its own | 12,938 at synthesis, 11,965 after routing and repair with buffers and ties aside | `lttpr-route-24` |
 | outline | 2:1; lane at most 4,292.4 um2, top at most 27,100 um2 | lane 86.400 x 49.680 um (4,292.4 um2); top 232.74 x 116.37 um (27,083.9 um2) | floorplan, `lttpr-route-7` |
