@@ -48,7 +48,9 @@ route 22's round 8 row is that round's input, whose setup miss is the
 scan enable into ``SE`` pins that sign-off holds at 0 in ``func``; its
 final figures and those of ECO 3 are their sign-offs'. Top route 24's
 final figures are its sign-off's, on the database of its first pass of
-repair rounds (the three mends after it were not kept).
+repair rounds (the three mends after it were not kept). Top routes 25 and 26's
+global route overflow is gcells over capacity after the stage's repair,
+their repair rows are a round's input, and neither run has finished.
 
 ===============  =========  ===========  ============  ==========  ========  =====  ==========
 run              stage      WNS (ps)     TNS (ps)      hold (ps)   overflow  DRC    area (um2)
@@ -169,4 +171,14 @@ lttpr-route-23   final      +3.4         0             +5.4        --        0  
 lttpr-route-24   global     -9.8         -26.1         -16.6       0         --     --
                  route
 lttpr-route-24   final      +1.3         0             +5.0        --        0      2,540
+lane-route-12    final,     +8.8         0             +7.5        --        0      2,176
+                 repaired
+lttpr-route-25   global     -222.6       -404.1        -21.3       141       --     --
+                 route
+lttpr-route-25   repair     -11.5        --            -10.6       --        149    --
+                 round 1
+lttpr-route-26   global     -159.4       -159.4        -24.1       46        --     --
+                 route
+lttpr-route-26   repair     -107.6       --            -38.5       --        2      --
+                 round 2
 ===============  =========  ===========  ============  ==========  ========  =====  ==========

@@ -21,9 +21,18 @@ route 24 the top's RTL changed once more, in `rtl/link_control.sv` alone,
 to mend the rate adaptation (DR52): an insert that the frame's ALIGN
 block cancelled could wait about 30 blocks and run a lane empty, and
 drops and the first pull after an alignment came late enough to give
-blocks of 29 or 30 cycles. The lane's RTL is unchanged, so lane route 11
-stands for it, and the top has not yet been laid out on the new RTL. The
-figures of top route 24 below are of the RTL before that change. The RTL of
+blocks of 29 or 30 cycles. The lane's RTL is unchanged. It was built
+again at commit `7dbb796` (lane route 12, `runs/lane-route-12.rst`) and
+signs off on commit `6ff81a9` (SIGNOFF PASS, 29 checks). The top's
+layout on the new RTL is not finished: top routes 25 and 26
+(`runs/lttpr-route-25.rst`, `runs/lttpr-route-26.rst`) were in their
+repair rounds when these records were written. The last finished top
+layout is therefore top route 24, built at commit `1005133` on the RTL
+before DR52, whose figures the table gives. It fails port skew at FF
+(sign-off `lttpr:clocks`), its ECO lane stops on one router short, and
+flat timing 13 on it misses 17 lane budget lines. The ECO top, its
+sign-off, `flat-timing-eco`, the hand-off views and the release run are
+not made on any layout of the current RTL. The RTL of
 both levels changed after sign-off 12 to mend five faults: a lane whose
 transmit ready count leads the others' sent its blocks a slot late (DR45),
 a RESYNC or the first alignment could end in a link error with legal
@@ -70,6 +79,18 @@ from a clean checkout) has not been run. Each row names its run.
 
 ## Latest runs
 
+- Top routes 25 and 26 (`runs/lttpr-route-25.rst`,
+  `runs/lttpr-route-26.rst`), the top on the RTL of DR52, not finished.
+  Top route 25 runs the committed flow, top route 26 routes the core
+  clock on M6 and M7 only, for DR51 (a change in its own checkout, not
+  committed). Both global routes ended with a top output into a lane's
+  `tx_block` missing setup (-222.6 and -159.4 ps at SS), after the hold
+  repair's legalization moved cells up to 45 um. Top route 25's router
+  ended with 149 markers, top route 26's with one. Top route 26's
+  rounds so far read -38.5 and -107.6 ps of setup at their inputs.
+- Lane route 12 (`runs/lane-route-12.rst`): the lane built again from an
+  empty folder repeats lane route 11, and signs off (SIGNOFF PASS, 29
+  checks) once the bench's latency figure, now 26 cycles, was recorded.
 - Rate adaptation mended in the top's RTL (DR52, `doc/top.rst`,
   Adjustment decision). The first pull may come in the start cycle, and
   `WAIT_START` lasts 4 cycles (8 before). A command that an ALIGN block
