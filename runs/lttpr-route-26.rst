@@ -50,8 +50,16 @@ The router took 29 minutes and ended with one marker. The rounds so far::
    [INFO FLW-1141] 291 cells added, 635 nets routed again
    [INFO FLW-1210] round input: 2 markers, setup -107.6, hold -38.5, 58 slew and 0 capacitance misses
    [INFO FLW-1141] 1137 cells added, 2015 nets routed again
+   [INFO FLW-1210] round input: 10 markers, setup -138.8, hold 2.3, 38 slew and 0 capacitance misses
+   [INFO FLW-1141] 51 cells added, 521 nets routed again
 
-The first round took 32 minutes with its extraction. The second round's
-router stood at 15 markers after 8 iterations when this record was
-written. Top route 24's first rounds read -14.6 and -60.2 ps of setup.
-The later rounds, the final database and sign-off were not reached.
+The first round took 32 minutes with its extraction, the second 62. A
+scratch timing session at SS on the second round's result, with the flow's
+constraints and its extraction, put the worst paths on the scan enable
+into the deskew macros' clock gates (-86.0 ps at
+``u_deskew/u_ram_lo1/u_write_gate/u_cell``), an input that sign-off holds
+at 0 in ``func``. That session was not set up as the round's own timing
+(-138.8 ps), and the round's worst path was not read. Top route 24's
+first three rounds read -14.6, -60.2 and -88.0 ps of setup at their
+inputs and +10.1 ps at the fourth's. The later rounds, the final database
+and sign-off were not reached when this record was written.

@@ -179,6 +179,6 @@ lttpr-route-25   repair     -11.5        --            -10.6       --        149
                  round 1
 lttpr-route-26   global     -159.4       -159.4        -24.1       46        --     --
                  route
-lttpr-route-26   repair     -107.6       --            -38.5       --        2      --
-                 round 2
+lttpr-route-26   repair     -138.8       --            +2.3        --        10     --
+                 round 3
 ===============  =========  ===========  ============  ==========  ========  =====  ==========

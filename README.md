@@ -87,7 +87,7 @@ from a clean checkout) has not been run. Each row names its run.
   `tx_block` missing setup (-222.6 and -159.4 ps at SS), after the hold
   repair's legalization moved cells up to 45 um. Top route 25's router
   ended with 149 markers, top route 26's with one. Top route 26's
-  rounds so far read -38.5 and -107.6 ps of setup at their inputs.
+  rounds so far read -38.5, -107.6 and -138.8 ps of setup at their inputs.
 - Lane route 12 (`runs/lane-route-12.rst`): the lane built again from an
   empty folder repeats lane route 11, and signs off (SIGNOFF PASS, 29
   checks) once the bench's latency figure, now 26 cycles, was recorded.
